@@ -1,0 +1,1074 @@
+=================================
+tfe Tile Front End: Specification
+=================================
+
+--------
+1 Design
+--------
+
+The tile front end (tfe) is the front end of the light-field decoder's AV1
+large-scale-tile path. For each viewport it reads a tile list from memory and
+fetches the payloads of the stored tiles in view over a 128-bit AXI4 read port.
+It hands each of eight decode pipes a tile context token followed by the tile's
+payload, and writes the pixels that the pipes return to the canvas over the
+AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
+Configuration and status travel on a daisy-chained register ring.
+
+The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
+SRAM macros and about 50,000 standard cells. A flat level keeps one clock tree
+from each pin to every sink, which the insertion-delay limit needs. The
+sustained rate is one 128-bit gather beat and one 128-bit canvas beat per core
+cycle. A gather beat is any beat that the core takes from the read-return FIFO,
+whether it carries payload, tile list or size table.
+
+The parameter ``CONTEXT_DEPTH`` sets the depth of each pipe's tile context
+queue. It may be 2 to 6 (default 4), moves the cell area more than any other
+choice, and changes no rate.
+
+1.1 Units
+~~~~~~~~~
+
+The block contains the units below, one module each. Macros, clock cells and
+synchronizers sit behind the wrappers ``tfe_sram_256x32``, ``tfe_sram_256x128``,
+``tfe_sram_2clk_128x64``, ``tfe_clock_gate`` and ``tfe_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 12 40
+
+   * - Instance
+     - Module
+     - Domain
+     - Function
+   * - ``u_core_clock``, ``u_fabric_clock``
+     - ``tfe_clock_ctrl``
+     - core, fabric
+     - Clock select and capture pulse pair
+   * - ``u_ring_clock``
+     - ``tfe_clock_mux``
+     - ring
+     - Selects ``scan_clk`` in the test modes
+   * - ``u_core_reset``, ``u_fabric_reset``, ``u_ring_reset``
+     - ``tfe_reset_sync``
+     - each
+     - Reset synchronizer and flush handshake
+   * - ``u_ring_node``
+     - ``tfe_ring_node``
+     - ring, core
+     - Ring hop, registers, interrupt, start handshake
+   * - ``u_parser``
+     - ``tfe_parser``
+     - core
+     - Reads the tile list and numbers the canvas slots
+   * - ``u_offset_table``
+     - ``tfe_offset_table``
+     - core
+     - Builds and looks up 1,024 byte offsets
+   * - ``u_gather``
+     - ``tfe_gather``
+     - core
+     - Read bursts, room reservation, beat steering
+   * - ``u_axi_read``
+     - ``tfe_axi_read``
+     - fabric
+     - AR issue, R beats into the read-return FIFO
+   * - ``u_read_fifo``, ``u_canvas_fifo``
+     - ``tfe_macro_fifo``
+     - two
+     - 128 x 128-bit two-clock FIFOs on macros
+   * - ``u_ar_fifo``, ``u_aw_fifo``, ``u_done_fifo``
+     - ``tfe_flop_fifo``
+     - two
+     - Descriptor and completion FIFOs in flops
+   * - ``u_dispatch``
+     - ``tfe_dispatch``
+     - core
+     - Context queues, tokens and payload streams
+   * - ``pipe[p].u_buffer``
+     - ``tfe_pipe_buffer``
+     - core
+     - Single-port 256 x 128 buffer of pipe p
+   * - ``u_reassembly``
+     - ``tfe_reassembly``
+     - core
+     - Pixel intake, canvas beats and addresses
+   * - ``u_axi_write``
+     - ``tfe_axi_write``
+     - fabric
+     - AW, W and B, tile completions
+   * - ``u_scoreboard``
+     - ``tfe_scoreboard``
+     - core
+     - Done bits, done count, canvas complete
+
+---------------------------
+2 Data Flow and Pipeline
+---------------------------
+
+2.1 Data flow
+~~~~~~~~~~~~~
+
+A viewport or table load runs as follows.
+
+1. Software writes the configuration over the ring and starts a table load or
+   a viewport. The core captures every configuration register at the start
+   that it takes.
+2. A table load reads the tile-size table and writes each stored tile's exact
+   byte offset, the sum of the sizes before it, into the offset table. Stored
+   tiles are packed, and a payload can start at any byte.
+3. A viewport reads the tile list. The parser gives each entry its canvas slot
+   and the slot's canvas origin.
+4. The offset table turns the entry's stored-tile index into a payload address.
+   The dispatcher gives the entry to the next pipe, round robin, that has a free
+   context.
+5. The gather issues read bursts of at most 16 beats, never across a 4 KiB
+   boundary, starting at the beat that holds the tile's first byte. A burst is
+   issued only when its destination has room for all of its beats, and that room
+   is reserved at issue. Destinations are a pipe buffer, the parser's four-beat
+   list buffer and the offset table's size intake, and list and size bursts are
+   at most four beats long. Reads use one AXI ID and data returns in order. A
+   request-order queue of 64 bursts steers each beat.
+6. The read master issues the descriptors on AR and pushes R beats into the
+   read-return FIFO. ``axi_rready`` falls while that FIFO is full.
+7. The core pops the read-return FIFO whenever it is not empty and steers the
+   beat to its reserved room through a registered fan-out. The pop never waits
+   on a destination.
+8. For each pipe the dispatcher sends the token of the oldest context, then
+   streams that tile's payload from the pipe's buffer as 64-bit beats. The
+   bytes are aligned in the lane-select stage, which carries one 64-bit lane
+   per pipe.
+9. Reassembly pairs each pipe's 64-bit pixel beats into 128-bit canvas beats,
+   computes each beat's canvas address, and sends one beat per cycle, round
+   robin over the pipes, as a single-beat write. Each beat's data and AW
+   descriptor are pushed into their FIFOs in the same cycle.
+10. The write master issues a beat's AW and W together once both have crossed.
+    When the B response of a tile's last beat returns it reports the tile's
+    slot, and the scoreboard marks it done. The canvas is complete when the done
+    count reaches the tile count.
+
+2.2 Pipeline
+~~~~~~~~~~~~
+
+Every core path is pipelined for 850 MHz at the slow corner, which allows about
+25 to 30 cell levels between flops. Link and AXI outputs come from flops and
+inputs land in flops. A two-entry skid buffer at each valid/ready boundary lets
+ready be registered at full rate.
+
+The payload read path has a fixed number of stages, because the pipes'
+prefetch depth limits the payload latency to 5 core cycles. Its edges are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - ``pipe_pay_ready`` lands in a flop
+   * - 2
+     - The buffer macro takes the read address
+   * - 3
+     - The lane-select register captures the macro output
+   * - 4
+     - The link output flop drives ``pipe_pay_valid`` and the beat
+
+Ready at the port reaches valid at the port in four edges, against the limit of
+five, and no stage may be added to this path. The latency is counted from the
+cycle in which ``pipe_pay_ready`` rises to the cycle in which the next
+``pipe_pay_valid`` is high, with the beat's data already in the buffer. The
+buffer has a single port and a write takes priority over a read. The figure
+therefore holds with no write pending to that buffer. Each write to that buffer
+inside the window adds one cycle.
+
+A gather beat reaches its buffer two edges after the pop, through the fan-out
+register in its channel and then the macro write. The other paths carry rate
+rather than latency and may take stages as timing needs.
+
+----------
+3 Memories
+----------
+
+The macros are the kit's, at the sizes below. The wrapper instantiates the kit
+macro as ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 16 18 16
+
+   * - Wrapper
+     - Kit macro
+     - Count
+     - Size (um)
+     - Clocks
+     - Use
+   * - ``tfe_sram_256x32``
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - core
+     - Offset table
+   * - ``tfe_sram_2clk_128x64``
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - write fabric, read core
+     - Read-return FIFO
+   * - ``tfe_sram_2clk_128x64``
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - write core, read fabric
+     - Canvas FIFO
+   * - ``tfe_sram_256x128``
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - core
+     - Pipe buffers
+
+The macros cover 13,764 um2. Sixteen macro clock pins are on the core tree and
+four on the fabric tree. Each macro FIFO places two 128x64 macros side by side
+for 128 entries of 128 bits.
+
+Read data is valid in the cycle after a read (enable high, write low), and the
+design captures it in that cycle. The project's own simulation models of the
+three macros write plainly and change their output only on a read, because the
+kit's models OR new data into the old word or have other ports. The kit's macro
+views are typical only. Timing derates them by 10%, and figures that rest on
+them, for timing or power, are estimates.
+
+---------------------
+4 Clocks and Modes
+---------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The four clocks below enter on the west edge. ``core_clk``, ``fab_clk`` and
+``ring_clk`` are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 40 28
+
+   * - Clock
+     - Period
+     - Sinks
+     - Path
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - All core flops and the 16 core-side macro clock pins
+     - ``u_core_clock``, then the core tree
+   * - ``fab_clk``
+     - 1.000 ns
+     - All fabric flops and the fabric-side pins of the four two-clock macros
+     - ``u_fabric_clock``, then the fabric tree
+   * - ``ring_clk``
+     - 10 ns
+     - All ring flops
+     - ``u_ring_clock``, then the ring tree
+   * - ``scan_clk``
+     - 10 ns
+     - Shift clock of all domains, capture clock of the ring, trigger of
+       both controllers
+     - The controllers' scan gates and ``u_ring_clock``
+
+Setup uncertainty is 35 ps on the core, ring and scan clocks and 30 ps on the
+fabric clock. Hold uncertainty is 8 ps on all clocks.
+
+4.2 Modes
+~~~~~~~~~
+
+The three modes are set by ``scan_mode`` and ``scan_en``, which are static
+within a mode and set by case analysis in each mode's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 38 24
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Core and fabric sinks
+     - Ring sinks
+   * - func
+     - 0
+     - 0
+     - Their own clock through the select cell
+     - ``ring_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - Two pulses of their own clock per trigger
+     - ``scan_clk``
+
+4.3 Clock controller
+~~~~~~~~~~~~~~~~~~~~
+
+Each controller computes ``clk_out = scan_mode ? (scan_gated | fast_gated) :
+clk_in``. A kit select cell (``u_select``) passes ``clk_in`` while ``scan_mode``
+is 0 and the test clock while it is 1. The test clock is the OR (``u_merge``) of
+two gated clocks. ``u_scan_gate`` passes ``scan_clk`` while ``scan_en`` is 1,
+and ``u_fast_gate`` passes ``clk_in`` while the pulse sequencer enables it. In
+functional mode the sinks' clock passes the select cell alone, and the gates
+serve only the test modes. The select does not switch while a clock runs,
+because ``scan_mode`` is static. The clock cells are SLVT kit cells instantiated
+in the RTL with fixed instance names, which the constraints refer to.
+
+The sequencer runs on the free-running ``clk_in``. A toggle flop on ``scan_clk``
+flips at each rising edge while ``scan_en`` is 0, and shift clears it. Its value
+passes a two-flop synchronizer on ``clk_in``, and a change is a trigger. On a
+trigger the sequencer enables its gate for exactly two ``clk_in`` cycles, and it
+drops any trigger that arrives while the gate is open. A synchronized copy of
+``scan_en`` holds the sequencer idle. The raw ``scan_en`` closes the fast gate
+at once, and a shift sees no fast pulse. Both gates latch their enable while
+their clock is low, which leaves no clipped pulse.
+
+A capture cycle runs as follows.
+
+1. ``scan_en`` falls after the last shift edge.
+2. One rising edge of ``scan_clk`` with ``scan_en`` low is the trigger. The
+   ring flops capture on this edge.
+3. Each controller gives two pulses of its own clock. The pair ends within 8
+   cycles of that clock after the trigger edge (9.4 ns on the core, 8.0 ns on
+   the fabric).
+4. ``scan_en`` must stay low until the pair has ended. The tester therefore
+   holds ``scan_clk`` low for one period after the trigger and raises
+   ``scan_en`` within that period. A rise of ``scan_en`` during a pair ends the
+   pair at once, without a clipped pulse.
+
+``u_ring_clock`` selects ``scan_clk`` while ``scan_mode`` is 1 and ``ring_clk``
+otherwise.
+
+---------
+5 Resets
+---------
+
+5.1 Synchronizers and flush handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin is asynchronous and active low, and feeds one ``tfe_reset_sync``
+(``u_core_reset``, ``u_fabric_reset``, ``u_ring_reset``). Two flops synchronize
+the pin, and the handshake that follows drives the domain's synchronous,
+active-high logic reset ``rst``. The core and the fabric are peers because
+they share FIFOs. The ring is a peer of the core, because the ring node must
+drop a pending start and flag an abort when the core resets. The ring does not
+abort the core, and its flush request reaches the core only to be
+acknowledged.
+
+The pointers of a FIFO shared by two domains are not on either domain's logic
+reset. They clear only through the handshake below, which runs when a domain A
+enters reset.
+
+1. A's synchronized pin falls. A raises ``flush_req`` (a level) to each peer,
+   holds its logic in reset and keeps its shared-FIFO pointers.
+2. Each peer B sees the synchronized request and freezes its side of every FIFO
+   that it shares with A. B aborts what it shares with A and drains what must be
+   drained, then clears its own pointers of those FIFOs and raises
+   ``flush_ack``.
+3. A, seeing the acknowledgement, clears its own pointers. A stays held while
+   its pin is low.
+4. Once the pin has risen (synchronized) and all acknowledgements have been
+   seen, A drops ``flush_req``, waits for them to fall, and only then releases
+   its logic reset.
+5. B, seeing the request fall, waits two more cycles for A's pointers to settle
+   at zero, then drops ``flush_ack`` and resumes.
+
+A domain that is itself in reset acknowledges a peer's request at once. Resets
+of two or three domains together follow from the same rules. Toggle and
+request/acknowledge crossings ignore a peer while it is in reset or flushing and
+reload their last-seen copy when it leaves, to keep a reset from being taken as
+an event. While a domain is held, every port behind it holds valid and ready
+low.
+
+5.2 Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The effect of each reset pin asserted alone is given below. The register and
+status bits named are those of the Interface specification, section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Pin
+     - Effect
+   * - ``fab_rst_n``
+     - It is the AXI interface reset of both ends, as AXI4 defines ARESETn,
+       and no AXI transaction outlives it. The core sees the fabric flush and
+       aborts a running viewport or table load, which sets ABORTED. It drops
+       its outstanding reads and their reservations and its queued contexts,
+       ends every started payload with a ``last`` beat that carries one zero
+       byte, and takes and drops pixels through one pixel ``last`` for each
+       token already taken. Only then does it take a new start. Canvas beats
+       that have not crossed are lost, and DONE_COUNT keeps the tiles completed
+       before the reset.
+   * - ``core_rst_n``
+     - The decode pipes are reset by the same pin (section 12). The fabric
+       takes and drops every R beat and B response still owed, then
+       acknowledges. The ring node drops a pending start, sets ABORTED if a
+       viewport or table load was busy or pending, and refuses starts with
+       START_REFUSED while the core is held. Afterwards the busy and done bits,
+       DONE_COUNT and TILE_COUNT read 0. The offset table's macros are not
+       cleared, but a table load cut by the reset leaves them partly written,
+       and software must reload the table.
+   * - ``ring_rst_n``
+     - All registers and status bits return to their reset values and
+       ``ring_irq`` falls. A running viewport or table load continues on its
+       captured configuration. The status and count handshakes restart and
+       resend the core's current values. ``ring_in_ready`` stays low until the
+       node has left its synchronized reset. Packets held in the node are lost,
+       and an event that occurs while the node is held is not recorded.
+
+5.3 Minimum reset length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset pin only has to be seen by its synchronizer. A low level that spans two
+edges of the domain's clock is taken for certain even if the first sample goes
+metastable, and the handshake latches the request from the synchronizer's
+output. The minimum is therefore four cycles of the domain's clock, made of two
+sampling edges, the synchronizer's second stage and one cycle of margin. A
+shorter pulse is either ignored or taken as a full reset.
+
+Everything that the reset must clear is covered by the handshake, which holds
+the logic reset for as long as the peers need, across the slower peer clocks as
+well. The bounds below take at most three cycles of the receiving clock for each
+synchronized step and one cycle for each registered answer. Each logic reset
+lasts at least one handshake round trip, eight or more cycles of its clock,
+which is longer than any pipeline in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Pin
+     - Minimum low time
+     - Logic held after a minimum pulse, at most
+     - Logic held after the pin rises, at most
+   * - ``core_rst_n``
+     - 4 core cycles, 4.71 ns
+     - 125 ns (107 core cycles), plus the fabric's drain
+     - 70 ns (60 core cycles)
+   * - ``fab_rst_n``
+     - 4 fabric cycles, 4.0 ns
+     - 26 ns (26 fabric cycles)
+     - 16 ns (16 fabric cycles)
+   * - ``ring_rst_n``
+     - 4 ring cycles, 40 ns
+     - 142 ns (15 ring cycles)
+     - 90 ns (9 ring cycles)
+
+The core's hold is set by the ring. The ring node needs up to 50 ns to see the
+request, drop a pending start and acknowledge, and up to 60 ns to see the
+request fall, wait its two cycles and drop the acknowledgement. On a core reset
+alone the fabric's drain runs in parallel and can extend the hold. It lasts
+until the last owed R beat and B response have arrived, which is at most the
+memory's latency plus one fabric cycle for each owed beat. At most 64 bursts of
+16 beats can be owed.
+
+A start taken at ``ring_in`` while ``core_rst_n`` has been low for 50 ns or
+more is refused with START_REFUSED. One taken earlier may be accepted, and is
+then dropped with ABORTED. A start is accepted again (when no job is busy or
+pending) once 100 ns have passed after the later of two events: ``core_rst_n``
+rising, and the fabric taking the last R beat or B response that was owed at
+the reset.
+
+------------------------
+6 Clock-Domain Crossings
+------------------------
+
+The crossings below are the only ones. Each synchronizer is a ``tfe_sync`` of
+two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - From
+     - To
+     - Carried by
+     - Scheme
+   * - fabric
+     - core
+     - Read-return FIFO ``u_read_fifo`` (macros)
+     - Gray pointers through synchronizers
+   * - core
+     - fabric
+     - Canvas FIFO ``u_canvas_fifo`` (macros)
+     - Gray pointers through synchronizers
+   * - core
+     - fabric
+     - AR descriptor FIFO ``u_ar_fifo``, 8 x 40 bits
+     - Flop storage, read qualified by the synchronized Gray pointer
+   * - core
+     - fabric
+     - AW descriptor FIFO ``u_aw_fifo``, 16 x 47 bits
+     - Flop storage, read qualified by the synchronized Gray pointer
+   * - fabric
+     - core
+     - Completion FIFO ``u_done_fifo``, 8 x 11 bits
+     - Flop storage, read qualified by the synchronized Gray pointer
+   * - fabric
+     - core
+     - Read and write error events
+     - Toggle through a synchronizer
+   * - ring
+     - core
+     - Start request and configuration
+     - Four-phase request and acknowledge. The configuration is held from
+       request to acknowledge and captured by the core (qualified).
+   * - core
+     - ring
+     - Busy, complete and done levels
+     - Synchronizer
+   * - core
+     - ring
+     - Aborted and error events
+     - Toggle through a synchronizer
+   * - core
+     - ring
+     - DONE_COUNT and TILE_COUNT
+     - Four-phase request and acknowledge, data qualified
+   * - each domain
+     - its peers
+     - ``flush_req`` and ``flush_ack``
+     - Level handshake through synchronizers
+   * - ``scan_clk``
+     - core, fabric
+     - Trigger toggle and ``scan_en``
+     - Synchronizer in each controller
+   * - pins
+     - each domain
+     - ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``
+     - Reset synchronizer
+
+Each crossing path, from its source flop or reset pin to the first
+synchronizer stage or the qualified capture flop, is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path
+-hold``. The bound is the shortest period in the block (``fab_clk``). The bits
+of a Gray pointer therefore arrive within one period of any destination clock
+of each other, and a synchronizer cannot sample a code more than one step from
+the truth. Qualified data is stable long before its pointer has passed two
+synchronizer stages. No asynchronous clock groups are used, because they would
+cut these paths and remove the bounds.
+
+The core's configuration capture registers and the ring node sit side by side
+in the north-west, to let the configuration bus meet the same bound.
+
+-------------------------------
+7 FIFO Depths and Read Latency
+-------------------------------
+
+7.1 FIFO depths
+~~~~~~~~~~~~~~~
+
+A two-clock FIFO frees an entry in the writer's view only after the reader's
+pointer has crossed back. The write pointer needs up to three reader cycles to
+be seen, the reader one cycle to pop, the read pointer up to three writer cycles
+to return and the writer one more to update its room. For the core writing
+toward the fabric this is 3 x 1.0 + 1.0 + 3 x 1.176 + 1.176 ns = 8.7 ns, about
+7 core cycles. A FIFO that takes one entry per writer cycle needs at least as
+many entries as this round trip has cycles. The depths follow from that rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - FIFO
+     - Entries x bits
+     - Derivation
+   * - AW descriptors
+     - 16 x 47
+     - One descriptor per canvas beat at one beat per core cycle (Design Review,
+       finding R3). The round trip of about 7 cycles needs 8 entries, which
+       leaves less than one entry of margin, and the next power of two is used.
+       The spare entries also cover the cycles in which the write master waits
+       for a beat's data.
+   * - AR descriptors
+     - 8 x 40
+     - One descriptor per burst. Payload bursts are 16 beats at full rate, but
+       short tiles and list bursts can be one beat each. Eight entries keep one
+       descriptor per core cycle across the round trip.
+   * - Completions
+     - 8 x 11
+     - At most one per tile, written by the fabric and popped by the core at
+       one per cycle. Eight entries cover the round trip.
+   * - Read return
+     - 128 x 128
+     - The rate needs only the round trip, about 8 entries. The depth of a
+       128x64 macro lets the memory, at one beat per fabric cycle, run ahead of
+       the core's one beat per core cycle before ``axi_rready`` falls.
+   * - Canvas
+     - 128 x 128
+     - Same macro. It absorbs 128 beats, 150 ns of canvas output, of write
+       stalls in the NoC before reassembly stalls the pipes.
+
+The gather's request-order queue holds 64 bursts and sets the supported read
+latency (section 7.2). The parser's list buffer holds four beats, each pipe
+buffer 256 words of 128 bits, and each pipe's context queue ``CONTEXT_DEPTH``
+contexts.
+
+7.2 Supported read latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read latency L is counted from the AR handshake at the port to the first R
+beat of that burst at the port, with ``axi_rready`` high. A burst holds its
+request-order queue entry from issue until its last beat is popped. At one beat
+per core cycle with bursts of b beats, an entry frees every b cycles, and a new
+burst must deliver its first beat before the 63 bursts ahead of it have been
+popped, that is within 63 x b core cycles of its issue.
+
+The round trip from issue to pop is L plus a fixed part of about 12 core
+cycles. The descriptor crossing takes up to three fabric cycles, the read master
+and AR output flop two, the R input flop and the FIFO write two. The write
+pointer's crossing takes up to three core cycles and the pop two. Full rate
+therefore holds while L + 12 <= 63 x b core cycles.
+
+With 16-beat bursts the supported read latency is 996 core cycles (1.17 us). For
+bursts averaging b beats it is 63 x b - 12 core cycles, for example 492 core
+cycles (579 ns) for 8-beat bursts. With all pipes busy, each buffer holds its
+share of the 1,008 beats in flight (about 126 words against 256). The buffers
+therefore do not lower this figure.
+
+Above this latency the gather waits for a free queue entry and the rate falls
+to 64 x b / (L + 12) beats per core cycle. No data is lost or reordered, and
+the read-return FIFO cannot overflow because ``axi_rready`` falls when it is
+full.
+
+------------
+8 Floorplan
+------------
+
+8.1 Outline
+~~~~~~~~~~~
+
+Utilization counts the standard-cell area of the placed scan netlist (after the
+scan swap and the taps) plus the macro area, over the core area. The outline
+starts at 53% utilization with an aspect ratio of 1.6:1 (east-west). The
+figures below rest on an estimate of the cell area at ``CONTEXT_DEPTH`` 4. The
+first synthesis replaces it, and the outline is locked at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Macro area
+     - 13,764 um2
+   * - Standard-cell area, estimate
+     - 6,700 um2
+   * - **Standard-cell area, first synthesis (placed scan netlist)**
+     - **Not yet synthesized. This row takes the first synthesis's figure and
+       replaces the estimate in the rows below.**
+   * - Core area at 53%, estimate
+     - (6,700 + 13,764) / 0.53 = 38,611 um2
+   * - Core outline at 1.6:1, estimate
+     - 248.6 x 155.3 um
+
+The context queues hold 131 bits per entry. At about 0.5 um2 per flop with its
+logic, each step of two entries across the eight pipes changes the cell area by
+about 1,050 um2. In the outline above, depth 2 gives about 50.3% and depth 6
+about 55.7%.
+
+8.2 Regions
+~~~~~~~~~~~
+
+The floorplan follows the data flow.
+
+* A link strip 12.15 um high runs along the south edge. It holds the pipe-link
+  flops, skid buffers and pixel intake registers, in pipe order.
+* The eight pipe buffers stand on the strip in pipe order, west to east, in
+  pairs that face a shared channel.
+* A west column 14.04 um wide holds the clock controllers, reset synchronizers
+  and scan port logic at mid-height beside their pins. The ring node and the
+  core's configuration capture registers sit at its north end.
+* The four two-clock macros sit at the centre of the north edge under the AXI
+  pins, with a fabric band 10.80 um high between them and the edge. The four
+  offset-table macros sit west of them, beside the parser and the gather.
+* The read-return fan-out runs from the north centre to the four channels, with
+  one register stage in each channel.
+* Between the buffers and the north macros lie the context queues, reassembly's
+  merge toward the centre and the scoreboard. Reassembly carries 128-bit beats
+  north to the canvas FIFO.
+
+Each macro has a halo of 2.16 um kept clear of cells. The kit places a tap at
+least every 25 um along a row, and the row ends at each halo take one.
+
+8.3 Channel width
+~~~~~~~~~~~~~~~~~
+
+Across the width W of the core lie the west column, eight buffers of
+16.72 um, four channels of width c and five halo gaps of 2.16 um (west column to
+buffer 0, three gaps between the backs of two pairs, and buffer 7 to the east
+edge).
+
+  c = (W - 14.04 - 8 x 16.72 - 5 x 2.16) / 4
+
+At the estimated W of 248.6 um this gives c = 22.5 um, of which 18.2 um between
+the two halos holds cells. A channel is 84 um long and offers about
+1,530 um2.
+
+Each channel holds, for its two pipes, the buffer read control, the lane-select
+register and the carried lane, and for the pair one copy of the read-return
+fan-out register. That is about 550 flops, or 275 um2 (18% of the channel), at
+every ``CONTEXT_DEPTH``. Each buffer's read data therefore reaches its
+lane-select flops within about 20 um. The context queues are placed north of the
+buffers. In the channels they would bring about 1,070 flops at depth 2 (35%) and
+about 2,120 at depth 6 (69%), which is above the placement's target density of
+0.60. The queues are off the payload read path, and placing them outside the
+channels costs nothing.
+
+The floorplan check repeats this derivation with the first synthesis's outline
+and with the netlists at depths 2 and 6.
+
+8.4 Macro placement
+~~~~~~~~~~~~~~~~~~~
+
+Macros keep orientation R0 or MY. At R0 the kit's macros have all their pins on
+the west edge, and MY turns them east. Each pair below faces its pins into a
+shared channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Macros
+     - Orientation
+     - Placement
+   * - ``pipe[2k].u_buffer``, ``pipe[2k+1].u_buffer``
+     - MY, R0
+     - On the strip, one halo above it, pairs west to east in pipe order
+   * - ``u_read_fifo`` macros
+     - MY, R0
+     - West of the north-south centre line, top edge one halo below the
+       fabric band, facing a 15.12 um channel
+   * - ``u_canvas_fifo`` macros
+     - MY, R0
+     - East of the centre line, as the read-return pair
+   * - ``u_offset_table`` macros
+     - MY, R0, MY, R0
+     - Two pairs west of the read-return pair, top edge one halo below the
+       north edge, each pair facing a 15.12 um channel
+
+The buffers' lower left corners lie at y = 14.31 um. Pair k starts at
+x = 16.20 + k x (2 x 16.72 + c + 2.16) um. The positions at the estimated
+outline are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Buffer
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - x (um), estimate
+     - 16.20
+     - 55.41
+     - 74.29
+     - 113.50
+     - 132.38
+     - 171.59
+     - 190.47
+     - 229.68
+
+8.5 Pins
+~~~~~~~~
+
+Pins lie on the three edges below, and the east edge has none. Signals route
+on M1 to M7, and M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Order
+   * - South
+     - M5
+     - 0.096
+     - Pipe p in the p-th eighth of the edge, pipe 0 at the west. Within each
+       eighth: token, payload and pixel link, each in the order of the
+       Interface specification, section 2, with bit 0 to the west.
+   * - North
+     - M5
+     - 0.192
+     - Centred on the two-clock macros. AR and R over the read-return pair,
+       then AW, W and B over the canvas pair, west to east.
+   * - West
+     - M4
+     - 0.192
+     - North to south: ``ring_in_*``, ``ring_out_*`` and ``ring_irq`` toward
+       the north end. At mid-height ``fab_clk``, ``core_clk``, ``ring_clk``,
+       ``scan_clk``, ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``,
+       ``scan_mode``, ``scan_en``. Then ``scan_in[31:0]`` and
+       ``scan_out[31:0]`` toward the south.
+
+The 1,312 pipe-link pins come to 164 for each pipe, 15.7 um at the south pitch,
+inside each pipe's eighth of the edge.
+
+--------------
+9 Power Grid
+--------------
+
+Standard cells take their supply from rails on M1 and M2 along each row. Straps
+run up to M9, and each macro has a grid on M5 and M6 that ties its M4 supply
+pins to the straps above. The layers below carry the grid. Pitch is that of one
+VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails along each row
+     - kit rail
+     - 0.54
+   * - M5
+     - Straps over standard cells
+     - 0.120
+     - 5.4
+   * - M6
+     - Straps over standard cells
+     - 0.288
+     - 5.4
+   * - M5
+     - Macro grid
+     - 0.120
+     - 2.7
+   * - M6
+     - Macro grid
+     - 0.288
+     - 5.4
+   * - M7
+     - Straps
+     - 0.544
+     - 10.8
+   * - M8
+     - Straps
+     - 1.600
+     - 20.0
+   * - M9
+     - Straps and feed
+     - 1.600
+     - 20.0
+
+The supplies enter from the chip's bumps, modelled as 16 um square pads at a
+50 um pitch in both directions for each rail, with the VSS pads offset from the
+VDD pads by 25 um along x. The pad grid and the M9 straps are aligned to put at
+least one M9 strap of a pad's net under each pad. Feed points lie at 4 um steps
+along each such strap under its pad, and are given to sign-off as the grid's
+power sources.
+
+Static IR drop is limited to 3% of the supply on each rail at SS, which is
+18.9 mV at 0.63 V. The pads stand directly on this block's M9 straps, and the
+whole limit is given to the block (section 12).
+
+For the analysis sign-off adds a fixed power per macro to the macros' Liberty
+power, which is 1.345 pJ per clock edge (about 2.3 mW per macro at 850 MHz). The
+fixed powers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 26 28
+
+   * - Macro
+     - Count
+     - Added power each (mW)
+     - Added in all (mW)
+   * - ``fakeram_256x128``
+     - 8
+     - 3.0
+     - 24
+   * - ``fakeregfile_128x64``
+     - 4
+     - 2.0
+     - 8
+   * - ``fakeram7_256x32``
+     - 4
+     - 1.5
+     - 6
+
+With the Liberty power the 16 macros come to about 87 mW, an estimate that
+rests on typical-only macro views. Macro power alone is then about 2.2 W/mm2
+over the core area. The drop is therefore run on the first placed database.
+Standard-cell power comes from the workload's activity at sign-off.
+
+--------------
+10 Clock Tree
+--------------
+
+The core tree is a designed trunk from ``u_core_clock`` on M6 and M7, with
+branches into each channel, the link strip and the north band, and balanced
+leaves. The 16 core-side macro clock pins hang on the same tree as the flops.
+The fabric tree serves the north centre, the AXI logic and the fabric sides of
+the two-clock macros. The controllers' clock cells and the tree buffers are
+SLVT, a few hundred cells, and the flops are LVT. A project script counts SLVT
+cells against the limit of 35% of all cells.
+
+Insertion delay is limited to 350 ps at SS from each fast clock's pin to every
+flop and macro clock pin, controller included, and skew to 80 ps. The budget
+below applies to both fast domains in all modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Budget
+     - Limit
+     - Margin
+   * - Controller (gate, OR and select cells)
+     - 90 ps
+     -
+     -
+   * - Tree (trunk, branches, leaves)
+     - 240 ps
+     -
+     -
+   * - Insertion delay
+     - 330 ps
+     - 350 ps
+     - 20 ps
+   * - Skew
+     - 60 ps
+     - 80 ps
+     - 20 ps
+
+The controller's longest path is the capture path through a gate, the OR and the
+select cell. In LVT the gate and the select alone take about 112 ps, which is
+why the controller's cells are SLVT. In functional mode the clock passes the
+select cell alone. The farthest core sink is about 330 um of Manhattan distance
+from the clock pins at mid-height of the west edge (248.6 + 155.3 / 2 um), and
+the tree budget allows about 0.73 ps per um. The budget is measured on a trial
+placement before the outline is locked. The flow reports insertion delay per
+domain to every flop and macro clock pin, for the chip's clock owner.
+
+--------
+11 Scan
+--------
+
+Every flop but the controllers' is a scan flop. Flops are swapped for scan flops
+after the floorplan and stitched by location after global placement. The chains
+are split by domain as below, and all chains shift on ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Domain
+     - Flops per chain, at most
+     - Flops in the domain, at most
+   * - 0 to 23
+     - core
+     - 600
+     - 14,400
+   * - 24 to 27
+     - fabric
+     - 600
+     - 2,400
+   * - 28 to 31
+     - ring
+     - 600
+     - 2,400
+
+No chain mixes domains. No chain ends on a synchronizer's first stage. The
+settling time of that flop sets the synchronizer's reliability, and the end of a
+chain drives the ``scan_out`` port, a far larger load than the next stage. If
+the first synthesis gives a domain more flops than its chains hold, chains move
+to it from a domain with room to spare, and the 32 ports stay. A full load takes
+600 cycles of ``scan_clk``, 6 us.
+
+The controllers' flops (the trigger toggle, the two synchronizers and the
+sequencer) are the only flops left off the chains. They make the test clocks,
+and scanning them would let shift data change the clock that shifts it. Shift
+clears the toggle and holds the sequencer idle, and they reach a known state in
+the first shift cycles. The controller testbench covers them.
+
+``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low, and
+the flow lists the stitched logic as inserted. ``scan_en`` drives the scan
+enable of all scan flops through a buffer tree that the flow builds after
+stitching. Functional clock gates, where the RTL has any, take ``scan_en`` on
+their test enable. The controllers' gates do not, because their enables are the
+test clocks themselves.
+
+----------------------
+12 Integration Notes
+----------------------
+
+The AXI4 fields that are constant in this block are not ports. The chip ties
+them to the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Field
+     - Value
+     - Meaning
+   * - ARSIZE, AWSIZE
+     - 3'b100
+     - 16 bytes
+   * - ARBURST, AWBURST
+     - 2'b01
+     - INCR
+   * - ARID, AWID
+     - 0
+     - One ID, responses in order
+   * - WSTRB
+     - 16'hFFFF
+     - All bytes written
+   * - ARCACHE, AWCACHE
+     - 4'b0011
+     - Normal, non-cacheable, bufferable
+   * - ARPROT, AWPROT
+     - 3'b000
+     - Data, secure, unprivileged
+   * - ARLOCK, AWLOCK
+     - 0
+     - Normal access
+   * - ARQOS, AWQOS
+     - 4'b0000
+     - No priority
+   * - ARREGION, AWREGION, where the port has them
+     - 4'b0000
+     - One region
+
+The notes below bind the chip around the block.
+
+* ``core_rst_n`` must also reset the eight decode pipes, because the core
+  cannot end their payloads or take their pixels while it is held.
+* ``fab_rst_n`` is ARESETn of the NoC port as well, and resets both ends.
+* The reset pins meet the minimum lengths of section 5.3.
+* The ring node's ID is the parameter ``RING_NODE`` (default 8'h54), set by the
+  chip's ring owner at instantiation.
+* ``ring_in_ready`` (output) and ``ring_out_ready`` (input) are added to the
+  ring ports and must be agreed with the chip's ring owner. Both neighbours must
+  honour them. ``ring_in_ready`` is low while the node is held in reset.
+* The pipes' link registers sit at the end of clock trees of about 350 ps, and
+  the chip's clock owner balances them against this block's insertion delay
+  report.
+* The IR-drop limit of section 9 is given whole to this block, because the
+  pads stand on its M9 straps. If the chip's grid adds drop between the bumps
+  and the block, the limit must be shared out between the two levels.
+* The test protocol of section 4.3 holds ``scan_clk`` low for one period after
+  each capture trigger.
