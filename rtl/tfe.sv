@@ -701,6 +701,7 @@ module tfe #(
     .clk               (core_gclk),
     .rst               (core_rst),
     .abort             (abort),
+    .table_busy        (table_busy),
     .start_viewport    (start_viewport),
     .tile_count        (tile_count),
     .tile_count_valid  (tile_count_valid),

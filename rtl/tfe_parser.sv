@@ -149,8 +149,15 @@ module tfe_parser (
   end
 
   always_ff @(posedge clk) begin
+    if (rst | start) begin
+      tile_count <= '0;
+    end else if (header_in) begin
+      tile_count <= header_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (header_in) begin
-      tile_count   <= header_count;
       entries_left <= header_count;
       beats_left   <= 11'((12'(header_count) + 12'd1) >> 1);
     end else begin

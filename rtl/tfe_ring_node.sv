@@ -163,6 +163,7 @@ module tfe_ring_node #(
   logic        shown_complete;
   logic        shown_table_done;
   logic [10:0] shown_done_count;
+  logic [10:0] shown_tile_count;
   logic [7:0]  status_bits;
 
   // Core side
@@ -252,7 +253,7 @@ module tfe_ring_node #(
       REG_TILE_SIZE:       read_data = {4'd0, tile_height_q, tile_width_q, 4'd0};
       REG_CANVAS_COLUMNS:  read_data = {21'd0, canvas_columns_q};
       REG_DONE_COUNT:      read_data = {21'd0, shown_done_count};
-      REG_TILE_COUNT:      read_data = {21'd0, core_q.tile_count};
+      REG_TILE_COUNT:      read_data = {21'd0, shown_tile_count};
       default:             read_data = 32'd0;
     endcase
   end
@@ -413,6 +414,7 @@ module tfe_ring_node #(
   assign shown_complete = !unreported_viewport_q && core_q.canvas_complete;
   assign shown_table_done = !unreported_table_q && core_q.table_done;
   assign shown_done_count = unreported_viewport_q ? 11'd0 : core_q.done_count;
+  assign shown_tile_count = unreported_viewport_q ? 11'd0 : core_q.tile_count;
 
   // ---------------------------------------------------------------------------
   // Sticky status bits and interrupt

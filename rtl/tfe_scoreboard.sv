@@ -6,6 +6,7 @@ module tfe_scoreboard (
   input  logic        clk,
   input  logic        rst,
   input  logic        abort,
+  input  logic        table_busy,
   input  logic        start_viewport,
   input  logic [10:0] tile_count,
   input  logic        tile_count_valid,
@@ -90,7 +91,7 @@ module tfe_scoreboard (
       aborting      <= 1'b0;
       event_aborted <= 1'b0;
     end else begin
-      event_aborted <= 1'b0;
+      event_aborted <= abort & table_busy;
       if (start_viewport) begin
         viewport_busy <= 1'b1;
         aborting      <= 1'b0;
