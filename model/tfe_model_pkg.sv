@@ -91,7 +91,7 @@ package tfe_model_pkg;
     return (signature ^ {24'h0, value}) * 32'h0100_0193;
   endfunction
 
-  // A decode pipe's tile signature starts from its token and size
+  // A decode pipe's tile signature starts from its token
   function automatic logic [31:0] signature_start(logic [7:0] anchor, logic [7:0] row,
                                                   logic [7:0] column, logic cdf_reset);
     logic [31:0] signature;
@@ -202,6 +202,11 @@ package tfe_model_pkg;
     function logic [31:0] key();
       return token_key(anchor, row, column, cdf_reset);
     endfunction
+
+    // Beats that hold the payload, which may wrap past the top of the address space
+    function int beats();
+      return (int'(payload_address[3:0]) + size - 1) / 16 + 1;
+    endfunction
   endclass
 
   // ==========================================================================
@@ -220,17 +225,20 @@ package tfe_model_pkg;
     int          tile_count;
     tfe_tile     tiles[$];
     int          by_token[logic [31:0]];
-    bit          unique_tokens;
 
     // Checking state kept beside the expectation
     int          canvas_writes[logic [35:0]];
     bit          dispatched[int];
-    int          list_reads;
+    int          last_pixel_index[int];
+    int          list_reads         = 0;
+    bit          header_seen        = 0;
+    longint      read_beats_base    = 0;
+    realtime     complete_time      = 0;
     int          beats_acknowledged[int];
-    int          tiles_acknowledged;
-    int          beats_written;
-    bit          aborted;
-    bit          closed;
+    int          tiles_acknowledged = 0;
+    int          beats_written      = 0;
+    bit          aborted            = 0;
+    bit          closed             = 0;
 
     function int beats_per_tile();
       return tile_width * tile_height / 16;
@@ -315,6 +323,15 @@ package tfe_model_pkg;
     function bit complete();
       return tiles_acknowledged == tile_count;
     endfunction
+
+    // Beats a viewport reads: the list, then exactly the beats of each payload
+    function longint read_beats();
+      longint beats;
+      beats = 1 + (tile_count + 1) / 2;
+      foreach (tiles[n])
+        beats += tiles[n].beats();
+      return beats;
+    endfunction
   endclass
 
   // ==========================================================================
@@ -325,15 +342,12 @@ package tfe_model_pkg;
     tfe_memory   memory;
     logic [31:0] registers[64];
     logic [31:0] offsets[1024];
-    bit          offset_written[1024];
     int          viewports_started;
 
     function new();
       memory = new();
       reset_registers();
       viewports_started = 0;
-      foreach (offset_written[i])
-        offset_written[i] = 0;
     endfunction
 
     // Ring reset returns every register to zero
@@ -375,17 +389,10 @@ package tfe_model_pkg;
                 memory.read_byte(table_address + 40'(4*i + 2)),
                 memory.read_byte(table_address + 40'(4*i + 1)),
                 memory.read_byte(table_address + 40'(4*i))};
-        if (first + i < 1024) begin
-          offsets[first + i]        = offset;
-          offset_written[first + i] = 1;
-        end
+        if (first + i < 1024)
+          offsets[first + i] = offset;
         offset = offset + {15'h0, word[16:0]};
       end
-    endfunction
-
-    // Number of table beats that a load reads
-    function int table_beats();
-      return (int'(registers[REG_TABLE_COUNT[7:2]][10:0]) + 3) / 4;
     endfunction
 
     // Viewport start: capture configuration, parse the list
@@ -406,7 +413,7 @@ package tfe_model_pkg;
       viewport.canvas_columns = int'(registers[REG_CANVAS_COLUMNS[7:2]][10:0]);
       beat = memory.read_beat(viewport.list_address[39:4]);
       viewport.tile_count     = int'(beat[10:0]);
-      viewport.unique_tokens  = 1;
+      viewport.read_beats_base = -1;
       for (int n = 0; n < viewport.tile_count; n++) begin
         beat = memory.read_beat(viewport.list_address[39:4] + 36'(1 + n / 2));
         raw  = beat[(n % 2) * 64 +: 64];
@@ -418,8 +425,6 @@ package tfe_model_pkg;
         tile.signature       = signature_start(tile.anchor, tile.row, tile.column, tile.cdf_reset);
         for (int i = 0; i < tile.size; i++)
           tile.signature = signature_step(tile.signature, memory.read_byte(tile.payload_address + 40'(i)));
-        if (viewport.by_token.exists(tile.key()))
-          viewport.unique_tokens = 0;
         viewport.by_token[tile.key()] = n;
         viewport.tiles.push_back(tile);
       end
