@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tfe #(
-  parameter int CONTEXT_DEPTH = 4
+  parameter int CONTEXT_DEPTH = 2
 ) (
   // clocks and resets
   input  logic         core_clk,
