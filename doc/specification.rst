@@ -22,7 +22,7 @@ cycle. A gather beat is any beat that the core takes from the read-return FIFO,
 whether it carries payload, tile list or size table.
 
 The parameter ``CONTEXT_DEPTH`` sets the depth of each pipe's tile context
-queue. It may be 2 to 6 (default 4), moves the cell area more than any other
+queue. It may be 2 to 6 (default 2), moves the cell area more than any other
 choice, and changes no rate.
 
 1.1 Units
@@ -651,8 +651,9 @@ full.
 Utilization counts the standard-cell area of the placed scan netlist (after the
 scan swap and the taps) plus the macro area, over the core area. The outline
 starts at 53% utilization with an aspect ratio of 1.6:1 (east-west). The
-figures below rest on an estimate of the cell area at ``CONTEXT_DEPTH`` 4. The
-first synthesis replaces it, and the outline is locked at RTL freeze.
+plan's estimate of the cell area is replaced below by the first synthesis at
+``CONTEXT_DEPTH`` 2 (run record *Trial netlist and placement*), and the
+outline is locked at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -662,20 +663,46 @@ first synthesis replaces it, and the outline is locked at RTL freeze.
      - Value
    * - Macro area
      - 13,764 um2
-   * - Standard-cell area, estimate
+   * - Standard-cell area, plan estimate
      - 6,700 um2
-   * - **Standard-cell area, first synthesis (placed scan netlist)**
-     - **Not yet synthesized. This row takes the first synthesis's figure and
-       replaces the estimate in the rows below.**
-   * - Core area at 53%, estimate
-     - (6,700 + 13,764) / 0.53 = 38,611 um2
-   * - Core outline at 1.6:1, estimate
-     - 248.6 x 155.3 um
+   * - Standard-cell area, first synthesis
+     - 10,075 um2
+   * - Scan swap growth and taps
+     - 1,231 um2 and 279 um2
+   * - Standard-cell area of the placed scan netlist
+     - 11,501 um2
+   * - Core area at 53%
+     - (11,501 + 13,764) / 0.53 = 47,822 um2
+   * - Core outline at 1.6:1
+     - 277.18 x 172.53 um
+   * - Die outline (1.08 um margin)
+     - 279.34 x 174.69 um
 
-The context queues hold 131 bits per entry. At about 0.5 um2 per flop with its
-logic, each step of two entries across the eight pipes changes the cell area by
-about 1,050 um2. In the outline above, depth 2 gives about 50.3% and depth 6
-about 55.7%.
+The first synthesis gave the cell counts below for each ``CONTEXT_DEPTH``.
+Depth 2 comes nearest the planned 50,000 cells and is the default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Depth
+     - Cells
+     - Registers
+   * - 2
+     - 70,034
+     - 16,885
+   * - 3
+     - 73,553
+     - 18,309
+   * - 4
+     - 79,424
+     - 19,717
+   * - 5
+     - 84,175
+     - 21,141
+   * - 6
+     - 89,902
+     - 22,525
 
 8.2 Regions
 ~~~~~~~~~~~
@@ -711,8 +738,8 @@ edge).
 
   c = (W - 14.04 - 8 x 16.72 - 5 x 2.16) / 4
 
-At the estimated W of 248.6 um this gives c = 22.5 um, of which 18.2 um between
-the two halos holds cells. A channel is 84 um long and offers about
+At the first synthesis's outline the floorplan gives c = 27.97 um, of which
+23.7 um between the two halos holds cells. A channel is 84 um long and offers about
 1,530 um2.
 
 Each channel holds, for its two pipes, the buffer read control, the lane-select
@@ -757,9 +784,8 @@ shared channel.
      - Two pairs west of the read-return pair, top edge one halo below the
        north edge, each pair facing a 15.12 um channel
 
-The buffers' lower left corners lie at y = 14.31 um. Pair k starts at
-x = 16.20 + k x (2 x 16.72 + c + 2.16) um. The positions at the estimated
-outline are given below.
+The buffers' lower left corners lie at y = 13.25 um, and their x positions in
+the placed design (run record *Trial netlist and placement*) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -774,15 +800,15 @@ outline are given below.
      - 5
      - 6
      - 7
-   * - x (um), estimate
-     - 16.20
-     - 55.41
-     - 74.29
-     - 113.50
-     - 132.38
-     - 171.59
-     - 190.47
-     - 229.68
+   * - x (um)
+     - 17.28
+     - 61.99
+     - 83.00
+     - 127.71
+     - 148.77
+     - 193.43
+     - 214.49
+     - 259.15
 
 8.5 Pins
 ~~~~~~~~
@@ -956,9 +982,9 @@ below applies to both fast domains in all modes.
 The controller's longest path is the capture path through a gate, the OR and the
 select cell. In LVT the gate and the select alone take about 112 ps, which is
 why the controller's cells are SLVT. In functional mode the clock passes the
-select cell alone. The farthest core sink is about 330 um of Manhattan distance
-from the clock pins at mid-height of the west edge (248.6 + 155.3 / 2 um), and
-the tree budget allows about 0.73 ps per um. The budget is measured on a trial
+select cell alone. The farthest core sink is about 363 um of Manhattan distance
+from the clock pins at mid-height of the west edge (277.2 + 172.5 / 2 um), and
+the tree budget allows about 0.66 ps per um. The budget is measured on a trial
 placement before the outline is locked. The flow reports insertion delay per
 domain to every flop and macro clock pin, for the chip's clock owner.
 
@@ -978,25 +1004,27 @@ are split by domain as below, and all chains shift on ``scan_clk``.
      - Domain
      - Flops per chain, at most
      - Flops in the domain, at most
-   * - 0 to 23
+   * - 0 to 27
      - core
      - 600
-     - 14,400
-   * - 24 to 27
+     - 16,800
+   * - 28 to 30
      - fabric
      - 600
-     - 2,400
-   * - 28 to 31
+     - 1,800
+   * - 31
      - ring
      - 600
-     - 2,400
+     - 600
 
-No chain mixes domains. No chain ends on a synchronizer's first stage. The
-settling time of that flop sets the synchronizer's reliability, and the end of a
-chain drives the ``scan_out`` port, a far larger load than the next stage. If
-the first synthesis gives a domain more flops than its chains hold, chains move
-to it from a domain with room to spare, and the 32 ports stay. A full load takes
-600 cycles of ``scan_clk``, 6 us.
+The plan's split of 24 core, 4 fabric and 4 ring chains could not hold the
+first synthesis's 15,070 core flops at depth 2 in chains of 600, so chains
+moved to the core from the fabric (1,332 flops) and the ring (472 flops), and
+the 32 ports stayed. The placed chains hold 538 or 539 core, 444 fabric and 472
+ring flops. No chain mixes domains. No chain ends on a synchronizer's first
+stage. The settling time of that flop sets the synchronizer's reliability, and
+the end of a chain drives the ``scan_out`` port, a far larger load than the
+next stage. A full load takes 600 cycles of ``scan_clk``, 6 us.
 
 The controllers' flops (the trigger toggle, the two synchronizers and the
 sequencer) are the only flops left off the chains. They make the test clocks,
