@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. runs.rst  Table of flow runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run below decided something, and its record in this folder gives the
+reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
+100 C) in the functional and capture modes, which gave the same figures, with
+5% derates and the specification's uncertainty. Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 8 8 8 8 18
+
+   * - Run
+     - Depth
+     - Stage reached
+     - WNS core / fabric (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial-d4
+     - 4
+     - placement
+     - +105.6 / +112.8
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 52,428 (289.39 x 181.17)
+   * - trial-d2
+     - 2
+     - placement
+     - +113.2 / +116.5
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 48,798 (279.34 x 174.69)
+
+Records:
+
+* *Trial netlist and placement* (``trial-netlist.rst``): trial-d4 and
+  trial-d2.
