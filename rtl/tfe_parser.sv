@@ -47,6 +47,9 @@ module tfe_parser (
   // and size make 51 bits, two entries to a buffer beat.
   localparam int ENTRY_BITS = 51;
 
+  // Two four-beat bursts in flight keep full rate over a long read latency
+  localparam int LIST_BEATS = 8;
+
   // --------------------------------------------------------------------------
   // Viewport state
   // --------------------------------------------------------------------------
@@ -68,7 +71,7 @@ module tfe_parser (
   logic [35:0] next_beat;
   logic        request_valid;
   logic [2:0]  request_beats;
-  logic [2:0]  reserved;
+  logic [3:0]  reserved;
   logic [2:0]  boundary_beats;
   logic [2:0]  burst_beats;
   logic        burst_fits;
@@ -78,7 +81,7 @@ module tfe_parser (
   // burst size limits
   assign boundary_beats = (next_beat[7:2] == 6'h3f) ? (3'd4 - {1'b0, next_beat[1:0]}) : 3'd4;
   assign burst_beats    = (beats_left < {8'd0, boundary_beats}) ? beats_left[2:0] : boundary_beats;
-  assign burst_fits     = ({1'b0, reserved} + {1'b0, burst_beats}) <= 4'd4;
+  assign burst_fits     = ({1'b0, reserved} + {2'b00, burst_beats}) <= 5'(LIST_BEATS);
 
   assign request_load  = active & !header_wait & !request_valid & (beats_left != '0) & burst_fits;
   assign request_taken = request_valid & list_req_ready;
@@ -114,7 +117,7 @@ module tfe_parser (
     if (rst | abort) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + (request_load ? burst_beats : 3'd0) - {2'd0, beat_done};
+      reserved <= reserved + (request_load ? {1'b0, burst_beats} : 4'd0) - {3'd0, beat_done};
     end
   end
 
@@ -174,10 +177,10 @@ module tfe_parser (
   // List buffer
   // --------------------------------------------------------------------------
 
-  logic [2*ENTRY_BITS-1:0] buffer [4];
-  logic [1:0]              write_ptr;
-  logic [1:0]              read_ptr;
-  logic [2:0]              fill;
+  logic [2*ENTRY_BITS-1:0] buffer [LIST_BEATS];
+  logic [2:0]              write_ptr;
+  logic [2:0]              read_ptr;
+  logic [3:0]              fill;
   logic                    half;
   logic [ENTRY_BITS-1:0]   head;
 
@@ -200,9 +203,9 @@ module tfe_parser (
       fill      <= '0;
       half      <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + {1'b0, beat_in};
-      read_ptr  <= read_ptr + {1'b0, beat_done};
-      fill      <= fill + {2'd0, beat_in} - {2'd0, beat_done};
+      write_ptr <= write_ptr + {2'd0, beat_in};
+      read_ptr  <= read_ptr + {2'd0, beat_done};
+      fill      <= fill + {3'd0, beat_in} - {3'd0, beat_done};
       if (emit) begin
         half <= !beat_done;
       end
