@@ -159,7 +159,7 @@ module tfe_axi_read (
       error_gap         <= '0;
       read_error_toggle <= 1'b0;
     end else begin
-      error_q <= beat & (axi_rresp != 2'b00) & !core_flush;
+      error_q <= beat & axi_rresp[1] & !core_flush;
       if (error_fire) begin
         error_pending     <= 1'b0;
         error_gap         <= 2'd3;

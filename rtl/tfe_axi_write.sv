@@ -138,7 +138,7 @@ module tfe_axi_write (
   logic                   response_error;
 
   assign response_last  = response & last_marks[mark_read];
-  assign response_error = axi_bresp != 2'b00;
+  assign response_error = axi_bresp[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
