@@ -82,7 +82,7 @@
       "+test=reset_fabric +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_all +seed=11",
-      "+test=stalls +seed=12"
+      "+test=long_latency +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,9 +8,12 @@ module tfe_tb;
   import tfe_model_pkg::*;
 
   localparam int PIPES              = 8;
-  localparam int CONTEXT_DEPTH      = 4;
+  localparam int CONTEXT_DEPTH      = 2;
   localparam int GATHER_BOUND_TILES = 112;
   localparam int CANVAS_BOUND_TILES = 144;
+
+  // Full rate holds up to 63 bursts of 16 beats, less the fixed part of the round trip
+  localparam int SUPPORTED_LATENCY_CYCLES = 750;
 
   // ==========================================================================
   // Memory layout
@@ -41,11 +44,15 @@ module tfe_tb;
   string test_name;
   int    seed;
 
+  // A build of the design at another depth passes its depth here
+  int    context_depth = CONTEXT_DEPTH;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("context_depth=%d", context_depth));
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", core_period));
     $timeformat(-9, 3, " ns", 0);
@@ -198,6 +205,9 @@ module tfe_tb;
   int b_valid_pct     = 100;
   int read_error_pct  = 0;
   int write_error_pct = 0;
+  int read_error_budget  = -1;
+  int write_error_budget = -1;
+  int exokay_pct         = 0;
   int tok_ready_pct   = 100;
   int pay_ready_pct   = 100;
   int pix_valid_pct   = 100;
@@ -423,7 +433,7 @@ module tfe_tb;
     token_ready   = chance(tok_ready_pct) || core_release_age <= 3;
     payload_ready = (chance(pay_ready_pct) && core_cycle >= pipe_pause_until[p]) || core_release_age <= 3;
 
-    if (pipe_tok_valid[p] && pipe_outstanding[p] >= CONTEXT_DEPTH)
+    if (pipe_tok_valid[p] && pipe_outstanding[p] >= context_depth)
       fail($sformatf("pipe %0d: token offered with %0d tiles outstanding", p, pipe_outstanding[p]));
 
     // Latency measurement holds ready until released
@@ -559,6 +569,7 @@ module tfe_tb;
   bit            b_holding = 0;
   longint        read_errors_sent = 0;
   longint        write_errors_sent = 0;
+  longint        errors_at_clear = 0;
   event          read_beat_event;
   int            fabric_reset_age = 0;
   int            fabric_release_age = 0;
@@ -572,6 +583,17 @@ module tfe_tb;
   logic [7:0]    ar_previous_len = '0;
   logic [39:0]   aw_previous_addr = '0;
   logic [127:0]  w_previous_data = '0;
+
+  // SLVERR or DECERR at the error rate, else EXOKAY or OKAY. A negative
+  // budget sends errors at their rate without limit.
+  function automatic logic [1:0] response_code(int error_pct, ref int budget);
+    if (budget != 0 && chance(error_pct)) begin
+      if (budget > 0)
+        budget--;
+      return chance(50) ? 2'b10 : 2'b11;
+    end
+    return chance(exokay_pct) ? 2'b01 : 2'b00;
+  endfunction
 
   function automatic void accept_read(logic [39:0] address, logic [7:0] length);
     read_burst burst;
@@ -620,8 +642,8 @@ module tfe_tb;
     response.viewport    = viewport;
     response.number      = -1;
     response.ready_cycle = fabric_cycle + write_latency;
-    response.resp        = chance(write_error_pct) ? 2'b10 : 2'b00;
-    if (response.resp != 2'b00)
+    response.resp        = response_code(write_error_pct, write_error_budget);
+    if (response.resp[1])
       write_errors_sent++;
     write_beats_total++;
     if (viewport == null) begin
@@ -725,8 +747,8 @@ module tfe_tb;
         burst      = read_queue[0];
         axi_rdata  = model.memory.read_beat(burst.beat_address + 36'(burst.issued));
         axi_rlast  = burst.issued == burst.beats - 1;
-        axi_rresp  = chance(read_error_pct) ? 2'b10 : 2'b00;
-        if (axi_rresp != 2'b00)
+        axi_rresp  = response_code(read_error_pct, read_error_budget);
+        if (axi_rresp[1])
           read_errors_sent++;
         r_holding  = 1;
       end
@@ -1028,12 +1050,25 @@ module tfe_tb;
     // Table loads
     // ==========================================================================
 
+    // Writes in a random order, waiting for the last response
+    task automatic write_registers(logic [7:0] offsets[$], logic [31:0] values[$]);
+      int          order[$];
+      int          tag;
+      logic [31:0] echo;
+      bit          ok;
+      foreach (offsets[i])
+        order.push_back(i);
+      order.shuffle();
+      foreach (order[i])
+        tag = ring_post(1, offsets[order[i]], values[order[i]]);
+      ring_wait(tag, echo, ok);
+      if (!ok)
+        fail("register write lost");
+    endtask
+
     task automatic write_table_registers(logic [39:0] table_address, int first, int count, logic [31:0] offset);
-      void'(ring_post(1, REG_TABLE_ADDR_LO, table_address[31:0]));
-      void'(ring_post(1, REG_TABLE_ADDR_HI, {24'h0, table_address[39:32]}));
-      void'(ring_post(1, REG_TABLE_FIRST, 32'(first)));
-      void'(ring_post(1, REG_TABLE_COUNT, 32'(count)));
-      ring_write(REG_TABLE_OFFSET, offset);
+      write_registers('{REG_TABLE_ADDR_LO, REG_TABLE_ADDR_HI, REG_TABLE_FIRST, REG_TABLE_COUNT, REG_TABLE_OFFSET},
+                      '{table_address[31:0], {24'h0, table_address[39:32]}, 32'(first), 32'(count), offset});
     endtask
 
     function automatic logic [39:0] place_sizes(int sizes[$]);
@@ -1055,6 +1090,7 @@ module tfe_tb;
       logic [31:0] echo;
       bit          ok;
       void'(ring_post(1, REG_STATUS, STATUS_STICKY));
+      errors_at_clear = read_errors_sent + write_errors_sent;
       void'(ring_post(1, REG_CONTROL, 32'h2));
       status_tag = ring_post(0, REG_STATUS, 0);
       reads_forbidden = 0;
@@ -1163,15 +1199,11 @@ module tfe_tb;
       canvas_base  = canvas_next + {28'h0, 8'($urandom), 4'h0};
       canvas_next  = {canvas_base[39:12] + 28'(longint'(rows) * tile_height * pitch / 4096 + 2), 12'h0};
 
-      void'(ring_post(1, REG_LIST_ADDR_LO, list_address[31:0]));
-      void'(ring_post(1, REG_LIST_ADDR_HI, {24'h0, list_address[39:32]}));
-      void'(ring_post(1, REG_PAYLOAD_LO, payload_base[31:0]));
-      void'(ring_post(1, REG_PAYLOAD_HI, {24'h0, payload_base[39:32]}));
-      void'(ring_post(1, REG_CANVAS_LO, canvas_base[31:0]));
-      void'(ring_post(1, REG_CANVAS_HI, {24'h0, canvas_base[39:32]}));
-      void'(ring_post(1, REG_CANVAS_PITCH, 32'(pitch)));
-      void'(ring_post(1, REG_TILE_SIZE, {4'h0, 12'(tile_height), 16'(tile_width)}));
-      ring_write(REG_CANVAS_COLUMNS, 32'(columns));
+      write_registers('{REG_LIST_ADDR_LO, REG_LIST_ADDR_HI, REG_PAYLOAD_LO, REG_PAYLOAD_HI, REG_CANVAS_LO,
+                        REG_CANVAS_HI, REG_CANVAS_PITCH, REG_TILE_SIZE, REG_CANVAS_COLUMNS},
+                      '{list_address[31:0], {24'h0, list_address[39:32]}, payload_base[31:0],
+                        {24'h0, payload_base[39:32]}, canvas_base[31:0], {24'h0, canvas_base[39:32]}, 32'(pitch),
+                        {4'h0, 12'(tile_height), 16'(tile_width)}, 32'(columns)});
     endtask
 
     // Capture the viewport as the design will, before its start is sent
@@ -1204,6 +1236,7 @@ module tfe_tb;
       bit          counts_ok;
       viewport = capture_viewport();
       void'(ring_post(1, REG_STATUS, STATUS_STICKY));
+      errors_at_clear = read_errors_sent + write_errors_sent;
       void'(ring_post(1, REG_CONTROL, 32'h1));
       status_tag = ring_post(0, REG_STATUS, 0);
       done_tag   = ring_post(0, REG_DONE_COUNT, 0);
@@ -1405,6 +1438,9 @@ module tfe_tb;
         fail($sformatf("still busy after a reset (status %h)", status));
       if (expect_abort && !status[STATUS_ABORTED])
         fail($sformatf("ABORTED not set by a reset of a busy job (status %h)", status));
+      if (read_errors_sent + write_errors_sent == errors_at_clear
+          && (status[STATUS_READ_ERROR] || status[STATUS_WRITE_ERROR]))
+        fail($sformatf("error bit set by a reset with no error response (status %h)", status));
       if (core) begin
         logic [31:0] done;
         logic [31:0] count;
@@ -1414,6 +1450,7 @@ module tfe_tb;
           fail($sformatf("status %h, DONE_COUNT %0d, TILE_COUNT %0d after a core reset", status, done, count));
       end
       ring_write(REG_STATUS, STATUS_STICKY);
+      errors_at_clear = read_errors_sent + write_errors_sent;
       foreach (viewports[v])
         if (viewports[v].aborted)
           viewports[v].closed = 1;
@@ -1450,8 +1487,8 @@ module tfe_tb;
       ring_write(REG_IRQ_ENABLE, 32'h04);
     endtask
 
-    // Sustained rate, payload latency and the activity for power
-    task automatic test_workload();
+    // Gather-bound tiles first, then canvas-bound ones, each rate over the middle 80% of its part
+    task automatic rate_viewport(output real gather_rate, output real canvas_rate);
       tfe_viewport viewport;
       bit          accepted;
       int          sizes[$];
@@ -1460,10 +1497,7 @@ module tfe_tb;
       longint      gather_bound_beats;
       longint      canvas_bound_beats;
       longint      canvas_skipped;
-      real         gather_rate;
-      real         canvas_rate;
 
-      // Tiles that need more gather than canvas beats come first, then the reverse
       for (int i = 0; i < 1024; i++)
         sizes.push_back(i < 512 ? random_range(1200, 1400) : random_range(500, 700));
       load_table(0, sizes, $urandom);
@@ -1481,12 +1515,20 @@ module tfe_tb;
       canvas_bound_beats = longint'(CANVAS_BOUND_TILES) * viewport.beats_per_tile();
       wait_viewport(viewport);
       trace_on = 0;
-
-      // Each rate over the middle 80% of the part that it bounds
       gather_rate = steady_rate(gather_trace, gather_base + gather_bound_beats / 10,
                                 gather_base + gather_bound_beats * 9 / 10);
       canvas_rate = steady_rate(canvas_trace, canvas_base + canvas_skipped + canvas_bound_beats / 10,
                                 canvas_base + canvas_skipped + canvas_bound_beats * 9 / 10);
+    endtask
+
+    // Sustained rate, payload latency and the activity for power
+    task automatic test_workload();
+      tfe_viewport viewport;
+      bit          accepted;
+      real         gather_rate;
+      real         canvas_rate;
+
+      rate_viewport(gather_rate, canvas_rate);
       $display("FIGURE gather_beats_per_cycle %0.3f", gather_rate);
       $display("FIGURE canvas_beats_per_cycle %0.3f", canvas_rate);
       if (gather_rate < 0.99)
@@ -1517,6 +1559,20 @@ module tfe_tb;
         fail("no payload latency sample");
       if (latency_worst > 5)
         fail($sformatf("payload latency of %0d core cycles", latency_worst));
+    endtask
+
+    // The workload's traffic with the memory at the supported read latency
+    task automatic test_long_latency();
+      real gather_rate;
+      real canvas_rate;
+      memory_latency = int'($floor(SUPPORTED_LATENCY_CYCLES * core_period / fabric_period));
+      $display("memory read latency %0d fabric cycles", memory_latency);
+      rate_viewport(gather_rate, canvas_rate);
+      $display("canvas rate at this latency %0.3f beats per core cycle", canvas_rate);
+      $display("FIGURE gather_beats_per_cycle_long_latency %0.3f", gather_rate);
+      if (gather_rate < 0.98)
+        fail($sformatf("gather rate %0.3f beats per core cycle at a read latency of %0d core cycles", gather_rate,
+                       SUPPORTED_LATENCY_CYCLES));
     endtask
 
     // Beats per core cycle between two beat counts
@@ -1607,8 +1663,9 @@ module tfe_tb;
         fail($sformatf("READ_ERROR not set by a table load with error responses (status %h)", status));
       ring_write(REG_STATUS, STATUS_STICKY);
 
-      // Clean again
+      // Clean again, with EXOKAY taken as success
       read_error_pct = 0;
+      exokay_pct     = 20;
       ring_write(REG_IRQ_ENABLE, 32'h04);
       prepare_viewport(40, 16, 4, 5);
       start_viewport(viewport, accepted, 0);
@@ -1621,10 +1678,11 @@ module tfe_tb;
       offsets = '{REG_IRQ_ENABLE, REG_LIST_ADDR_LO, REG_LIST_ADDR_HI, REG_TABLE_ADDR_LO, REG_TABLE_ADDR_HI,
                   REG_TABLE_FIRST, REG_TABLE_COUNT, REG_TABLE_OFFSET, REG_PAYLOAD_LO, REG_PAYLOAD_HI,
                   REG_CANVAS_LO, REG_CANVAS_HI, REG_CANVAS_PITCH, REG_TILE_SIZE, REG_CANVAS_COLUMNS};
-      foreach (offsets[i])
+      offsets.shuffle();
+      foreach (offsets[i]) begin
         void'(ring_post(1, offsets[i] | 8'($urandom_range(3)), $urandom));
-      foreach (offsets[i])
         void'(ring_post(0, offsets[i] | 8'($urandom_range(3)), 0));
+      end
       for (int offset = 'h50; offset < 'h100; offset += 4)
         if (chance(25)) begin
           void'(ring_post(1, 8'(offset), $urandom));
@@ -1636,6 +1694,9 @@ module tfe_tb;
       void'(ring_post(1, REG_STATUS, 32'h0F));
       void'(ring_post(1, REG_DONE_COUNT, $urandom));
       void'(ring_post(1, REG_TILE_COUNT, $urandom));
+      offsets.shuffle();
+      foreach (offsets[i])
+        void'(ring_post(0, offsets[i], 0));
       wait_ring_idle();
       ring_read(REG_DONE_COUNT, value);
       if (value != 32'h0)
@@ -1657,6 +1718,8 @@ module tfe_tb;
       logic [39:0] table_address;
       int          sizes[$];
 
+      // The tester clock runs unrelated to ring_clk in functional mode
+      scan_period     = 7.3;
       passthrough_pct = 30;
       ring_in_pct     = 70;
       ring_out_pct    = 50;
@@ -1748,6 +1811,13 @@ module tfe_tb;
       run_viewport(1, 64, 3, 1);
       run_viewport(1024, 16, 2, 32);
 
+      // One canvas beat per tile and slow write responses fill the completion queue
+      write_latency = 60;
+      b_valid_pct   = 50;
+      run_viewport(200, 16, 1, 20);
+      write_latency = 6;
+      b_valid_pct   = 100;
+
       // More tiles than contexts while some pipes stall for long stretches
       pay_ready_pct = 50;
       prepare_viewport(60, 16, 2, 6);
@@ -1836,16 +1906,41 @@ module tfe_tb;
     endtask
 
     // One reset in mid-viewport, triggered by a transfer, then recovery
+    // Triggers: 0 a read beat, 1 a pixel beat, 2 none, 3 the read-return FIFO full, 4 canvas writes stalled
     task automatic reset_in_viewport(bit core, bit fabric, bit ring, int trigger, int delay);
       tfe_viewport viewport;
       bit          accepted;
       bit          busy_at_reset;
-      prepare_viewport(random_range(24, 48), 16, 2, 8);
+      int          waited;
+      int          saved_aw_ready;
+      int          saved_w_ready;
+      if (trigger == 3)
+        prepare_viewport(random_range(24, 48), 16, 2, 8, 4000);
+      else if (trigger == 4)
+        prepare_viewport(random_range(24, 48), 32, 8, 8, 64);
+      else
+        prepare_viewport(random_range(24, 48), 16, 2, 8);
       start_viewport(viewport, accepted, 0);
-      wait_read_beats(random_range(16, 120));
+      wait_read_beats(random_range(16, trigger == 4 ? 40 : 120));
+      saved_aw_ready = aw_ready_pct;
+      saved_w_ready  = w_ready_pct;
       case (trigger)
         0: @(read_beat_event);
         1: @(pixel_beat_event);
+        3: begin
+          waited = 0;
+          while (axi_rready && waited < 20000) begin
+            @(negedge fab_clk);
+            waited++;
+          end
+          if (waited >= 20000)
+            fail("read-return FIFO never full before the reset");
+        end
+        4: begin
+          aw_ready_pct = 0;
+          w_ready_pct  = 0;
+          repeat (200) @(negedge fab_clk);
+        end
         default: ;
       endcase
       if (core)
@@ -1856,6 +1951,8 @@ module tfe_tb;
         repeat (delay) @(negedge ring_clk);
       busy_at_reset = !viewport.complete();
       pulse_resets(core, fabric, ring);
+      aw_ready_pct = saved_aw_ready;
+      w_ready_pct  = saved_w_ready;
       if (ring && !core && !fabric) begin
         recover(0, 0, 1, 0);
         wait_viewport(viewport);
@@ -1898,6 +1995,12 @@ module tfe_tb;
       for (int delay = 0; delay < 4; delay++)
         reset_in_viewport(1, 0, 0, 1, delay);
 
+      // Resets while the read-return FIFO is full and axi_rready is low
+      pay_ready_pct = 100;
+      for (int delay = 0; delay < 3; delay++)
+        reset_in_viewport(1, 0, 0, 3, delay);
+      pay_ready_pct = 80;
+
       // A long reset, so that the drain happens while the pin is low
       core_pulse_cycles = 80;
       reset_in_viewport(1, 0, 0, 0, 2);
@@ -1936,9 +2039,30 @@ module tfe_tb;
     endtask
 
     task automatic test_reset_fabric();
+      tfe_viewport viewport;
+      bit          accepted;
       load_random_table(0, 512, 1, 3000);
+
+      // One error of each kind leaves both error toggles set, which the reset then clears
+      read_error_pct     = 100;
+      write_error_pct    = 100;
+      read_error_budget  = 1;
+      write_error_budget = 1;
+      prepare_viewport(8, 16, 2, 8);
+      start_viewport(viewport, accepted, 0);
+      wait_viewport(viewport, 32'h60, 32'hF0);
+      if (read_errors_sent != 1 || write_errors_sent != 1)
+        fail($sformatf("%0d read and %0d write errors sent, expected one each", read_errors_sent, write_errors_sent));
+      read_error_pct     = 0;
+      write_error_pct    = 0;
+      read_error_budget  = -1;
+      write_error_budget = -1;
+      ring_write(REG_STATUS, STATUS_STICKY);
+
       pay_ready_pct = 60;
       reset_in_viewport(0, 1, 0, 2, random_range(0, 400));
+      for (int delay = 0; delay < 3; delay++)
+        reset_in_viewport(0, 1, 0, 4, delay);
       for (int delay = 0; delay < 6; delay++)
         reset_in_viewport(0, 1, 0, 0, delay);
       for (int delay = 0; delay < 8; delay++)
@@ -2120,6 +2244,7 @@ module tfe_tb;
     run.bring_up();
     case (test_name)
       "workload":     run.test_workload();
+      "long_latency": run.test_long_latency();
       "stalls":       run.test_stalls();
       "errors":       run.test_errors();
       "table_ring":   run.test_table_ring();
