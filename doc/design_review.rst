@@ -30,7 +30,7 @@ that covers it, and the results are recorded with the runs.
        payloads of the first tiles behind them, and the viewport deadlocks.
      - high
      - List and size-table bursts of at most four beats, each issued only when
-       the parser's four-beat list buffer or the offset table's size intake has
+       the parser's eight-beat list buffer or the offset table's size intake has
        room for it, reserved at issue. The pop never waits on a destination.
      - ``tfe_tb`` runs with more than 8 x ``CONTEXT_DEPTH`` tiles at depth 2
        and with 1,024 tiles, both completing
@@ -191,9 +191,12 @@ where these fixes changed it, and each case is covered by the reset runs of the
      - medium
      - Only destination room is reserved. ``axi_rready`` falls while the FIFO
        is full, and the request-order queue of 64 bursts is sized for the
-       supported read latency (Specification, section 7.2).
-     - ``tfe_tb`` reset runs: each reset alone with the read-return FIFO full
-       and ``axi_rready`` low, then a full viewport compared with the model
+       supported read latency (Specification, section 7.2). The parser's list
+       buffer holds two four-beat bursts.
+     - ``tfe_tb`` run long_latency: the workload's traffic at the supported
+       read latency of 750 core cycles must keep 0.98 gather beats per core
+       cycle; the reset runs with the read-return FIFO full and
+       ``axi_rready`` low
    * - 4
      - With the toggle rule of R8, a START_VIEWPORT written while
        ``core_rst_n`` is low flips the start toggle. The core, leaving reset,

@@ -124,7 +124,7 @@ A viewport or table load runs as follows.
 5. The gather issues read bursts of at most 16 beats, never across a 4 KiB
    boundary, starting at the beat that holds the tile's first byte. A burst is
    issued only when its destination has room for all of its beats, and that room
-   is reserved at issue. Destinations are a pipe buffer, the parser's four-beat
+   is reserved at issue. Destinations are a pipe buffer, the parser's eight-beat
    list buffer and the offset table's size intake, and list and size bursts are
    at most four beats long. Reads use one AXI ID and data returns in order. A
    request-order queue of 64 bursts steers each beat.
@@ -610,7 +610,8 @@ many entries as this round trip has cycles. The depths follow from that rule.
        stalls in the NoC before reassembly stalls the pipes.
 
 The gather's request-order queue holds 64 bursts and sets the supported read
-latency (section 7.2). The parser's list buffer holds four beats, each pipe
+latency (section 7.2). The parser's list buffer holds eight beats, two bursts
+of four, each pipe
 buffer 256 words of 128 bits, and each pipe's context queue ``CONTEXT_DEPTH``
 contexts.
 
@@ -630,15 +631,26 @@ and AR output flop two, the R input flop and the FIFO write two. The write
 pointer's crossing takes up to three core cycles and the pop two. Full rate
 therefore holds while L + 12 <= 63 x b core cycles.
 
-With 16-beat bursts the supported read latency is 996 core cycles (1.17 us). For
-bursts averaging b beats it is 63 x b - 12 core cycles, for example 492 core
-cycles (579 ns) for 8-beat bursts. With all pipes busy, each buffer holds its
-share of the 1,008 beats in flight (about 126 words against 256). The buffers
-therefore do not lower this figure.
+With 16-beat bursts the request-order queue allows 996 core cycles (1.17 us).
+For bursts averaging b beats it allows 63 x b - 12 core cycles.
 
-Above this latency the gather waits for a free queue entry and the rate falls
-to 64 x b / (L + 12) beats per core cycle. No data is lost or reordered, and
-the read-return FIFO cannot overflow because ``axi_rready`` falls when it is
+Two further limits bind first. Only tiles that hold a context can be fetched,
+8 x ``CONTEXT_DEPTH`` in all, so with tiles of t beats at most
+8 x ``CONTEXT_DEPTH`` x t beats are in flight. The parser keeps at most 16 list
+entries in flight, so it delivers 16 entries a round trip. With t = 82 beats
+(tiles of about 1.3 KiB, the mean of the workload run) and depth 2 both bound
+the round trip near 16 x 82 = 1,312 core cycles, less the time that a tile
+spends between its list beat and its first burst.
+
+The supported read latency is therefore stated for the workload's tiles at
+depth 2: full rate holds up to L = 750 core cycles (882 ns). The testbench's
+long-latency run measures it (run record *Supported read latency*): at 600
+core cycles the gather rate was 1.000, at 750 it was 0.994, and at 850 it was
+0.977 beats per core cycle. Smaller tiles lower the figure in proportion, and a
+larger ``CONTEXT_DEPTH`` raises the context limit but not the list limit.
+
+Above the supported latency the rate falls, and no data is lost or reordered.
+The read-return FIFO cannot overflow because ``axi_rready`` falls when it is
 full.
 
 ------------

@@ -47,3 +47,6 @@ Records:
 
 * *Trial netlist and placement* (``trial-netlist.rst``): trial-d4 and
   trial-d2.
+* *Supported read latency* (``read-latency.rst``): the testbench's
+  long-latency run, before and after the parser's list buffer grew to eight
+  beats.
