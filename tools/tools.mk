@@ -32,3 +32,14 @@ CHECK_PINNED  := taskset -c $(CHECK_CPUS)
 
 # Gate-level runs use the kit's cell models without their timing
 SIMULATE_NETLIST = $(CHECK_PINNED) $(SIMULATE) sim --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS)
+
+# RTL runs, in four states
+SIMULATE_RTL = $(CHECK_PINNED) $(SIMULATE) sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
+
+# Equivalence of a netlist and the RTL (eqcheck, reference by gatesyn ref)
+EQUIVALENCE_BUDGET ?= 3600
+EQUIVALENCE_RUN     = tools/equivalence.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) --budget $(EQUIVALENCE_BUDGET)
+
+# Commands of the layout tool that the flow scripts reach through hooks
+PLACE_ROUTE_HOOKS = tools/layout_hooks.tcl
+export PLACE_ROUTE_HOOKS

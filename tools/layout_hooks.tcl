@@ -1,0 +1,38 @@
+# ============================================================================
+# layout_hooks.tcl  laypnr commands behind the flow's layout steps
+# ============================================================================
+
+# The flow scripts call these procs where a step has no OpenROAD command.
+# Another layout tool takes a hooks file of its own (PLACE_ROUTE_HOOKS).
+
+# Estimates that foretell the extraction rules
+proc hook_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Extraction that timing reads at once
+proc hook_extract {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Preferred routing layers of a list of nets
+proc hook_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Setup and limit repair on extracted wires, with routing and extraction
+proc hook_routed_repair {rules setup_margin design_args route_args} {
+  repair_routed_timing \
+    -skip_hold \
+    -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -design_args $design_args \
+    -route_args $route_args
+}
+
+# Router markers and wiring faults of the routed design
+proc hook_route_check {report} {
+  detailed_route -check_only -output_drc $report
+  set markers [regexp -all {violation type} [exec cat $report]]
+  list $markers [check_wiring]
+}
