@@ -37,10 +37,80 @@ place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_domain.tcl
 	$(PLACE_ROUTE) -log $(BUILD_DIR)/3_place.log flow/place.tcl
 
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/cts.tcl
+	$(PLACE_ROUTE) -log $(BUILD_DIR)/4_cts.log flow/cts.tcl
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/route.tcl
+	$(PLACE_ROUTE) -log $(BUILD_DIR)/5_route.log flow/route.tcl
+
+finish: $(BUILD_DIR)/6_final.def
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.def ;
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/finish.tcl
+	$(PLACE_ROUTE) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
+
 timing: $(BUILD_DIR)/3_place.odb
 	for mode in func capture; do \
 	  REPORT_STAGE=3_place REPORT_MODE=$$mode $(PLACE_ROUTE) -log $(BUILD_DIR)/3_place.$$mode.log flow/report.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Layout stream and picture
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEF files of its technology relative to the DEF, so a
+# copy of the platform's technology is written beside it for each run
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach cell,fakeram7_256x32 fakeram_256x128 fakeregfile_128x64,$(PLATFORM)/lef/$(cell).lef)
+LAYOUT_CELLS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/layout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tfe -rd in_def=$< -rd in_files="$(LAYOUT_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/layout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/6_final.gds.log 2>&1 || { tail -20 $(BUILD_DIR)/6_final.gds.log; exit 1; }
+
+picture: $(BUILD_DIR)/6_final.png
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/6_final.png.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/6_final.png.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay for the chip's clock owner
+# ----------------------------------------------------------------------------
+
+INSERTION_STAGE ?= 6_final
+
+insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
+	@status=0; for mode in func capture; do \
+	  INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_MODE=$$mode $(PLACE_ROUTE) scripts/insertion_delay.tcl \
+	    > $(BUILD_DIR)/$(INSERTION_STAGE).insertion.$$mode.log 2>&1 || status=1; \
+	  cat $(BUILD_DIR)/$(INSERTION_STAGE).insertion.$$mode.txt; echo; \
+	done; \
+	cat $(BUILD_DIR)/$(INSERTION_STAGE).insertion.func.txt $(BUILD_DIR)/$(INSERTION_STAGE).insertion.capture.txt \
+	  > $(BUILD_DIR)/insertion_delay.txt; \
+	exit $$status
+
+# Limits far below the tree's insertion delay must fail the report
+test-insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
+	@if INSERTION_LIMIT=100 SKEW_LIMIT=5 INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_MODE=func \
+	     $(PLACE_ROUTE) scripts/insertion_delay.tcl > $(BUILD_DIR)/insertion_case.log 2>&1; then \
+	  echo "FAIL insertion delay: limits of 100 and 5 ps passed"; exit 1; \
+	fi; \
+	grep -q "over the limits" $(BUILD_DIR)/insertion_case.log \
+	  || { echo "FAIL insertion delay: the run failed for another reason"; tail -20 $(BUILD_DIR)/insertion_case.log; exit 1; }; \
+	echo "PASS insertion delay: limits of 100 and 5 ps failed"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -78,6 +148,12 @@ test-check-place: $(BUILD_DIR)/3_place.odb
 	  || { echo "FAIL place_bad_constraints.sdc: the check failed for another reason"; exit 1; }
 	@echo "PASS place_bad_constraints.sdc: the check found the fault"
 
+signoff-timing: $(BUILD_DIR)/6_final.def
+	$(SIGNOFF) run signoff/tfe.toml --only slack,electrical,clocks -j $(THREADS) --out build/signoff_timing
+
+signoff-full: $(BUILD_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/tfe.toml -j $(THREADS) --out build/signoff_full
+
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/tfe.toml --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
@@ -93,12 +169,70 @@ clean-flow:
 
 # Testbench, design and lock checks of the sign-off command, with mutants
 signoff-bench:
-	$(SIGNOFF) run signoff/tfe.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff_bench
+	$(SIGNOFF) run signoff/tfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 
 # Clock controllers in capture mode, and the bench's own fault
 test-clock:
 	tests/clock/run.sh
 	tests/clock/run.sh --self-test
+
+# ----------------------------------------------------------------------------
+# Netlist and reset checks
+# ----------------------------------------------------------------------------
+
+# A later stage's netlist is checked by CHECK_NETLIST=$(BUILD_DIR)/NAME.v
+CHECK_NETLIST ?= $(BUILD_DIR)/3_place.v
+SCAN_REPORT   ?= $(BUILD_DIR)/3_place.scan.txt
+CASE_DIR      := build/checks/cases
+
+.PHONY: equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
+
+# The stitched netlist against the RTL in functional mode
+equivalence:
+	tests/equivalence/run.sh $(CHECK_NETLIST)
+
+# A copy with one inverted gate must be found to differ
+test-equivalence:
+	@mkdir -p $(CASE_DIR)
+	python3 tests/cases/equivalence_inverted_gate.py $(CHECK_NETLIST) $(CASE_DIR)/inverted_gate.v
+	@EQUIVALENCE_WORK=build/checks/equivalence_case tests/equivalence/run.sh $(CASE_DIR)/inverted_gate.v \
+	   > $(CASE_DIR)/equivalence.log 2>&1; status=$$?; tail -n 4 $(CASE_DIR)/equivalence.log; \
+	 if [ $$status -ne 1 ]; then echo "FAIL equivalence_inverted_gate.py: exit $$status, not a difference"; exit 1; fi
+	@echo "PASS equivalence_inverted_gate.py: the check found the fault"
+
+# Shift through all 32 chains against the stitched lengths
+scan-shift:
+	tests/scan/run.sh $(CHECK_NETLIST) $(SCAN_REPORT)
+
+# A copy with one chain cut must fail on that chain
+test-scan-shift:
+	@mkdir -p $(CASE_DIR)
+	python3 tests/cases/scan_shift_broken_chain.py $(CHECK_NETLIST) $(CASE_DIR)/broken_chain.v
+	@if SCAN_WORK=build/checks/scan_shift_case tests/scan/run.sh $(CASE_DIR)/broken_chain.v $(SCAN_REPORT) \
+	     > $(CASE_DIR)/scan_shift.log 2>&1; then \
+	   echo "FAIL scan_shift_broken_chain.py: the shift passed a cut chain"; exit 1; \
+	 fi
+	@grep -E "$$(sed -n 's/^# Expect: //p' tests/cases/scan_shift_broken_chain.py)|SCAN SHIFT" $(CASE_DIR)/scan_shift.log
+	@grep -qE "$$(sed -n 's/^# Expect: //p' tests/cases/scan_shift_broken_chain.py)" $(CASE_DIR)/scan_shift.log \
+	  || { echo "FAIL scan_shift_broken_chain.py: the shift failed for another reason"; exit 1; }
+	@echo "PASS scan_shift_broken_chain.py: the check found the fault"
+
+# Control outputs known after minimum-length resets, in four states
+reset-x:
+	tests/reset/run.sh
+
+# A copy of the RTL with one reset removed must fail
+test-reset-x:
+	@rm -rf $(CASE_DIR)/reset_x && mkdir -p $(CASE_DIR)/reset_x
+	cp -r rtl $(CASE_DIR)/reset_x/
+	patch -s -p1 -d $(CASE_DIR)/reset_x < tests/cases/reset_x_arvalid.patch
+	@if RESET_WORK=build/checks/reset_x_case tests/reset/run.sh $(CASE_DIR)/reset_x/rtl > $(CASE_DIR)/reset_x.log 2>&1; then \
+	   echo "FAIL reset_x_arvalid.patch: the simulation passed a missing reset"; exit 1; \
+	 fi
+	@head -n 3 $(CASE_DIR)/reset_x.log
+	@grep -q "fabric controls unknown" $(CASE_DIR)/reset_x.log \
+	  || { echo "FAIL reset_x_arvalid.patch: the simulation failed for another reason"; exit 1; }
+	@echo "PASS reset_x_arvalid.patch: the check found the fault"
 
 # ----------------------------------------------------------------------------
 # Continuous integration: the README's test command

@@ -234,6 +234,27 @@ puts "scan chains stitched: $chains"
 if {$chains != 0 && $chains != 32} { miss "scan chains: $chains stitched, not 32" }
 
 # ----------------------------------------------------------------------------
+# Cell mix: SLVT share of the logic cells
+# ----------------------------------------------------------------------------
+
+# Taps, fill and decaps carry no logic and are left out of the count
+set slvt_limit 35.0
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+puts [format "SLVT share %.2f%% (%d of %d logic cells)" $slvt_share $slvt_cells $logic_cells]
+if {$slvt_share > $slvt_limit} {
+  miss [format "SLVT share: %.2f%%, over %.0f%%" $slvt_share $slvt_limit]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,9 @@ file delete $report
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
+# Inputs that meet logic directly get a buffer at the port
+buffer_ports -inputs
+
 # ----------------------------------------------------------------------------
 # Macro clock pins off the nets
 # ----------------------------------------------------------------------------
@@ -45,11 +48,11 @@ clock_tree_synthesis \
 report_cts -out_file $build_dir/4_cts.tree.txt
 
 # ----------------------------------------------------------------------------
-# Macro clock pins onto the nearest leaf of their own tree
+# Macro clock pins beside the nearest leaf of their own tree
 # ----------------------------------------------------------------------------
 
-# Nets below a root, through the tree's buffers and inverters, split into
-# leaves (nets with register clock pins) and the rest
+# Nets below a root, through the tree's buffers, split into leaves (nets
+# with register clock pins) and the rest
 proc tree_nets {root} {
   set leaves {}
   set trunk {}
@@ -65,12 +68,8 @@ proc tree_nets {root} {
         set leaf 1
         continue
       }
-      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
+      if {[string match BUF* [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     if {$leaf} { lappend leaves $net } else { lappend trunk $net }
@@ -78,58 +77,210 @@ proc tree_nets {root} {
   list $leaves $trunk
 }
 
-proc net_driver_xy {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set box [$iterm getBBox]
-      return [list [$box xCenter] [$box yCenter]]
-    }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return {}
+  return NULL
 }
 
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+# A macro pin loads a leaf with about fifty register pins' worth, so it gets
+# a stronger buffer of its own, a sibling of the nearest leaf buffer.
 set trunk_nets {}
-set hung {}
+set trees {}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
-  set root [$block findNet $root_name]
-  if {![dict exists $hung $root_name]} {
-    dict set hung $root_name [tree_nets $root]
-    lappend trunk_nets {*}[lindex [dict get $hung $root_name] 1]
+  if {![dict exists $trees $root_name]} {
+    dict set trees $root_name [tree_nets [$block findNet $root_name]]
+    lappend trunk_nets {*}[lindex [dict get $trees $root_name] 1]
   }
-  set leaves [lindex [dict get $hung $root_name] 0]
-  set box [$iterm getBBox]
-  set pin_x [$box xCenter]
-  set pin_y [$box yCenter]
-  set best $root
+  lassign [pin_center $iterm] pin_x pin_y
+  set best NULL
   set best_distance inf
-  foreach leaf $leaves {
-    set xy [net_driver_xy $leaf]
-    if {![llength $xy]} continue
-    set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
+  foreach leaf [lindex [dict get $trees $root_name] 0] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [pin_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%-48s %-5s on %-24s %6.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-          [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+  set leaf_buffer [$best getInst]
+  set name "macro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_buffer] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%-48s %-5s beside %-28s %6.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [$leaf_buffer getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
-
-# Trunk and branches of the fast trees on the upper layers, leaves below
-set_net_routing -layers $cts_trunk_layers [lmap net [lsort -unique $trunk_nets] { $net getName }]
+global_connect
 
 # ----------------------------------------------------------------------------
-# Constraints behind the tree, then repair
+# Constraints behind the tree
 # ----------------------------------------------------------------------------
 
+# Port budgets count from the mean clock arrival of the tree as estimated
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $design_root/constraints/tfe_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Controller inputs
+# ----------------------------------------------------------------------------
+
+# The tree builder buffers each fast clock pin ahead of its controller and
+# delays the select's direct input to keep pace with the gated test path.
+# The fast gate is fed from the pin itself, and the direct input moves to
+# the point of the pin's buffers where both paths reach the select together.
+proc pin_arrival {name} {
+  get_property [get_pins $name] arrival_max_rise
+}
+
+proc remove_idle_buffers {nets} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach net $nets {
+      if {[catch {$net getName}]} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      set inst [$driver getInst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+foreach {controller port} {u_core_clock core_clk u_fabric_clock fab_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set gate_clock [[$block findInst $controller.u_fast_gate.u_icg] findITerm CLK]
+  set select_input [[$block findInst $controller.u_select] findITerm A1]
+  $gate_clock disconnect
+  $gate_clock connect $port_net
+
+  set candidates [concat {*}[tree_nets $port_net]]
+  set_disable_timing [get_cells $controller.u_scan_gate.u_icg]
+  set best $port_net
+  set best_gap inf
+  foreach net $candidates {
+    $select_input disconnect
+    $select_input connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([pin_arrival $controller.u_select/A1] - [pin_arrival $controller.u_select/B1])}]
+    if {$gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  $select_input disconnect
+  $select_input connect $best
+  unset_disable_timing [get_cells $controller.u_scan_gate.u_icg]
+  remove_idle_buffers $candidates
+  estimate_parasitics -placement
+  puts [format "%s: select input on %s at %.1f ps, %.1f ps from the gated path" \
+          $controller [$best getName] [pin_arrival $controller.u_select/A1] $best_gap]
+}
+
+# The tree builder delays scan_clk to the controllers' flops, and may hang
+# a scan gate on that delay too, which clocks its domain far behind the
+# others in shift. Each scan gate moves to the point of the scan_clk buffers
+# where it is clocked with its own fast gate.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_candidates [concat {*}[tree_nets $scan_net]]
+foreach controller {u_core_clock u_fabric_clock} {
+  set scan_clock [[$block findInst $controller.u_scan_gate.u_icg] findITerm CLK]
+  set target [pin_arrival $controller.u_fast_gate.u_icg/CLK]
+  set best [$scan_clock getNet]
+  set best_gap inf
+  foreach net $scan_candidates {
+    $scan_clock disconnect
+    $scan_clock connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([pin_arrival $controller.u_scan_gate.u_icg/CLK] - $target)}]
+    if {$gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  $scan_clock disconnect
+  $scan_clock connect $best
+  puts [format "%s: scan gate on %s, %.1f ps from the fast gate" $controller [$best getName] $best_gap]
+}
+
+# In shift the ring's ports are timed against the mean scan_clk arrival of
+# all domains, and the ring's own tree is the shortest. Its select takes
+# scan_clk where the ring's registers are clocked with the core's.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set ring_sinks [lrange [all_registers -clock ring_clk -clock_pins] 0 99]
+set core_sinks [lrange [all_registers -clock core_clk -clock_pins] 0 399]
+set functional_arcs [list \
+  [list [get_cells u_core_clock.u_select] A1] \
+  [list [get_cells u_ring_clock.u_select] A1]]
+foreach arc $functional_arcs {
+  set_disable_timing -from [lindex $arc 1] -to Y [lindex $arc 0]
+}
+set_disable_timing [get_cells u_core_clock.u_fast_gate.u_icg]
+set target [mean_arrival $core_sinks]
+set ring_input [[$block findInst u_ring_clock.u_select] findITerm B1]
+set best [$ring_input getNet]
+set best_gap inf
+foreach net $scan_candidates {
+  if {[catch {$net getName}]} continue
+  $ring_input disconnect
+  $ring_input connect $net
+  estimate_parasitics -placement
+  set gap [expr {abs([mean_arrival $ring_sinks] - $target)}]
+  if {$gap < $best_gap} {
+    set best $net
+    set best_gap $gap
+  }
+}
+$ring_input disconnect
+$ring_input connect $best
+foreach arc $functional_arcs {
+  unset_disable_timing -from [lindex $arc 1] -to Y [lindex $arc 0]
+}
+unset_disable_timing [get_cells u_core_clock.u_fast_gate.u_icg]
+puts [format "u_ring_clock: scan input on %s, registers %.1f ps from the core's in shift" [$best getName] $best_gap]
+
+remove_idle_buffers $scan_candidates
 estimate_parasitics -placement
+
+# Trunk and branches of the fast trees on the upper layers, leaves below
+hook_net_layers [lmap net [lsort -unique $trunk_nets] { $net getName }] $cts_trunk_layers
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 write_slack_report "4_cts before repair" $report
 
-repair_design
+# Delay cells serve the many hold repairs into the macros, which need about
+# 50 ps at every corner, with fewer cells than buffers would
+unset_dont_use $hold_cells
+
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

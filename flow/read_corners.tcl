@@ -6,6 +6,7 @@
 # tree on are timed at SS and FF in one session.
 
 source [file join [file dirname [info script]] settings.tcl]
+source $layout_hooks
 file mkdir $build_dir
 
 # ----------------------------------------------------------------------------
@@ -29,4 +30,7 @@ set ::clock_tree_built [expr {[info exists stage_tree_built] && $stage_tree_buil
 read_sdc $design_root/constraints/tfe_flow.sdc
 source $rc_script
 set_wire_rc -clock -layer M5
+
+# Estimates then foretell extraction
+hook_estimate_rules $rcx_rules
 set_dont_use $dont_use_cells

@@ -43,6 +43,10 @@ set macro_lib        [lmap cell $macro_cells { format "%s/%s.lib" $lib_dir $cell
 set slow_libs        [concat [corner_libs SS] $macro_lib]
 set fast_libs        [concat [corner_libs FF] $macro_lib]
 set rc_script        $platform_dir/setRC.tcl
+set rcx_rules        $platform_dir/rcx_patterns.rules
+
+# Commands of the layout tool that OpenROAD does not have
+set layout_hooks     [expr {[info exists ::env(PLACE_ROUTE_HOOKS)] ? $::env(PLACE_ROUTE_HOOKS) : "$design_root/tools/layout_hooks.tcl"}]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -176,8 +180,8 @@ set untimed_endpoints {
 # ----------------------------------------------------------------------------
 
 # SLVT tree cells, limits in ps
-set cts_root_buffer  BUFx16f_ASAP7_75t_SL
-set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer  BUFx24_ASAP7_75t_SL
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_max_skew     40
 set cts_max_slew     50
 set cts_cluster_size 24
@@ -186,19 +190,25 @@ set cts_trunk_layers M6-M7
 
 # Macro clock pins are taken off before the tree and hung on its leaves after
 set macro_clock_pins {clk rclk wclk}
+set cts_macro_buffer BUFx8_ASAP7_75t_SL
 
 # Repair after the tree, at both corners
 set cts_setup_margin 10
-set cts_hold_margin  10
+set cts_hold_margin  5
+
+# Sign-off extracts the hold cells' slew a few percent above the estimate
+set repair_slew_margin 10
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_adjustment 0.25
-set route_threads    8
-set filler_cells     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set rcx_rules        $platform_dir/rcx_patterns.rules
+set route_adjustment   0.25
+set route_setup_margin 5
+set route_hold_margin  8
+set route_time_limit   4500
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Insertion delay
