@@ -104,7 +104,7 @@ insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
 
 # Limits far below the tree's insertion delay must fail the report
 test-insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
-	@if INSERTION_LIMIT=100 SKEW_LIMIT=5 INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_MODE=func \
+	@if INSERTION_LIMIT=100 SKEW_LIMIT=5 INSERTION_REPORT=$(BUILD_DIR)/insertion_case.txt INSERTION_STAGE=$(INSERTION_STAGE) INSERTION_MODE=func \
 	     $(PLACE_ROUTE) scripts/insertion_delay.tcl > $(BUILD_DIR)/insertion_case.log 2>&1; then \
 	  echo "FAIL insertion delay: limits of 100 and 5 ps passed"; exit 1; \
 	fi; \

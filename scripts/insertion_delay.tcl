@@ -74,7 +74,7 @@ proc macro_pin {name} {
   expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
 }
 
-set report $build_dir/$stage.insertion.$mode.txt
+set report [expr {[info exists ::env(INSERTION_REPORT)] ? $::env(INSERTION_REPORT) : "$build_dir/$stage.insertion.$mode.txt"}]
 set fp [open $report w]
 puts $fp "$stage, mode $mode, SS, $parasitics, derates of the constraints (ps)"
 puts $fp "Limits: insertion delay $insertion_limit, skew $skew_limit"

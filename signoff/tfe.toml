@@ -114,3 +114,38 @@ reason = "error toggles of the fabric, one change per error"
 scheme = "synchroniser"
 from   = ["u_core_clock.trigger_toggle_q", "u_fabric_clock.trigger_toggle_q"]
 reason = "capture trigger toggles on scan_clk into the controllers' sequencers on their own clocks"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tfe_clock_ctrl"
+text   = ["if (scan_en || !scan_mode) begin", "if (shift_sync) begin", "end else if (gate_open_q) begin",
+          "if (pulse_count_q) begin", "end else if (trigger_sync != trigger_seen_q) begin"]
+reason = "the trigger toggle and capture-pulse sequencer act only with scan_mode at 1; the top-level testbench runs in functional mode, and the controller testbench drives them through shift and capture"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every read and write starts on a 16-byte beat, so the low address bits are 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "read bursts are at most 16 beats, so the high length bits are 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen", "axi_wlast"]
+reason = "every canvas write is a single-beat burst: AWLEN is 0 and WLAST is 1"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]", "axi_bresp[0]"]
+reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
