@@ -42,6 +42,15 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - not routed
      - not routed
      - 48,798 (279.34 x 174.69)
+   * - first-pass
+     - 2
+     - GDS, full sign-off
+     - +49.6, worst of both (sign-off, SS)
+     - 0
+     - -46.3 (shift, FF); +5.6 (func and capture)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -50,3 +59,5 @@ Records:
 * *Supported read latency* (``read-latency.rst``): the testbench's
   long-latency run, before and after the parser's list buffer grew to eight
   beats.
+* *First full pass to GDS and sign-off* (``first-full-pass.rst``):
+  first-pass.
