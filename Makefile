@@ -14,7 +14,7 @@ SDC        := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place timing check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
 
-all: place
+all: gds picture
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -246,3 +246,20 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan
 	$(MAKE) early
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage to GDS, the sign-off command and the project scripts
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every part runs, and the target fails if any part failed
+signoff: $(BUILD_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) signoff-full || status=1; \
+	$(MAKE) insertion-delay || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(PLACE_ROUTE) flow/check_floorplan.tcl || status=1; \
+	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	exit $$status
