@@ -234,9 +234,14 @@ proc mean_arrival {pins} {
 
 set ring_sinks [lrange [all_registers -clock ring_clk -clock_pins] 0 99]
 set core_sinks [lrange [all_registers -clock core_clk -clock_pins] 0 399]
-set functional_arcs [list \
-  [list [get_cells u_core_clock.u_select] A1] \
-  [list [get_cells u_ring_clock.u_select] A1]]
+# The functional clocks and the static scan_mode inputs of the selects are
+# cut while the two are compared, so that scan_clk alone reaches the sinks
+set functional_arcs {}
+foreach select {u_core_clock.u_select u_ring_clock.u_select} {
+  foreach input {A1 A2 B2} {
+    lappend functional_arcs [list [get_cells $select] $input]
+  }
+}
 foreach arc $functional_arcs {
   set_disable_timing -from [lindex $arc 1] -to Y [lindex $arc 0]
 }
