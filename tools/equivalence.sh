@@ -5,7 +5,9 @@
 
 # equivalence.sh --work DIR --top TOP --netlist FILE [--lib FILE].. [--param NAME=VALUE]..
 #                [--clock PORT].. [--const PORT=VALUE].. [--remove-output PORT]..
-#                [--cpus LIST] [--threads N] [--budget SECONDS] RTL_FILE..
+#                [--reset PORT=LEVEL].. [--hints DIR] [--cpus LIST] [--threads N] [--budget SECONDS]
+#                RTL_FILE..
+# DIR holds the synthesis stages (synthesize -stages) of the netlist's run.
 # Exit: 0 equivalent, 1 not equivalent, 2 no answer, 3 inputs refused or the
 # tools could not run.
 
@@ -17,10 +19,12 @@ netlist=""
 cpus=""
 threads=4
 budget=3600
+hints=""
 libs=()
 params=()
 clocks=()
 constants=()
+resets=()
 removed=()
 sources=()
 
@@ -33,7 +37,9 @@ while [ $# -gt 0 ]; do
     --param)         params+=("$2"); shift 2 ;;
     --clock)         clocks+=("$2"); shift 2 ;;
     --const)         constants+=("$2"); shift 2 ;;
+    --reset)         resets+=("$2"); shift 2 ;;
     --remove-output) removed+=("$2"); shift 2 ;;
+    --hints)         hints=$2; shift 2 ;;
     --cpus)          cpus=$2; shift 2 ;;
     --threads)       threads=$2; shift 2 ;;
     --budget)        budget=$2; shift 2 ;;
@@ -48,6 +54,10 @@ for tool in gatesyn eqcheck; do
     exit 3
   fi
 done
+if [ -n "$hints" ] && [ ! -f "$hints/hints.lec" ]; then
+  echo "no synthesis stages in $hints"
+  exit 3
+fi
 if [ -z "$work" ] || [ -z "$top" ] || [ ! -f "$netlist" ] || [ ${#sources[@]} -eq 0 ]; then
   echo "equivalence.sh needs --work, --top, an existing --netlist and the RTL files"
   exit 3
@@ -63,6 +73,12 @@ rm -rf "$work"
 mkdir -p "$work/inputs"
 work=$(realpath "$work")
 netlist=$(realpath "$netlist")
+
+# Without the stages the search for a relation between the registers ran out
+# of time on this block, so they are copied in beside the netlist
+if [ -n "$hints" ]; then
+  cp -r "$hints" "$work/inputs/hints"
+fi
 
 # ----------------------------------------------------------------------------
 # Reference
@@ -137,6 +153,17 @@ quoted() {
     pairs=()
     for pair in "${constants[@]}"; do pairs+=("${pair%%=*}: ${pair#*=}"); done
     (IFS=,; echo "constants: {${pairs[*]}}")
+  fi
+  # The run starts from the resets, all at once, as the bench does
+  if [ ${#resets[@]} -gt 0 ]; then
+    pairs=()
+    for pair in "${resets[@]}"; do pairs+=("${pair%%=*}: ${pair#*=}"); done
+    (IFS=,; echo "reset: {${pairs[*]}}")
+    echo "reset_cycles: 40"
+    echo "unset_registers: chosen_after_reset"
+  fi
+  if [ -n "$hints" ]; then
+    echo "hints: ['inputs/hints']"
   fi
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
