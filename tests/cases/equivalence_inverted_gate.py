@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# equivalence_inverted_gate.py  Inverter added before an output flop
+# equivalence_inverted_gate.py  Inverter added before a valid or ready flop
 # ============================================================================
 
 # Expect: EQUIVALENCE FAIL: the netlist differs from the RTL
 
 # equivalence_inverted_gate.py NETLIST COPY
-# The first flop that drives an output port through one buffer or inverter
-# takes its D input through an added inverter in the copy, so that the port
-# shows the inverse one cycle later.
+# The first flop that drives a valid or ready output port through one buffer
+# or inverter takes its D input through an added inverter in the copy, so
+# that the port shows the inverse one cycle later.
 
 import re
 import sys
@@ -30,7 +30,8 @@ cells = list(re.finditer(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S))
 drivers = {}
 for cell in cells:
     pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)))
-    if re.match(r"(BUF|INV|HB)", cell.group(1)) and pins.get("Y") in outputs:
+    port = pins.get("Y", "")
+    if re.match(r"(BUF|INV|HB)", cell.group(1)) and port in outputs and re.search(r"(valid|ready)(\[|$)", port):
         drivers[pins["A"]] = pins["Y"]
 
 for cell in cells:
@@ -45,4 +46,4 @@ for cell in cells:
     open(copy, "w").write(text)
     print(f"{cell.group(2)} (to {drivers[pins['QN']]}) takes its D input inverted")
     sys.exit(0)
-sys.exit("no flop drives an output port through one buffer or inverter")
+sys.exit("no flop drives a valid or ready port through one buffer or inverter")

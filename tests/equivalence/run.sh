@@ -4,7 +4,8 @@
 # ============================================================================
 
 # tests/equivalence/run.sh [NETLIST]
-# The default is the placed netlist in BUILD_DIR. The command comes from
+# The default is the placed netlist in BUILD_DIR, with the stages that its
+# synthesis wrote (EQUIVALENCE_HINTS overrides them). The command comes from
 # EQUIVALENCE_RUN in tools/tools.mk and exits 0 when the two are equal, 1
 # when they differ and 2 or more without an answer. This script exits the
 # same way.
@@ -15,6 +16,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-build/flow}
 case $build in /*) ;; *) build=$root/$build ;; esac
 netlist=${1:-$build/3_place.v}
+stages=${EQUIVALENCE_HINTS:-$build/1_synth.stages}
 work=${EQUIVALENCE_WORK:-$root/build/checks/equivalence}
 
 checker=${EQUIVALENCE_RUN:-}
@@ -29,6 +31,10 @@ if [ -z "$checker" ]; then
 fi
 if [ ! -f "$netlist" ]; then
   echo "EQUIVALENCE FAIL: no $netlist"
+  exit 3
+fi
+if [ ! -d "$stages" ]; then
+  echo "EQUIVALENCE FAIL: no synthesis stages in $stages, synthesize again"
   exit 3
 fi
 
@@ -59,9 +65,11 @@ if [ -z "$design" ] || [ -z "$settings" ]; then
 fi
 
 # Functional mode only: the scan path is held off and scan_out, stitched by
-# the flow, stands tied low in the RTL
+# the flow, stands tied low in the RTL. No reset is named, so the proof holds
+# from any power-up state. Naming the resets weakens the claim and did not
+# help: one damaged copy then ran 42 minutes to no answer, against 15 without.
 echo "equivalence of $netlist and the RTL"
-$checker --work "$work" --netlist "$netlist" \
+$checker --work "$work" --netlist "$netlist" --hints "$stages" \
   --const scan_en=0 --const scan_mode=0 --remove-output scan_out \
   $settings $design
 status=$?
