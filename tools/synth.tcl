@@ -18,7 +18,8 @@ set_design_rules -same_polarity
 read_rtl -top $design_name -parameter CONTEXT_DEPTH=$context_depth $rtl_files
 read_sdc -read_dir /opt/signoff $synth_sdc
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $build_dir/1_synth.stages
 
 report_results
 report_results > $build_dir/1_synth.results.txt
