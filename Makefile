@@ -195,8 +195,9 @@ equivalence:
 test-equivalence:
 	@mkdir -p $(CASE_DIR)
 	python3 tests/cases/equivalence_inverted_gate.py $(CHECK_NETLIST) $(CASE_DIR)/inverted_gate.v
-	@EQUIVALENCE_WORK=build/checks/equivalence_case tests/equivalence/run.sh $(CASE_DIR)/inverted_gate.v \
-	   > $(CASE_DIR)/equivalence.log 2>&1; status=$$?; tail -n 4 $(CASE_DIR)/equivalence.log; \
+	@EQUIVALENCE_WORK=build/checks/equivalence_case EQUIVALENCE_BUDGET=1200 \
+	   tests/equivalence/run.sh $(CASE_DIR)/inverted_gate.v > $(CASE_DIR)/equivalence.log 2>&1; \
+	 status=$$?; grep -E "Found difference|Verdict|EQUIVALENCE" $(CASE_DIR)/equivalence.log; \
 	 if [ $$status -ne 1 ]; then echo "FAIL equivalence_inverted_gate.py: exit $$status, not a difference"; exit 1; fi
 	@echo "PASS equivalence_inverted_gate.py: the check found the fault"
 
@@ -245,6 +246,7 @@ ci:
 	$(MAKE) test-clock
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan
+	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
 	$(MAKE) early
 
 # ----------------------------------------------------------------------------
