@@ -44,10 +44,12 @@ if {$max_layer ne "M7"} { miss "settings: top routing layer $max_layer, not M7" 
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 if {abs($aspect - 1.6) > 0.02} { miss [format "outline: aspect %.3f, not 1.6" $aspect] }
 
+# Fill and decap cells of the finished layout are not part of the count
 set cells 0.0
 set macros 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
 }
