@@ -14,7 +14,7 @@ SDC        := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place timing check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
 
-all: gds picture
+all: gds picture views
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -85,6 +85,36 @@ picture: $(BUILD_DIR)/6_final.png
 $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/6_final.png.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/6_final.png.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, LEF, SPEF and pin order from one session, Liberty one corner
+# a session, and one flat SDC for each mode
+VIEWS_DIR    := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift capture
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/tfe.gds $(VIEWS_DIR)/tfe.lef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tfe_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/tfe_$(mode).sdc)
+
+$(VIEWS_DIR)/tfe.gds: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tfe.lef: $(BUILD_DIR)/6_final.def flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=abstract $(PLACE_ROUTE) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+
+$(VIEWS_DIR)/tfe_%.lib: $(VIEWS_DIR)/tfe.lef $(SDC)
+	VIEW_KIND=liberty VIEW_CORNER=$* $(PLACE_ROUTE) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/tfe_%.sdc: $(VIEWS_DIR)/tfe.lef $(SDC)
+	VIEW_KIND=constraints VIEW_MODE=$* $(PLACE_ROUTE) -log $(VIEWS_DIR)/constraints_$*.log flow/views.tcl
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay for the chip's clock owner
@@ -264,4 +294,5 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
