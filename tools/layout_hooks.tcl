@@ -10,9 +10,10 @@ proc hook_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# Extraction that timing reads at once
+# Extraction that timing reads at once. Every net is priced exactly: the
+# selective default read some hold buffers' slew 12% below sign-off.
 proc hook_extract {rules} {
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_parasitics -for_timing -exact -ext_model_file $rules
 }
 
 # Preferred routing layers of a list of nets
@@ -25,7 +26,7 @@ proc hook_routed_repair {rules setup_margin design_args route_args} {
   repair_routed_timing \
     -skip_hold \
     -setup_margin $setup_margin \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args [list -ext_model_file $rules -exact] \
     -design_args $design_args \
     -route_args $route_args
 }
