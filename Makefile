@@ -9,7 +9,7 @@ CONTEXT_DEPTH ?= 2
 export BUILD_DIR CONTEXT_DEPTH THREADS
 
 RTL        := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
-FLOW       := flow/settings.tcl flow/read_design.tcl
+FLOW       := flow/settings.tcl flow/read_design.tcl $(PLACE_ROUTE_HOOKS)
 SDC        := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place timing check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow

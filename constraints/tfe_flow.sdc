@@ -5,6 +5,11 @@
 set mode_clocks {core_clk fab_clk ring_clk scan_clk}
 source [file join [file dirname [info script]] tfe_clocks.sdc]
 
+# In capture the ring runs on scan_clk, whose longer path to the ring's tree
+# takes about 12 ps more of the early derate than ring_clk's. Repair holds
+# the ring's paths to 15 ps more hold uncertainty to cover that case.
+set_clock_uncertainty -hold 23 [get_clocks ring_clk]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
