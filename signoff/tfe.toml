@@ -5,6 +5,10 @@
 include = ["signoff/tfe.limits.toml", "signoff/tfe.power.toml"]
 design = "design.json"
 
+# The timing audit of func and capture visits every port of 1,800 under
+# four clocks and needs more than the default time
+patience = 6
+
 # An earlier stage can be judged with -D stage=3_place
 [vars]
 stage = "6_final"
