@@ -12,7 +12,7 @@ RTL        := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.j
 FLOW       := flow/settings.tcl flow/read_design.tcl $(PLACE_ROUTE_HOOKS)
 SDC        := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place timing check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
+.PHONY: all synth floorplan place eco timing check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
 
 all: gds picture views
 
@@ -47,11 +47,16 @@ route: $(BUILD_DIR)/5_route.odb
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/route.tcl
 	$(PLACE_ROUTE) -log $(BUILD_DIR)/5_route.log flow/route.tcl
 
+eco: $(BUILD_DIR)/5_eco.odb
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/eco.tcl
+	$(PLACE_ROUTE) -log $(BUILD_DIR)/5_eco.log flow/eco.tcl
+
 finish: $(BUILD_DIR)/6_final.def
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.def ;
 
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/finish.tcl
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_eco.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/finish.tcl
 	$(PLACE_ROUTE) -log $(BUILD_DIR)/6_final.log flow/finish.tcl
 
 timing: $(BUILD_DIR)/3_place.odb

@@ -2,7 +2,7 @@
 # finish.tcl  Final database, DEF and netlist with extracted timing
 # ============================================================================
 
-set stage_input [file join [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}] 5_route.odb]
+set stage_input [file join [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}] 5_eco.odb]
 set stage_tree_built 1
 source [file join [file dirname [info script]] read_corners.tcl]
 source [file join [file dirname [info script]] slack_report.tcl]
