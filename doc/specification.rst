@@ -1000,6 +1000,27 @@ the tree budget allows about 0.66 ps per um. The budget is measured on a trial
 placement before the outline is locked. The flow reports insertion delay per
 domain to every flop and macro clock pin, for the chip's clock owner.
 
+The layout of run pass2-c (run record *Second pass*) reads as follows at SS
+with extracted wires. The core's latest sink lies 28 ps inside the limit in
+capture, where the controller's pulse path is longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Domain
+     - Func (ps)
+     - Capture (ps)
+     - Skew (ps)
+   * - Core
+     - 277.8 to 315.4
+     - 284.0 to 321.6
+     - 37.6
+   * - Fabric
+     - 254.3 to 267.0
+     - 260.8 to 270.3
+     - 12.7 (func), 9.5 (capture)
+
 --------
 11 Scan
 --------
@@ -1112,3 +1133,49 @@ The notes below bind the chip around the block.
   and the block, the limit must be shared out between the two levels.
 * The test protocol of section 4.3 holds ``scan_clk`` low for one period after
   each capture trigger.
+
+The views that the chip takes from this block are built by ``make views``
+from the final database into ``build/flow/views``. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``tfe.gds``
+     - Streamed from the final DEF with the kit's cell layouts. The macros
+       are abstract, because the kit gives them no layout.
+   * - Netlist
+     - ``tfe.v``
+     - Final netlist without fill, decap and tap cells
+   * - Abstract
+     - ``tfe.lef``
+     - Outline, pins and blockages of every used layer
+   * - Parasitics
+     - ``tfe.spef``
+     - One extraction, because the kit has one set of RC rules for all
+       corners
+   * - Timing models
+     - ``tfe_SS.lib``, ``tfe_TT.lib``, ``tfe_FF.lib``
+     - Functional mode, each corner written in a session of its own and
+       without port drivers, so that no corner takes another's delays and
+       the chip's own drivers are not counted twice
+   * - Constraints
+     - ``tfe_func.sdc``, ``tfe_shift.sdc``, ``tfe_capture.sdc``
+     - One flat file for each mode, with the port budgets resolved against
+       this layout's clock arrivals
+   * - Pin order
+     - ``tfe.pins.txt``
+     - Every signal pin by side, in order along its edge, with its layer and
+       position
+   * - Insertion delay
+     - ``../insertion_delay.txt``
+     - Insertion delay from the clock pin to every flop and macro clock pin,
+       and skew, for each fast domain in func and capture
+
+The timing models rest on typical-only macro views, so their macro paths are
+estimates. They leave out exceptions with ``-through`` or ``-to``, so the
+paths to ``scan_out`` are tighter than in the functional constraints.

@@ -51,6 +51,33 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - pass2-a
+     - 2
+     - GDS, sign-off timing
+     - +73.2, worst of both (sign-off, SS)
+     - 0
+     - -1.7 (capture, FF); +8.7 (func, FF); +9.4 (shift, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
+   * - pass2-b
+     - 2
+     - GDS, sign-off timing
+     - +74.0, worst of both (sign-off, SS)
+     - 0
+     - +10.2 (shift, FF); +11.3 (func and capture, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
+   * - pass2-c
+     - 2
+     - GDS, full sign-off
+     - +74.0, worst of both (sign-off, SS)
+     - 0
+     - +10.2 (shift, FF); +11.3 (func and capture, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -61,3 +88,9 @@ Records:
   beats.
 * *First full pass to GDS and sign-off* (``first-full-pass.rst``):
   first-pass.
+* *Second pass: port buffers, slew, hold and the timing audit*
+  (``second-pass.rst``): pass2-a, pass2-b and pass2-c.
+
+``signoff.csv`` holds the main figures of the sign-off of record (pass2-c),
+as the sign-off command wrote them with ``--record``. A later whole run
+compares its figures with it.
