@@ -606,8 +606,12 @@ many entries as this round trip has cycles. The depths follow from that rule.
        the core's one beat per core cycle before ``axi_rready`` falls.
    * - Canvas
      - 128 x 128
-     - Same macro. It absorbs 128 beats, 150 ns of canvas output, of write
-       stalls in the NoC before reassembly stalls the pipes.
+     - Same macro, planned to absorb 128 beats (150 ns of canvas output) of
+       write stalls in the NoC before reassembly stalls the pipes. Reassembly
+       pushes each beat only with room for its AW descriptor as well, so the
+       16-entry AW FIFO limits what waits to 16 beats (about 19 ns), and the
+       canvas FIFO never fills. This shortfall of the frozen RTL is listed as
+       open.
 
 The gather's request-order queue holds 64 bursts and sets the supported read
 latency (section 7.2). The parser's list buffer holds eight beats, two bursts

@@ -194,8 +194,13 @@ and slacks in ns.
 4 Left open
 ===========
 
+Two items stand in ``signoff/pending`` as the project's own: the cell count
+(71,655 against about 50,000) and the canvas FIFO's absorption of write
+stalls (16 beats against the planned 128, found while looking into mutant 12
+below).
+
 Five mutants of the sign-off command's 50 survive. The mutant check passes
-with them (27 of 30 and 18 of 20), but none has a better test yet.
+with them (27 of 30 and 18 of 20), but none got a better test in this pass.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +217,16 @@ with them (27 of 30 and 18 of 20), but none has a better test yet.
      - As for 10. The same change in both controllers fails the controller
        testbench (512 of 774 checks).
    * - 12, bit 4 of the canvas FIFO's synchronized read pointer inverted
-     - Not caught by any run. By reasoning, not shown by a run, no run holds
-       the AXI write channel off long enough for the writer's full test to
-       depend on that bit.
+     - The canvas FIFO never fills, so its full test never decides. Reassembly
+       pushes a canvas beat only with room in the 16-entry AW descriptor FIFO
+       too, which fills first. A trial run of the stalls test with canvas
+       writes held off four times for 1,500 fabric cycles, on a copy of the
+       RTL that printed the canvas FIFO's pointers, showed pushes stop with
+       the canvas FIFO far from full, and the mutant (made by hand in that
+       copy) passed it. The trial was not kept in the testbench. No test can
+       catch this mutant in the frozen RTL. The specification claimed that
+       the canvas FIFO absorbs 128 beats of write stalls; it absorbs 16, and
+       section 7.1 now says so.
    * - 99, reassembly's round-robin pointer bit 0 stuck at 1
      - The order in which pipes are granted is free in the specification, so
        the checks accept the changed order.

@@ -18,12 +18,13 @@ fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 The block is signed off: the whole sign-off run on layout pass2-c gave
 `SIGNOFF PASS tfe` with 28 checks passed, and the project's own scripts
 passed on the same layout (record
-[runs/second-pass.rst](runs/second-pass.rst)). Open items: the cell count is
-43% over the plan's 50,000 ([signoff/pending](signoff/pending)), and five
-mutants of the sign-off command survive without a better test (listed in the
-record). The layout was built by the committed flow in this checkout
-(`make finish gds`), and a whole `make signoff` from a clean clone has not
-been run.
+[runs/second-pass.rst](runs/second-pass.rst)). Open items stand in
+[signoff/pending](signoff/pending): the cell count is 43% over the plan's
+50,000, and the canvas FIFO absorbs 16 beats of NoC write stalls where the
+plan has 128. Five mutants of the sign-off command survive without a better
+test, each listed with its cause in the record. The layout was built by the
+committed flow in this checkout (`make finish gds`), and a whole
+`make signoff` from a clean clone has not been run.
 
 `tfe` is one flat level, so it has no partition and no flat-timing script
 across a hierarchy.
