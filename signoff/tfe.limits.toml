@@ -105,3 +105,11 @@ min = 1.0
 [[goal]]
 figure = "bench_payload_latency_cycles"
 max = 5
+
+# outline at 53% starting utilization, 1.6:1, locked at RTL freeze
+# (die 280.58 x 175.77 um = 49,318 um2, within 1%)
+
+[[goal]]
+figure = "die_area_um2"
+min = 48800
+max = 49800
