@@ -37,3 +37,15 @@ proc hook_route_check {report} {
   set markers [regexp -all {violation type} [exec cat $report]]
   list $markers [check_wiring]
 }
+
+# The first line that the writers put into a view names the tool and its
+# build. It is dropped, so that a view's text rests on the design alone.
+proc hook_view_text {file} {
+  set fp [open $file]
+  set text [read $fp]
+  close $fp
+  if {[regexp {^(#|/\*) generated-by: [^\n]*\n} $text first]} {
+    set text [string range $text [string length $first] end]
+  }
+  return $text
+}
