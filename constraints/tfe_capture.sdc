@@ -12,6 +12,9 @@ source [file join [file dirname [info script]] tfe_clocks.sdc]
 # Capture passes the controllers' pulse pairs to the core and fabric, and
 # scan_clk to the ring
 set_case_analysis 1 [get_ports scan_mode]
+
+# scan_en is static within a capture. Its change from and back to shift is
+# timed by the scan-enable check against the capture protocol's window.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

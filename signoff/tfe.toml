@@ -153,3 +153,23 @@ reason = "every canvas write is a single-beat burst: AWLEN is 0 and WLAST is 1"
 what   = "unread_input"
 names  = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tfe_*.sdc"
+built     = "build/flow/views/tfe_*.sdc"
+
+[[rebuilt]]
+committed = "views/tfe.lef"
+built     = "build/flow/views/tfe.lef"
+
+[[rebuilt]]
+committed = "views/tfe.pins.txt"
+built     = "build/flow/views/tfe.pins.txt"
+
+[[rebuilt]]
+committed = "views/tfe.insertion.txt"
+built     = "build/flow/views/tfe.insertion.txt"

@@ -1,0 +1,116 @@
+# ============================================================================
+# scan_enable.tcl  Scan enable arrival against the capture protocol's window
+# ============================================================================
+
+# Run by the layout tool on a stage database with SCAN_ENABLE_STAGE (default
+# 6_final). Every mode holds scan_en by case analysis, so this session reads
+# the shift constraints without it: scan_en is then data on scan_clk, launched
+# at the port's budget after a rising edge, and must reach every scan flop's
+# SE pin and both controllers' scan gates before the next rising edge.
+# SCAN_ENABLE_BUDGET (ps) replaces the port budget for the check's bad input.
+# Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack or an
+# unreached scan flop.
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+source $layout_hooks
+set stage [expr {[info exists ::env(SCAN_ENABLE_STAGE)] ? $::env(SCAN_ENABLE_STAGE) : "6_final"}]
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $design_root/constraints/tfe_shift.sdc
+unset_case_analysis [get_ports scan_en]
+source $rc_script
+set_wire_rc -clock -layer M5
+hook_extract $rcx_rules
+
+# The scan interface's budget from the mode's interface table
+set port [get_ports scan_en]
+set budget ""
+foreach {interface pattern clock port_budget load} $::interface_table {
+  if {$interface eq "scan"} { set budget $port_budget }
+}
+if {$budget eq ""} {
+  puts "scan enable: no scan budget in the shift constraints"
+  exit 1
+}
+if {[info exists ::env(SCAN_ENABLE_BUDGET)]} {
+  set budget $::env(SCAN_ENABLE_BUDGET)
+  set_input_delay -clock scan_clk -max $budget $port
+}
+set period [get_property [get_clocks scan_clk] period]
+
+# ----------------------------------------------------------------------------
+# Sinks of scan_en
+# ----------------------------------------------------------------------------
+
+# Scan flops by their SE pin, and the controllers' scan gates by their enable
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint]
+set groups {}
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  set start [get_property [lindex [get_property $path points] 0] arrival]
+  set arrival [expr {[get_property $path arrival] - $start}]
+  if {[string match */SE $name]} {
+    set group "scan flop SE"
+  } elseif {[string match *u_scan_gate* $name]} {
+    set group "scan gate enable"
+  } else {
+    set group "other"
+  }
+  dict lappend groups $group [list $name $arrival $slack]
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set report $build_dir/$stage.scan_enable.txt
+set fp [open $report w]
+puts $fp "$stage, shift constraints with scan_en as data, SS, extracted wires (ps)"
+puts $fp [format "scan_clk period %.0f, scan_en budget after the rising edge %.0f, window %.0f" \
+            $period $budget [expr {$period - $budget}]]
+puts $fp ""
+puts $fp "Delay from the port to each sink; slack against the next rising edge of scan_clk"
+puts $fp ""
+puts $fp [format "%-18s %8s %10s %10s  %s" sinks count latest worst_slack "latest sink"]
+
+set failures 0
+foreach group {"scan flop SE" "scan gate enable" "other"} {
+  if {![dict exists $groups $group]} {
+    if {$group ne "other"} {
+      puts $fp [format "%-18s %8d  not reached" $group 0]
+      incr failures
+    }
+    continue
+  }
+  set sinks [lsort -real -index 1 [dict get $groups $group]]
+  set worst [lindex [lsort -real -index 2 $sinks] 0 2]
+  lassign [lindex $sinks end] latest_name latest_arrival
+  puts $fp [format "%-18s %8d %10.1f %10.1f  %s" $group [llength $sinks] $latest_arrival $worst $latest_name]
+  if {$worst < 0} { incr failures }
+}
+
+set reached [expr {[dict exists $groups "scan flop SE"] ? [llength [dict get $groups "scan flop SE"]] : 0}]
+puts $fp ""
+puts $fp "scan flops $scan_flops, SE pins reached $reached"
+if {$reached != $scan_flops} { incr failures }
+close $fp
+puts [exec cat $report]
+
+if {$failures} {
+  puts "scan enable: $failures fault(s), the window is not met"
+  exit 1
+}
+puts "scan enable: every sink settles within the window"
