@@ -475,7 +475,9 @@ A packet has the four fields below and moves on one transfer.
 3.2 Node behaviour
 ~~~~~~~~~~~~~~~~~~
 
-The node's ID is the parameter ``RING_NODE``, 8'h54 by default. A request
+The node's ID is 8'h54, the default of the ring node's parameter
+``RING_NODE``. The top module does not pass that parameter, so the ID is fixed
+in the netlist and the layout, and another ID needs a new build. A request
 (``resp`` = 0) whose ``addr[15:8]`` equals the ID is executed and leaves
 downstream as a response, with ``resp`` = 1 and ``write`` and ``addr``
 unchanged. Its ``data`` is the register's value for a read and the written data
@@ -977,7 +979,7 @@ complete pair.
 ~~~~~~~~~
 
 All reads are INCR bursts of 16-byte beats with ID 0. The tie values of the
-constant fields are given in the Specification, section 12.
+constant fields are given in the Integration Notes, section 7.1.
 
 * ``axi_araddr`` is the address of the burst's first beat and ``axi_arlen`` is
   its beats minus 1 (0 to 15). No burst crosses a 4 KiB boundary.

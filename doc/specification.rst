@@ -15,11 +15,13 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and about 50,000 standard cells. A flat level keeps one clock tree
-from each pin to every sink, which the insertion-delay limit needs. The
-sustained rate is one 128-bit gather beat and one 128-bit canvas beat per core
-cycle. A gather beat is any beat that the core takes from the read-return FIFO,
-whether it carries payload, tile list or size table.
+SRAM macros and 71,655 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
+allowed (synthesis of the frozen RTL, run pass2-c). The requirements estimated
+about 50,000 cells. A flat level keeps one clock tree from each pin to every
+sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
+gather beat and one 128-bit canvas beat per core cycle. A gather beat is any
+beat that the core takes from the read-return FIFO, whether it carries payload,
+tile list or size table.
 
 The parameter ``CONTEXT_DEPTH`` sets the depth of each pipe's tile context
 queue. It may be 2 to 6 (default 2), moves the cell area more than any other
@@ -343,6 +345,15 @@ A capture cycle runs as follows.
    ``scan_en`` within that period. A rise of ``scan_en`` during a pair ends the
    pair at once, without a clipped pulse.
 
+``scan_en`` changes at most 4 ns after a rising edge of ``scan_clk``, the scan
+port budget, and must reach every scan flop's SE pin and both scan gates
+before the next rising edge. This window of 6 ns holds for each change of the
+cycle above. The mode constraints hold ``scan_en`` by case analysis, so the
+scan-enable check (``make scan-enable``) times the window on the shift
+constraints with ``scan_en`` as data at SS. In run pass2-c the latest SE pin
+settled 1.73 ns after the port and the scan gates 0.97 ns after it, with
+4.12 ns of slack.
+
 ``u_ring_clock`` selects ``scan_clk`` while ``scan_mode`` is 1 and ``ring_clk``
 otherwise.
 
@@ -410,7 +421,7 @@ status bits named are those of the Interface specification, section 4.
        that have not crossed are lost, and DONE_COUNT keeps the tiles completed
        before the reset.
    * - ``core_rst_n``
-     - The decode pipes are reset by the same pin (section 12). The fabric
+     - The decode pipes are reset by the same pin (integration notes, section 5). The fabric
        takes and drops every R beat and B response still owed, then
        acknowledges. The ring node drops a pending start, sets ABORTED if a
        viewport or table load was busy or pending, and refuses starts with
@@ -667,35 +678,48 @@ full.
 Utilization counts the standard-cell area of the placed scan netlist (after the
 scan swap and the taps) plus the macro area, over the core area. The outline
 starts at 53% utilization with an aspect ratio of 1.6:1 (east-west). The
-plan's estimate of the cell area is replaced below by the first synthesis at
-``CONTEXT_DEPTH`` 2 (run record *Trial netlist and placement*), and the
-outline is locked at RTL freeze.
+plan's estimate of the cell area was first replaced by a trial synthesis at
+``CONTEXT_DEPTH`` 2 before RTL freeze (run trial-d2, run record *Trial netlist
+and placement*). The floorplan repeats the derivation from the synthesis of the
+frozen RTL, and the outline so found was locked at RTL freeze. The derivation
+is given below for both runs, and run pass2-c holds the outline of record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Quantity
-     - Value
+     - trial-d2
+     - pass2-c
    * - Macro area
+     - 13,764 um2
      - 13,764 um2
    * - Standard-cell area, plan estimate
      - 6,700 um2
-   * - Standard-cell area, first synthesis
+     - 6,700 um2
+   * - Standard-cell area, synthesis
      - 10,075 um2
+     - 10,314 um2
    * - Scan swap growth and taps
      - 1,231 um2 and 279 um2
-   * - Standard-cell area of the placed scan netlist
-     - 11,501 um2
+     - 1,261 um2 and 281 um2
    * - Core area at 53%
-     - (11,501 + 13,764) / 0.53 = 47,822 um2
-   * - Core outline at 1.6:1
+     - (11,585 + 13,764) / 0.53 = 47,828 um2
+     - (11,856 + 13,764) / 0.53 = 48,339 um2
+   * - Core outline at 1.6:1, on whole rows and sites
      - 277.18 x 172.53 um
+     - 278.42 x 173.61 um
    * - Die outline (1.08 um margin)
      - 279.34 x 174.69 um
+     - 280.58 x 175.77 um
+   * - Standard-cell area of the placed scan netlist, at the floorplan
+     - 11,501 um2
+     - 11,771 um2
 
-The first synthesis gave the cell counts below for each ``CONTEXT_DEPTH``.
-Depth 2 comes nearest the planned 50,000 cells and is the default.
+The trial synthesis gave the cell counts below for each ``CONTEXT_DEPTH``.
+Depth 2 comes nearest the planned 50,000 cells and is the default. The first
+synthesis of the frozen RTL (commit ``daa3c72``) gave 71,655 cells at depth 2,
+17,297 of them registers.
 
 .. list-table::
    :header-rows: 1
@@ -748,28 +772,28 @@ least every 25 um along a row, and the row ends at each halo take one.
 ~~~~~~~~~~~~~~~~~
 
 Across the width W of the core lie the west column, eight buffers of
-16.72 um, four channels of width c and five halo gaps of 2.16 um (west column to
-buffer 0, three gaps between the backs of two pairs, and buffer 7 to the east
-edge).
+16.72 um, four channels of width c and eight halos of 2.16 um (one between the
+west column and buffer 0, two between the backs of each two pairs, and one east
+of buffer 7). The floorplan rounds c down to the 0.054 um site.
 
-  c = (W - 14.04 - 8 x 16.72 - 5 x 2.16) / 4
+  c = (W - 14.04 - 8 x 16.72 - 8 x 2.16) / 4
 
-At the first synthesis's outline the floorplan gives c = 27.97 um, of which
-23.7 um between the two halos holds cells. A channel is 84 um long and offers about
-1,530 um2.
+At the outline of record (run pass2-c) the floorplan gives c = 28.30 um, of
+which 23.98 um between the two halos holds cells. A channel is 84 um long and
+offers about 2,010 um2.
 
 Each channel holds, for its two pipes, the buffer read control, the lane-select
 register and the carried lane, and for the pair one copy of the read-return
-fan-out register. That is about 550 flops, or 275 um2 (18% of the channel), at
+fan-out register. That is about 550 flops, or 275 um2 (14% of the channel), at
 every ``CONTEXT_DEPTH``. Each buffer's read data therefore reaches its
 lane-select flops within about 20 um. The context queues are placed north of the
-buffers. In the channels they would bring about 1,070 flops at depth 2 (35%) and
-about 2,120 at depth 6 (69%), which is above the placement's target density of
-0.60. The queues are off the payload read path, and placing them outside the
-channels costs nothing.
+buffers. In the channels they would bring about 1,070 flops at depth 2 (27%) and
+about 2,120 at depth 6 (53%, or 66% with the channel's own flops), which is
+above the placement's target density of 0.60. The queues are off the payload
+read path, and placing them outside the channels costs nothing.
 
-The floorplan check repeats this derivation with the first synthesis's outline
-and with the netlists at depths 2 and 6.
+The floorplan stage derives c in the same way from the core width and reports
+it with the outline.
 
 8.4 Macro placement
 ~~~~~~~~~~~~~~~~~~~
@@ -787,21 +811,21 @@ shared channel.
      - Placement
    * - ``pipe[2k].u_buffer``, ``pipe[2k+1].u_buffer``
      - MY, R0
-     - On the strip, one halo above it, pairs west to east in pipe order
+     - On the strip, pairs west to east in pipe order
    * - ``u_read_fifo`` macros
      - MY, R0
-     - West of the north-south centre line, top edge one halo below the
-       fabric band, facing a 15.12 um channel
+     - West of the north-south centre line, top edge at the fabric band,
+       facing a 15.12 um channel
    * - ``u_canvas_fifo`` macros
      - MY, R0
      - East of the centre line, as the read-return pair
    * - ``u_offset_table`` macros
      - MY, R0, MY, R0
-     - Two pairs west of the read-return pair, top edge one halo below the
-       north edge, each pair facing a 15.12 um channel
+     - Two pairs west of the read-return pair, top edge at the north edge of
+       the core, each pair facing a 15.12 um channel
 
 The buffers' lower left corners lie at y = 13.25 um, and their x positions in
-the placed design (run record *Trial netlist and placement*) are given below.
+the layout of record (run pass2-c) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -818,19 +842,19 @@ the placed design (run record *Trial netlist and placement*) are given below.
      - 7
    * - x (um)
      - 17.28
-     - 61.99
-     - 83.00
-     - 127.71
-     - 148.77
-     - 193.43
-     - 214.49
-     - 259.15
+     - 62.32
+     - 83.32
+     - 128.36
+     - 149.42
+     - 194.40
+     - 215.46
+     - 260.44
 
 8.5 Pins
 ~~~~~~~~
 
 Pins lie on the three edges below, and the east edge has none. Signals route
-on M1 to M7, and M8 and M9 carry power only.
+on M2 to M7, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
@@ -842,10 +866,11 @@ on M1 to M7, and M8 and M9 carry power only.
      - Order
    * - South
      - M5
-     - 0.096
+     - 0.192
      - Pipe p in the p-th eighth of the edge, pipe 0 at the west. Within each
        eighth: token, payload and pixel link, each in the order of the
-       Interface specification, section 2, with bit 0 to the west.
+       Interface specification, section 2, with bit 0 to the west. The one
+       exception is ``pipe_pay_bytes``, which lies west of ``pipe_pay_data``.
    * - North
      - M5
      - 0.192
@@ -854,14 +879,14 @@ on M1 to M7, and M8 and M9 carry power only.
    * - West
      - M4
      - 0.192
-     - North to south: ``ring_in_*``, ``ring_out_*`` and ``ring_irq`` toward
-       the north end. At mid-height ``fab_clk``, ``core_clk``, ``ring_clk``,
-       ``scan_clk``, ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``,
-       ``scan_mode``, ``scan_en``. Then ``scan_in[31:0]`` and
-       ``scan_out[31:0]`` toward the south.
+     - North to south: ``ring_irq``, ``ring_out_*`` and ``ring_in_*`` toward
+       the north end. At mid-height, at a pitch of 1.008 um, ``ring_rst_n``,
+       ``fab_rst_n``, ``ring_clk``, ``fab_clk``, ``scan_clk``, ``core_clk``,
+       ``scan_mode``, ``scan_en``, ``core_rst_n``. Then ``scan_out[31:0]``
+       and ``scan_in[31:0]`` toward the south.
 
-The 1,312 pipe-link pins come to 164 for each pipe, 15.7 um at the south pitch,
-inside each pipe's eighth of the edge.
+The 1,312 pipe-link pins come to 164 for each pipe, 31.5 um at the south pitch,
+inside each pipe's eighth of the edge (35.07 um in run pass2-c).
 
 --------------
 9 Power Grid
@@ -903,26 +928,26 @@ VDD and VSS pair.
    * - M7
      - Straps
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - Straps
      - 1.600
-     - 20.0
+     - 10.0
    * - M9
      - Straps and feed
      - 1.600
-     - 20.0
+     - 10.0
 
 The supplies enter from the chip's bumps, modelled as 16 um square pads at a
 50 um pitch in both directions for each rail, with the VSS pads offset from the
-VDD pads by 25 um along x. The pad grid and the M9 straps are aligned to put at
-least one M9 strap of a pad's net under each pad. Feed points lie at 4 um steps
-along each such strap under its pad, and are given to sign-off as the grid's
-power sources.
+VDD pads by 25 um in both x and y. The pad grid and the M9 straps are aligned
+to put at least one M9 strap of a pad's net under each pad. Feed points lie at
+4 um steps along each such strap under its pad, and are given to sign-off as
+the grid's power sources.
 
 Static IR drop is limited to 3% of the supply on each rail at SS, which is
 18.9 mV at 0.63 V. The pads stand directly on this block's M9 straps, and the
-whole limit is given to the block (section 12).
+whole limit is given to the block (integration notes, section 8).
 
 For the analysis sign-off adds a fixed power per macro to the macros' Liberty
 power, which is 1.345 pJ per clock edge (about 2.3 mW per macro at 850 MHz). The
@@ -950,9 +975,10 @@ fixed powers are listed below.
      - 6
 
 With the Liberty power the 16 macros come to about 87 mW, an estimate that
-rests on typical-only macro views. Macro power alone is then about 2.2 W/mm2
-over the core area. The drop is therefore run on the first placed database.
-Standard-cell power comes from the workload's activity at sign-off.
+rests on typical-only macro views. Macro power alone is then about 1.8 W/mm2
+over the core area of run pass2-c. The drop is therefore run on the first
+placed database. Standard-cell power comes from the workload's activity at
+sign-off.
 
 --------------
 10 Clock Tree
@@ -964,7 +990,7 @@ leaves. The 16 core-side macro clock pins hang on the same tree as the flops.
 The fabric tree serves the north centre, the AXI logic and the fabric sides of
 the two-clock macros. The controllers' clock cells and the tree buffers are
 SLVT, a few hundred cells, and the flops are LVT. A project script counts SLVT
-cells against the limit of 35% of all cells.
+cells against the limit of 35% of the logic cells.
 
 Insertion delay is limited to 350 ps at SS from each fast clock's pin to every
 flop and macro clock pin, controller included, and skew to 80 ps. The budget
@@ -1055,13 +1081,14 @@ are split by domain as below, and all chains shift on ``scan_clk``.
      - 600
 
 The plan's split of 24 core, 4 fabric and 4 ring chains could not hold the
-first synthesis's 15,070 core flops at depth 2 in chains of 600, so chains
+trial synthesis's 15,070 core flops at depth 2 in chains of 600, so chains
 moved to the core from the fabric (1,332 flops) and the ring (472 flops), and
-the 32 ports stayed. The placed chains hold 538 or 539 core, 444 fabric and 472
-ring flops. No chain mixes domains. No chain ends on a synchronizer's first
-stage. The settling time of that flop sets the synchronizer's reliability, and
-the end of a chain drives the ``scan_out`` port, a far larger load than the
-next stage. A full load takes 600 cycles of ``scan_clk``, 6 us.
+the 32 ports stayed. In run pass2-c the placed chains hold 552 or 553 core
+flops (15,477 in all), 444 fabric and 472 ring flops. No chain mixes domains.
+No chain ends on a synchronizer's first stage. The settling time of that flop
+sets the synchronizer's reliability, and the end of a chain drives the
+``scan_out`` port, a far larger load than the next stage. A full load takes
+553 cycles of ``scan_clk``, 5.53 us.
 
 The controllers' flops (the trigger toggle, the two synchronizers and the
 sequencer) are the only flops left off the chains. They make the test clocks,
@@ -1080,106 +1107,7 @@ test clocks themselves.
 12 Integration Notes
 ----------------------
 
-The AXI4 fields that are constant in this block are not ports. The chip ties
-them to the values below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Field
-     - Value
-     - Meaning
-   * - ARSIZE, AWSIZE
-     - 3'b100
-     - 16 bytes
-   * - ARBURST, AWBURST
-     - 2'b01
-     - INCR
-   * - ARID, AWID
-     - 0
-     - One ID, responses in order
-   * - WSTRB
-     - 16'hFFFF
-     - All bytes written
-   * - ARCACHE, AWCACHE
-     - 4'b0011
-     - Normal, non-cacheable, bufferable
-   * - ARPROT, AWPROT
-     - 3'b000
-     - Data, secure, unprivileged
-   * - ARLOCK, AWLOCK
-     - 0
-     - Normal access
-   * - ARQOS, AWQOS
-     - 4'b0000
-     - No priority
-   * - ARREGION, AWREGION, where the port has them
-     - 4'b0000
-     - One region
-
-The notes below bind the chip around the block.
-
-* ``core_rst_n`` must also reset the eight decode pipes, because the core
-  cannot end their payloads or take their pixels while it is held.
-* ``fab_rst_n`` is ARESETn of the NoC port as well, and resets both ends.
-* The reset pins meet the minimum lengths of section 5.3.
-* The ring node's ID is the parameter ``RING_NODE`` (default 8'h54), set by the
-  chip's ring owner at instantiation.
-* ``ring_in_ready`` (output) and ``ring_out_ready`` (input) are added to the
-  ring ports and must be agreed with the chip's ring owner. Both neighbours must
-  honour them. ``ring_in_ready`` is low while the node is held in reset.
-* The pipes' link registers sit at the end of clock trees of about 350 ps, and
-  the chip's clock owner balances them against this block's insertion delay
-  report.
-* The IR-drop limit of section 9 is given whole to this block, because the
-  pads stand on its M9 straps. If the chip's grid adds drop between the bumps
-  and the block, the limit must be shared out between the two levels.
-* The test protocol of section 4.3 holds ``scan_clk`` low for one period after
-  each capture trigger.
-
-The views that the chip takes from this block are built by ``make views``
-from the final database into ``build/flow/views``. They are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 28 50
-
-   * - View
-     - File
-     - Content
-   * - Layout
-     - ``tfe.gds``
-     - Streamed from the final DEF with the kit's cell layouts. The macros
-       are abstract, because the kit gives them no layout.
-   * - Netlist
-     - ``tfe.v``
-     - Final netlist without fill, decap and tap cells
-   * - Abstract
-     - ``tfe.lef``
-     - Outline, pins and blockages of every used layer
-   * - Parasitics
-     - ``tfe.spef``
-     - One extraction, because the kit has one set of RC rules for all
-       corners
-   * - Timing models
-     - ``tfe_SS.lib``, ``tfe_TT.lib``, ``tfe_FF.lib``
-     - Functional mode, each corner written in a session of its own and
-       without port drivers, so that no corner takes another's delays and
-       the chip's own drivers are not counted twice
-   * - Constraints
-     - ``tfe_func.sdc``, ``tfe_shift.sdc``, ``tfe_capture.sdc``
-     - One flat file for each mode, with the port budgets resolved against
-       this layout's clock arrivals
-   * - Pin order
-     - ``tfe.pins.txt``
-     - Every signal pin by side, in order along its edge, with its layer and
-       position
-   * - Insertion delay
-     - ``../insertion_delay.txt``
-     - Insertion delay from the clock pin to every flop and macro clock pin,
-       and skew, for each fast domain in func and capture
-
-The timing models rest on typical-only macro views, so their macro paths are
-estimates. They leave out exceptions with ``-through`` or ``-to``, so the
-paths to ``scan_out`` are tighter than in the functional constraints.
+The views that the chip takes from this block, and the rules that bind the
+chip around it, are given in the integration notes. These include the tie
+values of the constant AXI4 fields, the resets of the decode pipes and the NoC
+port, and the share of the IR-drop limit of section 9.

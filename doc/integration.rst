@@ -1,0 +1,485 @@
+=====================================
+tfe Tile Front End: Integration Notes
+=====================================
+
+--------
+1 Block
+--------
+
+The tile front end is delivered to the chip as one flat hard block with top
+module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
+that of run pass2-c, built from the RTL of commit ``daa3c72`` at
+``CONTEXT_DEPTH`` 2, and the figures below name that run. The function and the
+derivations are given in the specification, and the ports, registers and link
+protocols in the interface description.
+
+The block presents itself to the chip as below (run pass2-c).
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+Outline             280.584 x 175.77 um
+Signal pins         368 north and 1,312 south on M5, 178 west on M4, none east
+Routing blockage    The whole outline on M1 to M9
+Supply pins         ``VDD`` and ``VSS``, as M9 straps across the outline
+Parameters          ``CONTEXT_DEPTH`` 2 and ``RING_NODE`` 8'h54, fixed in the
+                    netlist and the layout
+==================  ===========================================================
+
+--------
+2 Views
+--------
+
+2.1 Files
+~~~~~~~~~
+
+The views are built from the final database by ``make views``, which a plain
+``make`` also runs, into ``build/flow/views``. The abstract, timing models,
+constraints, pin order and insertion summary start with a line that marks them
+as generated. The files are listed below with the corner and the mode that
+each one holds.
+
+=====================  ========  =============  ===============================
+File                   Corner    Mode           Content
+=====================  ========  =============  ===============================
+``tfe.gds``            all       all            Layout with the kit's cell
+                                                layouts. Macros are abstracts,
+                                                because the kit has no layout.
+``tfe.v``              none      all            Netlist without fill, decap and
+                                                tap cells
+``tfe.lef``            none      all            Outline, pins and blockages
+``tfe.spef``           RC rules  all            One extraction, as the kit has
+                                                one set of RC rules
+``tfe_SS.lib``         SS        func           Timing model on ``tfe.spef``
+``tfe_TT.lib``         TT        func           As ``tfe_SS.lib``
+``tfe_FF.lib``         FF        func           As ``tfe_SS.lib``
+``tfe_func.sdc``       SS        func           Flat constraints (section 4.1)
+``tfe_shift.sdc``      SS        shift          As ``tfe_func.sdc``
+``tfe_capture.sdc``    SS        capture        As ``tfe_func.sdc``
+``tfe.pins.txt``       none      all            Pins by edge, in order, with
+                                                layer and position
+``tfe.insertion.txt``  SS, FF    func, capture  Summary per domain, with the
+                                                macro clock pins (section 3.2)
+``tfe.insertion.tsv``  SS, FF    func, capture  Arrival at each core and fabric
+                                                flop and macro clock pin
+``MANIFEST.txt``       none      none           Size, source stage, corner and
+                                                mode of each file, and commit
+=====================  ========  =============  ===============================
+
+Each timing model is written in a separate session, because with several
+corners loaded a fast model takes the slow clock-to-output. The functional
+constraints are read for it without driving cells, to avoid counting the
+chip's drivers twice. The models cover functional mode only, and they keep the
+clock-to-output arcs of ``scan_out`` (section 4.3). ``tfe.insertion.tsv``
+holds one sink a line, in the tab-separated columns ``mode``, ``corner``,
+``domain``, ``kind`` (flop or macro), ``pin`` and ``arrival_ps``.
+
+The kit's macro views are typical only (the specification, section 3). Timing
+takes them with a derate of 10%, so the macro paths inside the timing models
+are estimates at all three corners, as are the power and IR-drop figures of
+section 8.
+
+2.2 Committed copies
+~~~~~~~~~~~~~~~~~~~~
+
+The small text views are also committed in the folder ``views/`` of the
+repository: ``tfe_func.sdc``, ``tfe_shift.sdc``, ``tfe_capture.sdc``,
+``tfe.pins.txt``, ``tfe.lef`` and ``tfe.insertion.txt``. The sign-off
+configuration proves them equal to the views just built, so the committed
+copies are those of the layout that was signed off. The GDS, netlist, SPEF and
+Liberty views are built and not committed.
+
+---------
+3 Clocks
+---------
+
+3.1 Clock pins
+~~~~~~~~~~~~~~
+
+The four clock pins enter at mid-height of the west edge. ``core_clk``,
+``fab_clk`` and ``ring_clk`` are asynchronous to each other, and ``scan_clk``
+is the tester's clock. Each clock is created on its pin with the period and the
+setup and hold uncertainty below (the specification, section 4.1).
+
+============  ========  =====  =====  ==================  =====================
+Pin           Period    Setup  Hold   Through             Sinks
+============  ========  =====  =====  ==================  =====================
+``core_clk``  1.176 ns  35 ps  8 ps   ``u_core_clock``    Core flops, 16 macro
+                                                          clock pins
+``fab_clk``   1.000 ns  30 ps  8 ps   ``u_fabric_clock``  Fabric flops, 4 macro
+                                                          clock pins
+``ring_clk``  10 ns     35 ps  8 ps   ``u_ring_clock``    Ring flops in func
+``scan_clk``  10 ns     35 ps  8 ps   Scan gates,         All flops in shift,
+                                      ``u_ring_clock``    ring flops in capture
+============  ========  =====  =====  ==================  =====================
+
+3.2 Insertion delay
+~~~~~~~~~~~~~~~~~~~
+
+Insertion delay from each fast clock's pin to every flop and macro clock pin is
+limited to 350 ps at SS, and skew to 80 ps (the specification, section 10).
+The report of the layout of record gives the arrivals below in ps, on
+extracted wires with the derates of the constraints, the latest arrival of
+each sink at SS and the earliest at FF.
+
+=======  =======  ======  =======  =====  ====  =============================
+Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
+=======  =======  ======  =======  =====  ====  =============================
+core     func     SS      pass2-c  295.6  37.6  277.8 to 315.4
+core     capture  SS      pass2-c  301.8  37.6  284.0 to 321.6
+fabric   func     SS      pass2-c  259.2  12.7  254.3 to 267.0
+fabric   capture  SS      pass2-c  265.6  9.5   260.8 to 270.3
+core     func     FF      pass2-c  171.5  26.5  162.0 to 188.5
+core     capture  FF      pass2-c  174.0  26.5  164.4 to 191.0
+fabric   func     FF      pass2-c  148.8  13.0  143.7 to 156.7
+fabric   capture  FF      pass2-c  151.2  13.0  146.2 to 159.2
+limit    all      SS, FF                    80  350 latest
+=======  =======  ======  =======  =====  ====  =============================
+
+The pipes' link registers sit at the end of chip clock trees of about 350 ps.
+The port budgets count from the clock arrival at one register of this block
+near the mean of its domain (section 4.1). The chip's clock owner therefore
+balances the pipes' link registers, and the NoC port's, against that arrival,
+with the latest arrivals at SS for setup and the earliest at FF for hold. A
+difference between the two arrivals comes out of the port's budget.
+``tfe.insertion.tsv`` gives the arrival at each link flop of the block.
+
+--------------
+4 Constraints
+--------------
+
+4.1 Port budgets
+~~~~~~~~~~~~~~~~
+
+The budget of a port is the part of its clock period that lies outside the
+block, given as its maximum input or output delay. The minimum delay is 0.
+All inputs are driven by a ``BUFx4_ASAP7_75t_R``, and the outputs drive the
+loads below. In shift all ports are timed on ``scan_clk``.
+
+=========  ============================  ============  ======  ====  ==========
+Interface  Ports                         Clock         Budget  Load  Shift
+=========  ============================  ============  ======  ====  ==========
+Pipes      ``pipe_*``                    ``core_clk``  470 ps  4 fF  4 ns, 4 fF
+AXI4       ``axi_*``                     ``fab_clk``   550 ps  8 fF  4 ns, 4 fF
+Ring       ``ring_in_*``,                ``ring_clk``  5 ns    8 fF  4 ns, 4 fF
+           ``ring_out_*``, ``ring_irq``  (func),
+                                         ``scan_clk``
+                                         (capture)
+Scan       ``scan_in``, ``scan_out``,    ``scan_clk``  4 ns    8 fF  4 ns, 8 fF
+           ``scan_en``, ``scan_mode``
+=========  ============================  ============  ======  ====  ==========
+
+The budgets are placed at the mean clock arrival of the registers by
+``at_mean_arrival``, a procedure of the sign-off tool. Once the clock tree is
+built, it picks for each clock the register whose clock arrival lies nearest
+the mean, leaving out macros and clock cells, and the budgets count from that
+register's clock pin (``-reference_pin``). The flat SDC of each mode is
+written from the final database at SS with the extracted parasitics, so it
+names these pins, and they move with each new layout. In run pass2-c the
+functional budgets of ``core_clk`` count from
+``u_dispatch.g_pipe[2].token_anchor[0]$_DFFE_PP_/CLK``, for example. The reset
+pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
+where that clock is off, so that their bound is timed.
+
+4.2 Exceptions
+~~~~~~~~~~~~~~
+
+The exceptions of the sign-off constraints are listed below with their
+reasons. A crossing bound is a maximum delay of 1 ns, the fabric period, that
+ignores clock latency, and its hold check is cut. No multicycle path is used.
+No clock groups are used either, because they would remove the crossings'
+bounds (the specification, section 6).
+
+==============================  =======  ======================================
+Exception                       Modes    Reason
+==============================  =======  ======================================
+``scan_mode`` 0, ``scan_en`` 0  func     Each domain's clock, scan off
+``scan_mode`` 1, ``scan_en`` 1  shift    ``scan_clk`` to all domains through
+                                         the controllers' scan gates
+``core_clk`` 0, ``fab_clk`` 0   shift    Shift times ``scan_clk`` alone, and
+                                         the controllers' flops on these
+                                         clocks are timed in the other modes
+``scan_mode`` 1, ``scan_en`` 0  capture  Pulse pairs to the core and fabric,
+                                         ``scan_clk`` to the ring
+Arcs CLK to SI of the scan      func,    The timer does not apply the
+flops disabled                  capture  library's SE condition to SI checks
+False path to ``scan_out``      func,    The chains unload in shift alone
+                                capture
+Bound, core and fabric clocks   func,    Gray pointers, qualified words, flush
+both ways                       capture  handshakes and error toggles
+Bound, core and ring clocks     func     Start, count, status and flush
+both ways                                handshakes, captured configuration
+Bound, core and scan clocks     capture  The ring runs on ``scan_clk``, and
+both ways                                the core controller's trigger
+Bound, scan to fabric clock,    func,    Trigger toggles into the controllers'
+and to core clock in func       capture  synchronizers
+Bound from the reset pins       all      Asynchronous pins, each into its
+                                         synchronizer
+==============================  =======  ======================================
+
+Cells and nets take derates of 5%, early and late, and the macros 10%. The
+constraints of placement, clock tree and repair are not part of the views.
+They raise the ring's hold uncertainty to 23 ps, because in capture the ring's
+longer ``scan_clk`` path takes about 12 ps more of the early derate, and they
+make the functional clocks and ``scan_clk`` physically exclusive, so that hold
+repair also covers the shift paths.
+
+4.3 Constraints on the chip's side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must constrain the items below.
+
+* The four clocks are asynchronous to each other. The block bounds the
+  crossings inside it, and no port path crosses a domain.
+* Clock jitter at the pins must fit within the uncertainty of section 3.1.
+* The outside part of each port path meets its budget, counted from the
+  reference pin of section 4.1, with a minimum delay of at least 0. Inputs are
+  driven at least as strongly as by a ``BUFx4_ASAP7_75t_R`` and outputs carry
+  at most the loads of section 4.1, or the chip times the ports again with the
+  timing models.
+* The reset nets are timed as asynchronous. The models show a setup check from
+  each reset pin to its domain's clock, which comes from the block's internal
+  bound of 1 ns. The chip meets the minimum lengths of section 5 instead.
+* ``scan_out`` is cut in functional mode at the top, because the models keep
+  its clock-to-output arcs.
+* Shift and capture are timed at the top with the scan budgets of section 4.1,
+  because the timing models cover functional mode only.
+
+---------
+5 Resets
+---------
+
+Each reset pin is asynchronous and active low, and resets one domain through
+its synchronizer and flush handshake. A pin must stay low for four cycles of
+its domain's clock, and a shorter pulse is either ignored or taken as a full
+reset. The pins and their minimum low times are listed below.
+
+==============  ======  ========  =============================================
+Pin             Domain  Minimum   Also resets
+==============  ======  ========  =============================================
+``core_rst_n``  core    4.71 ns   The eight decode pipes, through the chip
+``fab_rst_n``   fabric  4.0 ns    The NoC end of the AXI4 port, as ARESETn
+``ring_rst_n``  ring    40 ns
+==============  ======  ========  =============================================
+
+``core_rst_n`` must also reset the pipes, because the core cannot end their
+payloads or take their pixels while it is held. ``fab_rst_n`` is the ARESETn
+of the NoC port and resets both of its ends, so no AXI4 transaction outlives
+it. A reset of the fabric alone aborts a running job and loses the canvas beats
+that have not crossed. A reset of the core alone drains the reads and writes
+still owed and aborts the job, and a table load that it cuts must be run
+again. A reset of the ring alone clears the registers while a running job
+continues. The full effects are given in the specification, section 5.2, and
+the hold times and refused starts around a reset in section 5.3.
+
+-----------------
+6 Register Ring
+-----------------
+
+The block is one node of the chip's register ring, clocked by ``ring_clk``.
+The packet format is given in the interface description, section 3, and the
+register map in the interface description, section 4. A request whose
+``addr[15:8]`` equals the node ID is executed. The ID is the parameter
+``RING_NODE`` of the ring node, 8'h54, and it is fixed in the netlist and the
+layout. The chip's ring owner must therefore give this block the ID 8'h54, and
+another ID needs a new build of the block.
+
+The ring ports carry a ready signal in each direction. Both must be agreed
+with the chip's ring owner and honoured by both neighbours.
+
+* ``ring_in_ready`` (output) shows the upstream node that a packet can be
+  taken. It falls while the node's two-entry skid buffer is full and stays low
+  while the ring domain is held in reset.
+* ``ring_out_ready`` (input) shows the node that the downstream node can take
+  a packet.
+
+``ring_irq`` is a level driven from a flop.
+
+--------------
+7 AXI4 Ports
+--------------
+
+7.1 Tied fields
+~~~~~~~~~~~~~~~
+
+The AXI4 fields that are constant in this block are not ports. The chip ties
+them to the values below.
+
+===================================  ==========  ==============================
+Field                                Value       Meaning
+===================================  ==========  ==============================
+ARSIZE, AWSIZE                       3'b100      16 bytes
+ARBURST, AWBURST                     2'b01       INCR
+ARID, AWID                           0           One ID, responses in order
+WSTRB                                16'hFFFF    All bytes written
+ARCACHE, AWCACHE                     4'b0011     Normal, non-cacheable,
+                                                 bufferable
+ARPROT, AWPROT                       3'b000      Data, secure, unprivileged
+ARLOCK, AWLOCK                       0           Normal access
+ARQOS, AWQOS                         4'b0000     No priority
+ARREGION, AWREGION, where present    4'b0000     One region
+===================================  ==========  ==============================
+
+A few ports are constant as well and are connected as usual. ``axi_araddr[3:0]``
+and ``axi_awaddr[3:0]`` are 0, ``axi_arlen[7:4]`` and ``axi_awlen`` are 0, and
+``axi_wlast`` is 1.
+
+7.2 Reads
+~~~~~~~~~
+
+All reads use ID 0, and the block expects R beats in AR order with
+``axi_rlast`` on the last beat of each burst. A burst has at most 16 beats and
+does not cross a 4 KiB boundary, and up to 64 bursts can be outstanding. Full
+rate needs the memory to return one beat per fabric cycle within the supported
+read latency of 750 core cycles (882 ns), counted from the AR handshake to the
+first R beat. This figure holds for the workload's tiles at depth 2, and its
+derivation is given in the specification, section 7.2. Above it the rate
+falls, and no data is lost or reordered. An R beat with SLVERR or DECERR sets
+READ_ERROR and is used as it came.
+
+7.3 Writes
+~~~~~~~~~~
+
+Each canvas beat is one single-beat write with ID 0 and all strobes set. The
+write master offers a beat's AW and W in the same cycle, and the NoC may take
+the two in either order. The block expects B responses in AW order, and a B
+response with SLVERR or DECERR sets WRITE_ERROR.
+
+The canvas FIFO absorbs 16 beats of NoC write stalls, about 19 ns of canvas
+output, where 128 were planned. Reassembly pushes a canvas beat only when its
+AW descriptor has room as well, and the 16-entry AW descriptor FIFO fills first
+(the specification, section 7.1). The chip's NoC owner must accept that AW or
+W back-pressure of more than 16 beats stalls the pipes' pixel links.
+
+---------
+8 Power
+---------
+
+The block has one supply pair, ``VDD`` and ``VSS``, brought out as M9 straps
+across the outline. Static IR drop is limited to 3% of the supply on each rail
+at SS (the specification, section 9). The analysis assumes bumps 16 um square
+at a 50 um pitch standing directly on these straps, with the VSS bumps offset
+by half a pitch in both directions. A bump feeds each M9 strap of its rail
+under it at points 4 um apart. The bump centres, from the block's origin, are
+given below, and the sign-off configuration lists each feed point.
+
+======  ==============================  ==========  ===========
+Rail    Bump centres (um)               Bumps       Feed points
+======  ==============================  ==========  ===========
+VDD     x = 25 + 50i, y = 25 + 50j      24 (6 x 4)  204
+VSS     x = 50 + 50i, y = 50 + 50j      15 (5 x 3)  150
+======  ==============================  ==========  ===========
+
+The figures add a fixed power to the Liberty power of each macro, 3 mW for
+each 256x128, 2 mW for each 128x64 and 1.5 mW for each 256x32 macro. They are
+listed below for the layout of record, and they are estimates because they
+rest on these powers and on the macros' typical-only views.
+
+============================  ========  =====  ========
+Figure                        Value     Limit  Run
+============================  ========  =====  ========
+Static IR drop on VDD, SS     2.14%     3%     pass2-c
+Static IR drop on VSS, SS     1.79%     3%     pass2-c
+Power on the workload, SS     113.9 mW         pass2-c
+============================  ========  =====  ========
+
+The whole 3% limit is given to this block, because the bumps stand on its M9
+straps. If the chip's grid adds drop between the bumps and the block, the limit
+must be shared out between the two levels.
+
+---------
+9 Test
+---------
+
+9.1 Modes
+~~~~~~~~~
+
+The three modes are set by ``scan_mode`` and ``scan_en``, which are static
+within a mode. They are listed below with the clocks that reach the sinks (the
+specification, section 4.2).
+
+=======  =========  =======  ================================  ============
+Mode     scan_mode  scan_en  Core and fabric sinks             Ring sinks
+=======  =========  =======  ================================  ============
+func     0          0        Their domain clock                ``ring_clk``
+shift    1          1        ``scan_clk``                      ``scan_clk``
+capture  1          0        Two pulses of the domain clock    ``scan_clk``
+                             per trigger
+=======  =========  =======  ================================  ============
+
+The tester holds the three reset pins high in shift and capture, because the
+reset synchronizers are scan flops in these modes. ``core_clk`` and
+``fab_clk`` must run at their functional rate in capture from before
+``scan_en`` falls, because the controllers' sequencers run on them and cut the
+pulse pairs from them.
+
+9.2 Capture protocol
+~~~~~~~~~~~~~~~~~~~~
+
+A capture cycle runs as follows (the specification, section 4.3).
+
+1. ``scan_en`` falls after the last shift edge.
+2. One rising edge of ``scan_clk`` with ``scan_en`` low is the trigger. The
+   ring flops capture on this edge.
+3. Each controller gives two pulses of its domain clock, which end within 8 of
+   its cycles after the trigger edge (9.4 ns on the core, 8.0 ns on the
+   fabric). ``scan_en`` must stay low until both pairs have ended.
+4. The tester holds ``scan_clk`` low for one period after the trigger and
+   raises ``scan_en`` within that period. A rise of ``scan_en`` during a pair
+   ends the pair at once, without a clipped pulse.
+
+``scan_en`` changes at most 4 ns after a rising edge of ``scan_clk``, which is
+its port budget, and must reach each scan flop and both controllers' scan
+gates before the next rising edge. The scan-enable tree therefore has a window
+of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
+final layout. In run pass2-c the latest of the 17,281 SE pins settled 1.73 ns
+after the port and the scan gates 0.97 ns after it, with 4.12 ns of slack.
+
+9.3 Scan chains
+~~~~~~~~~~~~~~~
+
+All flops but those of the two clock controllers are scan flops, stitched into
+32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
+``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
+of record hold the flops below (run pass2-c), against a limit of 600 flops a
+chain.
+
+========  ======  ===============  ============
+Chains    Domain  Flops per chain  Flops in all
+========  ======  ===============  ============
+0 to 27   core    552 or 553       15,477
+28 to 30  fabric  444              1,332
+31        ring    472              472
+========  ======  ===============  ============
+
+A full load takes 553 cycles of ``scan_clk`` (5.53 us). No chain mixes
+domains, and no chain ends on the first stage of a synchronizer.
+
+The 16 controller flops are left off the chains. Each controller has eight,
+the trigger toggle, the two flops of each of its two synchronizers, and three
+sequencer flops. They make the test clocks, and scanning them would let shift
+data change the clock that shifts it. Shift clears the toggle and holds the
+sequencer idle, so they reach a known state in the first shift cycles.
+
+---------------
+10 Open Items
+---------------
+
+Two items stand open at sign-off, as listed below.
+
+==================  ============================================================
+Item                Status
+==================  ============================================================
+Cell count          71,655 cells at the first synthesis (RTL freeze,
+                    ``CONTEXT_DEPTH`` 2, the smallest depth) against about
+                    50,000 in the requirements, 43% over. Registers that do not
+                    depend on the depth hold most of the area, and clock-gating
+                    the enable-written banks is the step not taken.
+Canvas absorption   The canvas FIFO absorbs 16 beats of NoC write stalls, not
+                    the planned 128 (150 ns), because reassembly also needs room
+                    in the 16-entry AW descriptor FIFO for each beat. The
+                    frozen RTL is unchanged, and the rate at full write speed
+                    is met (1.000 canvas beats per core cycle on the
+                    testbench's workload run). Section 7.3 gives the rule.
+==================  ============================================================
+
