@@ -971,6 +971,15 @@ A tile's canvas beats are written in the order of j. Beats from different pipes
 are interleaved one per core cycle, round robin over the pipes that have a
 complete pair.
 
+Round robin starts after the pipe granted last, so a pipe with a complete pair
+is granted before any other pipe's second beat: at most seven canvas beats of
+other pipes go ahead of it. A pixel beat that a pipe offers and the block does
+not take means that a complete pair of that pipe waits. From the first cycle in
+which the beat is not taken until ``pipe_pix_ready`` of the pipe rises, at most
+eight canvas beats are granted, and at most 27 canvas writes complete at the
+AXI port, since up to 19 beats granted earlier can still be inside the block
+(output register, AW FIFO of 16, write master's skid of 2).
+
 --------------
 7 AXI4 Usage
 --------------
@@ -1055,7 +1064,8 @@ below. Where the order is free, a test must accept every order.
    * - An IRQ_ENABLE write and a STATUS event in one ring cycle
      - ``ring_irq`` follows both from the next ring cycle.
    * - Canvas beats of several pipes ready in one cycle
-     - One is taken per cycle, round robin. The order between pipes is free.
+     - One is taken per cycle, round robin from the pipe after the one granted
+       last, within the bound of section 6.4.
    * - Two tiles whose canvas areas overlap
      - The order of their writes is free. The overlap holds either tile's
        pixels.

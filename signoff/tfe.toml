@@ -123,11 +123,8 @@ reason = "capture trigger toggles on scan_clk into the controllers' sequencers o
 # Coverage
 # ----------------------------------------------------------------------------
 
-[[coverage.exclude]]
-module = "tfe_clock_ctrl"
-text   = ["if (scan_en || !scan_mode) begin", "if (shift_sync) begin", "end else if (gate_open_q) begin",
-          "if (pulse_count_q) begin", "end else if (trigger_sync != trigger_seen_q) begin"]
-reason = "the trigger toggle and capture-pulse sequencer act only with scan_mode at 1; the top-level testbench runs in functional mode, and the controller testbench drives them through shift and capture"
+# No exclusion: tfe_tb's reset_all run drives both clock controllers through
+# capture and shift, so every line and branch of tfe_clock_ctrl is reached
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -75,8 +75,23 @@ module tfe_tb;
 
   initial begin
     #(0.05 + 0.001 * $urandom_range(4000));
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(scan_period / 2.0);
+      if (!scan_manual)
+        scan_clk = ~scan_clk;
+    end
   end
+
+  // In the test modes the sequencer drives scan_clk as the tester would,
+  // taking the pin over and handing it back while it is low
+  bit   scan_manual = 0;
+
+  // The sequencer sets the mode pins through copies and an event, which a
+  // process here follows: Verilator evaluates logic fed only by variables
+  // that class code writes as if they were constant
+  logic scan_mode_pin = 1'b0;
+  logic scan_en_pin   = 1'b0;
+  event scan_pins_set;
 
   // ==========================================================================
   // Design under test
@@ -140,6 +155,11 @@ module tfe_tb;
 
   tfe dut (.*);
 
+  always @(scan_pins_set) begin
+    scan_mode = scan_mode_pin;
+    scan_en   = scan_en_pin;
+  end
+
   // ==========================================================================
   // Checking state
   // ==========================================================================
@@ -166,6 +186,25 @@ module tfe_tb;
   bit          trace_on = 0;
   longint      gather_trace[$];
   longint      canvas_trace[$];
+
+  // Test modes. While scan_hold is set the link, AXI and ring models stand
+  // still: in its first cycle in hold each domain lowers every valid and ready
+  // that the bench drives, and no check or handshake runs. In capture the
+  // watched payload links and the write channels are followed through the
+  // changes at their ports, one change for each beat taken.
+  localparam int      CAPTURE_TRIGGERS = 4;
+  localparam realtime TESTER_PERIOD    = 10.0;
+  bit           scan_hold     = 0;
+  bit           core_frozen   = 0;
+  bit           fabric_frozen = 0;
+  bit           ring_frozen   = 0;
+  bit           capture_watch = 0;
+  logic [7:0]   capture_pipes = '0;
+  int           capture_beats[PIPES];
+  int           capture_writes = 0;
+  logic [68:0]  capture_pay_seen[PIPES];
+  logic [40:0]  capture_aw_seen = '0;
+  logic [128:0] capture_w_seen = '0;
 
   // Set while an abort may cut a payload short
   bit          abort_window = 0;
@@ -344,15 +383,13 @@ module tfe_tb;
   endfunction
 
   function automatic void pipe_payload(int p);
+    pipe_payload_beat(p, pipe_pay_data[p*64 +: 64], int'(pipe_pay_bytes[p*3 +: 3]) + 1, pipe_pay_last[p]);
+  endfunction
+
+  function automatic void pipe_payload_beat(int p, logic [63:0] data, int count, bit last);
     tfe_tile     tile;
-    logic [63:0] data;
-    int          count;
-    bit          last;
     bit          terminating;
     pixel_job    job;
-    data  = pipe_pay_data[p*64 +: 64];
-    count = int'(pipe_pay_bytes[p*3 +: 3]) + 1;
-    last  = pipe_pay_last[p];
     if (pipe_tile[p] < 0) begin
       fail($sformatf("pipe %0d: payload beat without a token", p));
       return;
@@ -480,10 +517,41 @@ module tfe_tb;
     pipe_pixels(p);
   endfunction
 
+  // Capture: a watched payload link whose port changed gave its beat
+  function automatic void core_hold_step();
+    if (!core_frozen) begin
+      pipe_tok_ready = '0;
+      pipe_pay_ready = '0;
+      pipe_pix_valid = '0;
+      core_frozen    = 1;
+    end
+    if (!capture_watch)
+      return;
+    for (int p = 0; p < PIPES; p++) begin
+      logic [68:0] now;
+      if (!capture_pipes[p])
+        continue;
+      now = {pipe_pay_valid[p], pipe_pay_last[p], pipe_pay_bytes[p*3 +: 3], pipe_pay_data[p*64 +: 64]};
+      if (now != capture_pay_seen[p]) begin
+        if (capture_pay_seen[p][68]) begin
+          capture_beats[p]++;
+          pipe_payload_beat(p, capture_pay_seen[p][63:0], int'(capture_pay_seen[p][66:64]) + 1,
+                            capture_pay_seen[p][67]);
+        end
+        capture_pay_seen[p] = now;
+      end
+    end
+  endfunction
+
   always @(negedge core_clk) begin
     core_cycle++;
     core_reset_age   = core_rst_n ? 0 : core_reset_age + 1;
     core_release_age = core_rst_n ? core_release_age + 1 : 0;
+
+    if (scan_hold) begin
+      core_hold_step();
+    end else begin
+    core_frozen = 0;
 
     // Stability of the token and payload links
     if (core_rst_n && core_reset_age == 0 && core_release_age > 2) begin
@@ -529,11 +597,48 @@ module tfe_tb;
       pay_previous_bytes  = pipe_pay_bytes;
       pay_previous_last   = pipe_pay_last;
     end
+    end
 
     pixel_force = 0;
     if (trace_on) begin
       gather_trace.push_back(read_beats_total);
       canvas_trace.push_back(write_beats_total);
+    end
+  end
+
+  // ==========================================================================
+  // Round-robin bound of the canvas arbitration
+  // ==========================================================================
+
+  // A pixel beat that a pipe offers and the block does not take means that a
+  // canvas beat of that pipe waits. Round robin grants it within eight grants,
+  // and its ready rises in the next cycle. The AXI port counts the beats
+  // granted before the wait as well, at most the output register, the AW FIFO
+  // and the write master's two-entry skid: 27 writes, one more for sampling.
+  localparam int RR_GRANTS         = 8;
+  localparam int RR_BACKLOG        = 1 + 16 + 2;
+  localparam int RR_BOUND_WRITES   = RR_GRANTS + RR_BACKLOG + 1;
+
+  bit     rr_waiting[PIPES];
+  longint rr_wait_base[PIPES];
+  longint rr_wait_worst = 0;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      if (!core_rst_n || !pipe_pix_valid[p] || pipe_pix_ready[p]) begin
+        rr_waiting[p] = 0;
+      end else if (!rr_waiting[p]) begin
+        rr_waiting[p]   = 1;
+        rr_wait_base[p] = write_beats_total;
+      end else begin
+        if (write_beats_total - rr_wait_base[p] > rr_wait_worst)
+          rr_wait_worst = write_beats_total - rr_wait_base[p];
+        if (write_beats_total - rr_wait_base[p] > RR_BOUND_WRITES) begin
+          fail($sformatf("pipe %0d: pixel beat not taken while %0d canvas beats were written (round robin allows %0d)",
+                         p, write_beats_total - rr_wait_base[p], RR_BOUND_WRITES));
+          rr_wait_base[p] = write_beats_total;
+        end
+      end
     end
   end
 
@@ -681,10 +786,58 @@ module tfe_tb;
     end
   endfunction
 
+  // Capture: AW and W, each taken when its port changed, are paired in order
+  function automatic void fabric_hold_step();
+    logic [40:0]  aw_now;
+    logic [128:0] w_now;
+    if (!fabric_frozen) begin
+      axi_arready   = 1'b0;
+      axi_rvalid    = 1'b0;
+      axi_awready   = 1'b0;
+      axi_wready    = 1'b0;
+      axi_bvalid    = 1'b0;
+      fabric_frozen = 1;
+    end
+    if (!capture_watch)
+      return;
+    aw_now = {axi_awvalid, axi_awaddr};
+    w_now  = {axi_wvalid, axi_wdata};
+    if (aw_now != capture_aw_seen) begin
+      if (capture_aw_seen[40]) begin
+        write_beat beat;
+        beat = new();
+        beat.address = capture_aw_seen[39:0];
+        address_queue.push_back(beat);
+        capture_writes++;
+      end
+      capture_aw_seen = aw_now;
+    end
+    if (w_now != capture_w_seen) begin
+      if (capture_w_seen[128]) begin
+        write_beat beat;
+        beat = new();
+        beat.data = capture_w_seen[127:0];
+        beat.last = 1'b1;
+        data_queue.push_back(beat);
+      end
+      capture_w_seen = w_now;
+    end
+    while (address_queue.size() > 0 && data_queue.size() > 0) begin
+      canvas_write(address_queue[0].address, data_queue[0].data);
+      void'(address_queue.pop_front());
+      void'(data_queue.pop_front());
+    end
+  endfunction
+
   always @(negedge fab_clk) begin
     fabric_cycle++;
     fabric_reset_age   = fab_rst_n ? 0 : fabric_reset_age + 1;
     fabric_release_age = fab_rst_n ? fabric_release_age + 1 : 0;
+
+    if (scan_hold) begin
+      fabric_hold_step();
+    end else begin
+    fabric_frozen = 0;
 
     // Ports behind a held fabric stay quiet
     if (fabric_reset_age > 4 || (fab_rst_n && fabric_release_age <= 2 && fabric_cycle > 8))
@@ -805,6 +958,7 @@ module tfe_tb;
         acknowledge_write(response_queue.pop_front());
       end
     end
+    end
   end
 
   // ==========================================================================
@@ -924,6 +1078,15 @@ module tfe_tb;
     ring_reset_age   = ring_rst_n ? 0 : ring_reset_age + 1;
     ring_release_age = ring_rst_n ? ring_release_age + 1 : 0;
 
+    if (scan_hold) begin
+      if (!ring_frozen) begin
+        ring_in_valid  = 1'b0;
+        ring_out_ready = 1'b0;
+        ring_frozen    = 1;
+      end
+    end else begin
+    ring_frozen = 0;
+
     // Packets inside the node at a reset may be lost
     if (!ring_rst_n && !ring_resetting) begin
       ring_resetting = 1;
@@ -985,6 +1148,7 @@ module tfe_tb;
       ring_output();
     ring_out_waiting  = ring_out_valid && !ring_out_ready;
     ring_out_previous = {ring_out_write, ring_out_resp, ring_out_addr, ring_out_data};
+    end
   end
 
   // ==========================================================================
@@ -2156,7 +2320,187 @@ module tfe_tb;
         reset_in_viewport(1, 1, 1, delay % 2, delay);
       first_access_after(1, 1, 1);
       run_viewport(128, 32, 2, 8);
+      test_modes();
     endtask
+
+    // ==========================================================================
+    // Test modes
+    // ==========================================================================
+
+    // Capture with a viewport in flight: every trigger gives the core and the
+    // fabric exactly two cycles, seen as two payload beats on each watched pipe
+    // and two canvas writes, checked against the model. Then a shift of zeros
+    // through every chain, and after a reset of all domains a table load and a
+    // viewport. The netlist with chains shifts chain data, so nothing of the
+    // functional state is expected to survive the shift.
+    task automatic test_modes();
+      tfe_viewport viewport;
+      bit          accepted;
+      logic [31:0] status;
+      logic [31:0] scan_out_last;
+      int          waited;
+      int          changes;
+      realtime     trigger_at;
+
+      load_random_table(0, 256, 600, 1200);
+      pay_ready_pct = 100;
+      prepare_viewport(64, 32, 8, 8);
+      start_viewport(viewport, accepted, 0);
+
+      // Canvas writes stall once some have gone out, which fills the canvas
+      // FIFO; then the payload links stall, which fills the pipe buffers
+      waited = 0;
+      while (write_beats_total < 32 && waited < 40000) begin
+        @(negedge fab_clk);
+        waited++;
+      end
+      aw_ready_pct = 0;
+      w_ready_pct  = 0;
+      repeat (400) @(negedge fab_clk);
+      pay_ready_pct = 0;
+      waited = 0;
+      while ((read_queue.size() > 0 || r_holding || b_holding || response_queue.size() > 0 || axi_arvalid
+              || fabric_cycle - last_read_beat_cycle < 300) && waited < 40000) begin
+        @(negedge fab_clk);
+        waited++;
+      end
+      wait_ring_idle();
+
+      // Every domain lowers its valids and readies, then the watched links are chosen
+      scan_hold = 1;
+      wait (core_frozen && fabric_frozen && ring_frozen);
+      capture_pipes = '0;
+      for (int p = 0; p < PIPES; p++)
+        if (pipe_pay_valid[p] && pipe_tile[p] >= 0) begin
+          tfe_tile tile;
+          tile = pipe_viewport[p].tiles[pipe_tile[p]];
+          if (tile.size - pipe_position[p] > 8 * (2 * CAPTURE_TRIGGERS + 2))
+            capture_pipes[p] = 1;
+        end
+      $display("capture: payload links of pipes %b followed, canvas write waiting %0d", capture_pipes,
+               axi_awvalid && axi_wvalid);
+      if (capture_pipes == '0)
+        fail("capture: no payload link in mid-tile to follow");
+      if (!axi_awvalid || !axi_wvalid)
+        fail("capture: no canvas write waiting to follow");
+
+      // The tester takes scan_clk while it is low and sets the mode pins
+      // while the fast clocks are low: shift mode first, with scan_clk held
+      // low, then scan_en falls for capture
+      wait (!scan_clk);
+      scan_manual = 1;
+      scan_in     = '0;
+      #(0.5);
+      wait (!core_clk && !fab_clk);
+      scan_en_pin   = 1'b1;
+      scan_mode_pin = 1'b1;
+      ->scan_pins_set;
+      #(TESTER_PERIOD / 2.0);
+      scan_en_pin   = 1'b0;
+      ->scan_pins_set;
+      #(TESTER_PERIOD);
+      for (int p = 0; p < PIPES; p++) begin
+        capture_beats[p]    = 0;
+        capture_pay_seen[p] = {pipe_pay_valid[p], pipe_pay_last[p], pipe_pay_bytes[p*3 +: 3], pipe_pay_data[p*64 +: 64]};
+      end
+      capture_writes  = 0;
+      capture_aw_seen = {axi_awvalid, axi_awaddr};
+      capture_w_seen  = {axi_wvalid, axi_wdata};
+      capture_watch   = 1;
+      pipe_pay_ready  = capture_pipes;
+      axi_awready     = 1'b1;
+      axi_wready      = 1'b1;
+
+      // No cycle without a trigger
+      #(2.0 * TESTER_PERIOD);
+      capture_check(0, "before the first trigger");
+
+      // Each trigger: scan_clk high for half a period, then held low for one
+      // more period, as the tester does
+      for (int t = 1; t <= CAPTURE_TRIGGERS; t++) begin
+        #(0.001 * $urandom_range(1500));
+        trigger_at = $realtime;
+        scan_clk = 1'b1;
+        #(TESTER_PERIOD / 2.0);
+        scan_clk = 1'b0;
+        #(trigger_at + 9.0 * core_period - $realtime);
+        capture_check(2 * t, $sformatf("9 core cycles after trigger %0d", t));
+        if (t < CAPTURE_TRIGGERS)
+          #(trigger_at + 2.0 * TESTER_PERIOD - $realtime);
+      end
+
+      // Shift: scan_en rises within the period after the last trigger, and
+      // zeros are shifted through chains of up to 600 flops
+      scan_en_pin = 1'b1;
+      ->scan_pins_set;
+      #(trigger_at + 2.0 * TESTER_PERIOD - $realtime);
+      capture_check(2 * CAPTURE_TRIGGERS, "at the end of capture");
+      capture_watch = 0;
+      changes = 0;
+      scan_out_last = scan_out;
+      for (int i = 0; i < 660; i++) begin
+        scan_clk = 1'b1;
+        #(TESTER_PERIOD / 2.0);
+        scan_clk = 1'b0;
+        #(TESTER_PERIOD / 2.0);
+        if (i >= 620 && scan_out !== scan_out_last)
+          changes++;
+        scan_out_last = scan_out;
+      end
+      if (changes > 0)
+        fail($sformatf("scan_out still changing after 620 shifts of zeros (%h)", scan_out));
+
+      // Functional mode again, switched with every clock low, and a reset of all domains
+      scan_en_pin = 1'b0;
+      ->scan_pins_set;
+      #(TESTER_PERIOD / 2.0);
+      wait (!core_clk && !fab_clk);
+      scan_mode_pin = 1'b0;
+      ->scan_pins_set;
+      scan_manual = 0;
+      abort_window = 1;
+      foreach (viewports[v])
+        if (!viewports[v].closed) begin
+          viewports[v].aborted = 1;
+          viewports[v].closed  = 1;
+        end
+      core_rst_n = 1'b0;
+      fab_rst_n  = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (2) @(negedge ring_clk);
+      scan_hold = 0;
+      repeat (6) @(negedge ring_clk);
+      core_rst_n = 1'b1;
+      fab_rst_n  = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (10) @(negedge ring_clk);
+      abort_window    = 0;
+      reads_forbidden = 1;
+      aw_ready_pct    = 100;
+      w_ready_pct     = 100;
+      pay_ready_pct   = 80;
+      ring_write(REG_IRQ_ENABLE, 32'h04);
+      ring_read(REG_STATUS, status);
+      if (status != 32'h0)
+        fail($sformatf("status %h after the reset that ends the test modes", status));
+
+      // The table is loaded again, since a shift may write the memories
+      foreach (stored_valid[i])
+        stored_valid[i] = 0;
+      load_random_table(0, 256, 1, 600);
+      run_viewport(64, 32, 2, 8);
+    endtask
+
+    // Beats taken on each watched payload link and canvas writes so far in capture
+    function automatic void capture_check(int expected, string when);
+      for (int p = 0; p < PIPES; p++)
+        if (capture_pipes[p] && capture_beats[p] != expected)
+          fail($sformatf("capture: pipe %0d took %0d payload beats %s, expected %0d (two core cycles a trigger)",
+                         p, capture_beats[p], when, expected));
+      if (capture_writes != expected)
+        fail($sformatf("capture: %0d canvas writes %s, expected %0d (two fabric cycles a trigger)",
+                       capture_writes, when, expected));
+    endfunction
 
     // A register access and a start in the first ring cycle after the pins rise
     task automatic first_access_after(bit core, bit fabric, bit ring);
@@ -2257,6 +2601,7 @@ module tfe_tb;
       "reset_all":    run.test_reset_all();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("canvas round robin: a refused pixel beat waited at most %0d canvas writes (bound %0d)", rr_wait_worst, RR_BOUND_WRITES);
     repeat (20) @(negedge ring_clk);
     $display("FIGURE cycles %0d", core_cycle);
     $display("test %s seed %0d: %0d read beats, %0d canvas beats, %0d pixel beats, %0d tiles per pipe at most, %0d errors",
