@@ -8,8 +8,10 @@ tfe Tile Front End: Integration Notes
 
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
-that of run pass2-c, built from the RTL of commit ``daa3c72`` at
-``CONTEXT_DEPTH`` 2, and the figures below name that run. The function and the
+that of release 1.0, built by ``make signoff`` from a clean clone of commit
+``86d500a`` with the RTL of commit ``daa3c72`` at ``CONTEXT_DEPTH`` 2. It is
+the same, byte for byte, as the layout of run pass2-c, whose figures below
+the release run repeated. The function and the
 derivations are given in the specification, and the ports, registers and link
 protocols in the interface description.
 

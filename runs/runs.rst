@@ -78,6 +78,15 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - release-1.0
+     - 2
+     - GDS, full sign-off from a clean clone (``make signoff``)
+     - +74.0, worst of both (sign-off, SS)
+     - 0
+     - +10.2 (shift, FF); +11.3 (func and capture, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -90,7 +99,9 @@ Records:
   first-pass.
 * *Second pass: port buffers, slew, hold and the timing audit*
   (``second-pass.rst``): pass2-a, pass2-b and pass2-c.
+* *Release 1.0: make signoff from a clean clone* (``release-1.0.rst``):
+  release-1.0, the same layout as pass2-c, built at commit ``86d500a``.
 
-``signoff.csv`` holds the main figures of the sign-off of record (pass2-c),
-as the sign-off command wrote them with ``--record``. A later whole run
-compares its figures with it.
+``signoff.csv`` holds the main figures of the sign-off of pass2-c, as the
+sign-off command wrote them with ``--record``. The release-1.0 run compared
+its figures with it and agreed, so it was not renewed.
