@@ -221,11 +221,33 @@ reports.
 5 Release run
 =============
 
-``signoff run signoff/tfe.toml --release`` on the same build is reported in
-section 6 once it has ended.
+``signoff run signoff/tfe.toml --release -j 8`` was then run on the same
+build, in the clean clone, and took 87 minutes. It ran every check again with
+the release bars and gave the same verdict and figures::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  constrained  26 of 26 items passed, 5196 s
+    PASS  exceptions   3 of 3 items passed, 5196 s
+    PASS  clocks       27 of 27 items passed, 5197 s
+    PASS  sdc          35 of 35 items passed, 5201 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks the run as a release. The project's own rows in
+``signoff/pending`` (cell count, canvas absorption) are not keys of the
+sign-off command, so no release bar read them; they stay open as listed in
+the README. Among its notes: the DRC deck ran on 105 of the die's 522
+windows, and 111,245 markers in 16 rules that stock blocks also break were
+not judged; LVS traced metal and vias to the cells' pins, as the kit has no
+LVS deck; timing, power and IR drop through the macros are estimates on their
+typical-only views.
 
 6 What was not run
 ==================
 
 The Liberty views are not committed, as each is about 4.5 MB; the
 ``rebuilt`` check compares the SDC, LEF, pin order and insertion summary.
+No ``[[fault]]`` of the project's own is listed, so the faults check had
+nothing to plant. The layout picture was drawn from the same DEF by
+``make picture`` after the run, outside ``make signoff``.

@@ -80,7 +80,9 @@ test:
 | 12, a bit of the canvas FIFO's read pointer synchronizer inverted | Unreachable while every canvas beat needs an AW descriptor (the item above) |
 | 106, `fab_hold` stuck at 0 | The hold only changes `axi_awaddr` and `axi_wdata` while their valid is low, which AXI4 leaves undefined; no transfer is lost or repeated in 23 runs aimed at its window |
 
-`signoff run --release` on the release build is reported in the record.
+`signoff run signoff/tfe.toml --release` on the same build also gave
+`SIGNOFF PASS tfe`, 30 checks passed; the project's own rows are not keys of
+the sign-off command, so no release bar read them, and they stay open here.
 
 ## Build and test
 
