@@ -14,7 +14,7 @@ set dbu [$block getDefUnits]
 # ----------------------------------------------------------------------------
 
 # Standard cells as synthesized, the exact growth of the scan swap, and the
-# macros. Taps follow from the outline, so the sum is solved twice.
+# macros, for the starting utilization in the frozen outline.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -35,25 +35,27 @@ foreach inst [$block getInsts] {
 
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set tap_total 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $scan_growth + $tap_total + $macro_area) / $core_utilization}]
 
-  # Die height h with (aspect h - 2 margin)(h - 2 margin) = core area
-  set a $core_aspect
-  set m $core_margin
-  set die_height [expr {(($a + 1) * $m + sqrt(($a + 1) ** 2 * $m ** 2 - 4 * $a * $m ** 2 + $a * $core_area)) / $a}]
-  set core_height [expr {$die_height - 2 * $m}]
-  set core_width [expr {$a * $die_height - 2 * $m}]
-  set rows [expr {int(ceil($core_height / $row_height))}]
-  set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 3) * $tap_area}]
+# The outline is the one frozen at RTL freeze (settings), so that the block
+# stays a drop-in for the chip. The core is the die less the margin, in whole
+# rows and sites.
+lassign $frozen_die die_width die_height
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_area [expr {$core_width * $core_height}]
+set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 3) * $tap_area}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.001 || abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+  error "the frozen outline $frozen_die is not whole rows and sites inside the margin"
 }
 
-# Snap to whole rows and sites, then add the margin
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline that this netlist would take at the specification's starting
+# utilization, for the report alone
+set a $core_aspect
+set m $core_margin
+set derived_core [expr {($cell_area + $scan_growth + $tap_total + $macro_area) / $core_utilization}]
+set derived_height [expr {(($a + 1) * $m + sqrt(($a + 1) ** 2 * $m ** 2 - 4 * $a * $m ** 2 + $a * $derived_core)) / $a}]
+set derived_die [expr {$a * $derived_height * $derived_height}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -71,7 +73,9 @@ foreach {label value} [list \
     "core height (um)"          $core_height \
     "die width (um)"            $die_width \
     "die height (um)"           $die_height \
-    "die aspect"                [expr {$die_width / $die_height}]] {
+    "die aspect"                [expr {$die_width / $die_height}] \
+    "starting utilization (%)"  [expr {100.0 * ($cell_area + $scan_growth + $tap_total + $macro_area) / $core_area}] \
+    "die at 53% (um2)"          $derived_die] {
   puts $fp [format "%-28s %12.3f" $label $value]
 }
 close $fp

@@ -22,6 +22,13 @@ proc macros_of {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Width and height in um of a macro master, from the library
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
@@ -44,7 +51,7 @@ foreach name [macros_of fakeram_256x128] {
 }
 set buffers [lmap entry [lsort -integer -index 0 $buffers] { lindex $entry 1 }]
 
-set buffer_width 16.72
+lassign [master_size fakeram_256x128] buffer_width buffer_height
 set pipe_channel [expr {($core_x1 - $core_x0 - $west_column - 8 * $macro_halo - 8 * $buffer_width) / 4.0}]
 set pipe_channel [expr {floor($pipe_channel / $site_width) * $site_width}]
 set buffer_y [expr {$core_y0 + $link_strip}]
@@ -61,8 +68,7 @@ foreach {even odd} $buffers {
 # Two-clock macros at the north centre, read return then canvas
 # ----------------------------------------------------------------------------
 
-set fifo_width 8.36
-set fifo_height 33.6
+lassign [master_size fakeregfile_128x64] fifo_width fifo_height
 set pair_span [expr {2 * $fifo_width + $north_channel}]
 set group_span [expr {2 * $pair_span + 2 * $macro_halo}]
 set fifo_y [expr {$core_y1 - $fabric_band - $fifo_height}]
@@ -86,8 +92,7 @@ foreach {even odd} [concat $read_fifo $canvas_fifo] {
 # Offset table west of them, flush with the north edge
 # ----------------------------------------------------------------------------
 
-set table_width 8.36
-set table_height 42.0
+lassign [master_size fakeram7_256x32] table_width table_height
 set table_y [expr {$core_y1 - $table_height}]
 set x [expr {$fifo_x0 - 2 * $macro_halo - $group_span}]
 foreach {even odd} [macros_of fakeram7_256x32] {
@@ -114,5 +119,5 @@ foreach name $placed_macros {
 set fp [open $build_dir/2_floorplan.sizes.txt a]
 puts $fp [format "%-28s %12.3f" "pipe channel (um)" $pipe_channel]
 puts $fp [format "%-28s %12.3f" "north channel (um)" $north_channel]
-puts $fp [format "%-28s %12.3f" "middle band (um)" [expr {min($table_y, $fifo_y) - ($buffer_y + 84.0) - 2 * $macro_halo}]]
+puts $fp [format "%-28s %12.3f" "middle band (um)" [expr {min($table_y, $fifo_y) - ($buffer_y + $buffer_height) - 2 * $macro_halo}]]
 close $fp

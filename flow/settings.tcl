@@ -70,6 +70,22 @@ set dont_use_cells {
   DFFHQN*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R
 }
 
+# Register clock gates: inferred by synthesis from the enables that the RTL
+# writes, SLVT, at a leaf buffer's drive, each for at most one leaf cluster of
+# flops (the clock tree's cluster size below). Banks narrower than the
+# minimum keep their hold cells. The clock controllers, every synchronizer
+# and the reset synchronizers keep ungated flops. The macros' clock pins are
+# not registers and are never gated.
+set clock_gating        1
+set clock_gate_cell     ICGx4_ASAP7_75t_SL
+set clock_gate_test_pin SE
+set clock_gate_clock_pin CLK
+set clock_gate_enable_pin ENA
+set clock_gate_family   ICG*
+set clock_gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 4}]
+set clock_gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 24}]
+set clock_gate_except   {u_core_clock.* u_fabric_clock.* u_core_reset.* u_fabric_reset.* u_ring_reset.* *_sync.*}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -77,6 +93,12 @@ set dont_use_cells {
 set core_utilization 0.53
 set core_aspect      1.6
 set core_margin      1.08
+
+# Die frozen at RTL freeze: derived from release 1.0's netlist at the
+# starting utilization and aspect above (10,313.6 um2 of cells, 1,261.0 of
+# scan growth, 281.2 of taps and 13,763.9 of macros give a core of
+# 278.424 x 173.610 um). Later netlists keep it and fill it to less.
+set frozen_die       {280.584 175.770}
 
 # West column for clocks, resets, scan and the ring entry, wide enough that
 # its rows keep their taps

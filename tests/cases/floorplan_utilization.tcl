@@ -2,7 +2,7 @@
 # floorplan_utilization.tcl  Buffers added beyond the repair margin
 # ============================================================================
 
-# Expect: utilization: .*, against 53% at the floorplan and 8 points of repair
+# Expect: utilization: .*, over 53% and 8 points of repair in the frozen outline
 
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
