@@ -201,7 +201,8 @@ scan-enable: $(BUILD_DIR)/6_final.odb
 	 status=$$?; sed -n '/^6_final, shift/,$$p' $(BUILD_DIR)/6_final.scan_enable.log; \
 	 if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/6_final.scan_enable.log; fi; exit $$status
 
-# A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little
+# A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little;
+# a register gate whose test enable is tied low is not reached
 test-scan-enable: $(BUILD_DIR)/6_final.odb
 	@if SCAN_ENABLE_BUDGET=9000 $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_case.log 2>&1; then \
 	  echo "FAIL scan enable: a 1 ns window passed"; exit 1; \
@@ -209,6 +210,14 @@ test-scan-enable: $(BUILD_DIR)/6_final.odb
 	grep -q "the window is not met" $(BUILD_DIR)/scan_enable_case.log \
 	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_case.log; exit 1; }; \
 	echo "PASS scan enable: a 1 ns window failed"
+	@gate=$$(sed -n '/^[^#]/{s/ .*//p;q}' $(BUILD_DIR)/4_cts.clock_gates.txt); \
+	if SCAN_ENABLE_UNTIE="$$gate" $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_untie.log 2>&1; then \
+	  echo "FAIL scan enable: register gate $$gate with its test enable tied low passed"; exit 1; \
+	fi; \
+	grep -q "test enables reached" $(BUILD_DIR)/scan_enable_untie.log && grep -q "the window is not met" $(BUILD_DIR)/scan_enable_untie.log \
+	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_untie.log; exit 1; }; \
+	grep "register clock gates" $(BUILD_DIR)/scan_enable_untie.log; \
+	echo "PASS scan enable: register gate $$gate with its test enable tied low failed"
 
 # ----------------------------------------------------------------------------
 # Checks

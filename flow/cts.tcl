@@ -37,6 +37,23 @@ puts "macro clock pins taken off: [llength $macro_clocks]"
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Register clock gates before the tree, by synthesis's list
+proc read_gate_list {file} {
+  set gates {}
+  set list [open $file]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend gates [lindex $line 0]
+  }
+  close $list
+  return $gates
+}
+set register_gates [read_gate_list $build_dir/1_synth.clock_gates.txt]
+set gates_before {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_family [[$inst getMaster] getName]]} { dict set gates_before [$inst getName] 1 }
+}
+
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -44,8 +61,54 @@ clock_tree_synthesis \
   -max_slew $cts_max_slew \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_span \
-  -apply_ndr root_only
+  -apply_ndr root_only \
+  {*}[hook_cts_options]
 report_cts -out_file $build_dir/4_cts.tree.txt
+
+# ----------------------------------------------------------------------------
+# Register clock gates after the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder copies register gates, one per leaf cluster of their
+# flops. A gate that is new after the tree is such a copy; its origin is the
+# listed gate whose enable it shares, through the enable's buffers. The list
+# of every register gate is the one that later steps and checks read.
+proc enable_source {gate} {
+  set net [[$gate findITerm $::clock_gate_enable_pin] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [$net getName]
+}
+set origin_by_enable {}
+foreach name $register_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "register clock gate $name is gone after the tree" }
+  dict set origin_by_enable [enable_source $gate] $name
+}
+set fp [open $build_dir/4_cts.clock_gates.txt w]
+puts $fp "# Register clock gates after the clock tree: instance and the gate of synthesis it copies"
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_family [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $gates_before $name]} {
+    if {$name in $register_gates} { puts $fp "$name $name" }
+    continue
+  }
+  set source [enable_source $inst]
+  if {![dict exists $origin_by_enable $source]} { error "clock gate $name is new after the tree and copies no register gate" }
+  puts $fp "$name [dict get $origin_by_enable $source]"
+  incr copies
+}
+close $fp
+puts "register clock gates: [llength $register_gates] from synthesis, $copies copies by the tree builder"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins beside the nearest leaf of their own tree
@@ -64,7 +127,8 @@ proc tree_nets {root} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} continue
-      if {[$master isSequential]} {
+      # A register clock gate is a node of the tree, not a leaf sink
+      if {[$master isSequential] && ![string match $::clock_gate_family [$master getName]]} {
         set leaf 1
         continue
       }

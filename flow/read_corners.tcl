@@ -34,3 +34,7 @@ set_wire_rc -clock -layer M5
 # Estimates then foretell extraction
 hook_estimate_rules $rcx_rules
 set_dont_use $dont_use_cells
+
+# The register clock gate's cell stays usable, so the tree builder can copy
+# gates; no repair inserts a gate
+if {$clock_gating} { unset_dont_use $clock_gate_cell }

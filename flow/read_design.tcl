@@ -34,3 +34,7 @@ read_sdc $design_root/constraints/tfe_flow.sdc
 source $rc_script
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# The register clock gate's cell stays usable, so the tree builder can copy
+# gates; no repair inserts a gate
+if {$clock_gating} { unset_dont_use $clock_gate_cell }

@@ -63,6 +63,55 @@ proc macro_pin {name} {
   expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
 }
 
+# Register clock gates as the clock tree step listed them (synthesis's gates
+# and their copies), and the nets they drive
+set gated_nets {}
+set register_gates {}
+set gate_list $build_dir/4_cts.clock_gates.txt
+if {$clock_gating && ![file exists $gate_list]} {
+  puts "insertion delay: no list of register clock gates in $gate_list"
+  exit 1
+}
+if {$clock_gating} {
+  set list [open $gate_list]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set gate [[ord::get_db_block] findInst [lindex $line 0]]
+    if {$gate eq "NULL"} {
+      puts "insertion delay: register clock gate [lindex $line 0] is not in the database"
+      exit 1
+    }
+    dict set register_gates [$gate getName] 1
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set gated_nets [[$iterm getNet] getName] 1 }
+    }
+  }
+  close $list
+}
+
+# A sink is a macro pin, a register gate's clock pin, or a flop behind a
+# register gate (gated) or not (flop)
+proc sink_kind {name} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst eq "NULL"} { return flop }
+  if {[[$inst getMaster] isBlock]} { return macro }
+  if {[dict exists $::register_gates [$inst getName]]} { return gate }
+  # Up the tree through buffers and inverters to a register gate or not
+  set iterm [$inst findITerm [file tail $name]]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    if {[dict exists $::gated_nets [$net getName]]} { return gated }
+    set driver NULL
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq "NULL"} break
+    set inputs [lmap pin [[$driver getInst] getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {[llength $inputs] != 1} break
+    set iterm [lindex $inputs 0]
+  }
+  return flop
+}
+
 # Flop and macro clock pins reached from the clock pin, with their rising
 # arrival at this corner, derates included
 proc domain_sinks {clock} {
@@ -81,7 +130,7 @@ proc domain_sinks {clock} {
     set arrival [get_property $pin $::arrival_property]
     if {$arrival eq "" || ![string is double $arrival]} continue
     set name [get_full_name $pin]
-    lappend sinks [list $name $arrival [expr {[macro_pin $name] ? "macro" : "flop"}]]
+    lappend sinks [list $name $arrival [sink_kind $name]]
   }
   return $sinks
 }
@@ -111,16 +160,24 @@ foreach {domain clock controller} $domain_table {
     continue
   }
   set sorted [lsort -real -index 1 $sinks]
-  set earliest [lindex $sorted 0 1]
-  set latest [lindex $sorted end 1]
+  foreach sink $sorted {
+    lassign $sink name arrival kind
+    puts $table [join [list $mode $corner $domain $kind $name [format %.1f $arrival]] \t]
+  }
+
+  # The limits hold at the flops and macros; a gate's own clock pin is an
+  # inner node of the tree
+  set ends [lmap sink $sorted { if {[lindex $sink 2] ne "gate"} { set sink } else continue }]
+  set earliest [lindex $ends 0 1]
+  set latest [lindex $ends end 1]
   set total 0.0
   set macros 0
-  foreach sink $sorted {
+  foreach sink $ends {
     lassign $sink name arrival kind
     set total [expr {$total + $arrival}]
     if {$kind eq "macro"} { incr macros }
-    puts $table [join [list $mode $corner $domain $kind $name [format %.1f $arrival]] \t]
   }
+  set sinks $ends
   set mean [expr {$total / [llength $sinks]}]
   set skew [expr {$latest - $earliest}]
   set select [get_property [get_pins $controller.u_select/Y] $arrival_property]
@@ -135,6 +192,22 @@ foreach {domain clock controller} $domain_table {
   lappend details $domain $sorted
 }
 close $table
+
+# Ungated flops, flops behind register gates, the gates' own clock pins and
+# the macro clock pins, apart
+puts $fp ""
+puts $fp [format "%-8s %-7s %7s %8s %8s %8s %8s" domain kind sinks earliest mean latest spread]
+foreach {domain sorted} $details {
+  foreach kind {flop gated gate macro} {
+    set arrivals [lmap sink $sorted { if {[lindex $sink 2] eq $kind} { lindex $sink 1 } else continue }]
+    if {![llength $arrivals]} continue
+    set total 0.0
+    foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+    puts $fp [format "%-8s %-7s %7d %8.1f %8.1f %8.1f %8.1f" $domain $kind [llength $arrivals] \
+                [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end] \
+                [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+}
 
 foreach {domain sorted} $details {
   puts $fp ""

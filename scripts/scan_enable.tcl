@@ -8,8 +8,12 @@
 # at the port's budget after a rising edge, and must reach every scan flop's
 # SE pin and both controllers' scan gates before the next rising edge.
 # SCAN_ENABLE_BUDGET (ps) replaces the port budget for the check's bad input.
-# Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack or an
-# unreached scan flop.
+# Every register clock gate (synthesis's gates and the tree builder's copies,
+# as the clock tree step listed them) takes scan_en on its test enable and is
+# counted apart. SCAN_ENABLE_UNTIE names a register gate whose test enable is
+# tied low in this session, for the check's other bad input.
+# Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack, an
+# unreached scan flop or an unreached register gate.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -20,6 +24,39 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/$stage.odb
+
+# Register clock gates by their origin, from the clock tree step's list
+set register_gates {}
+if {$clock_gating} {
+  set gate_list $build_dir/4_cts.clock_gates.txt
+  if {![file exists $gate_list]} {
+    puts "scan enable: no list of register clock gates in $gate_list"
+    exit 1
+  }
+  set list [open $gate_list]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set gate [[ord::get_db_block] findInst [lindex $line 0]]
+    if {$gate eq "NULL"} {
+      puts "scan enable: register clock gate [lindex $line 0] is not in the database"
+      exit 1
+    }
+    dict set register_gates [$gate getName] 1
+  }
+  close $list
+}
+
+# The bad input: one register gate's test enable tied low
+if {[info exists ::env(SCAN_ENABLE_UNTIE)]} {
+  set gate [[ord::get_db_block] findInst $::env(SCAN_ENABLE_UNTIE)]
+  set test_pin [$gate findITerm $clock_gate_test_pin]
+  set tie [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] scan_enable_case_tie]
+  set tie_net [odb::dbNet_create [ord::get_db_block] scan_enable_case_low]
+  $test_pin disconnect
+  $test_pin connect $tie_net
+  [$tie findITerm L] connect $tie_net
+  puts "scan enable: test enable of [$gate getName] tied low for the check's bad input"
+}
 set ::clock_tree_built 1
 read_sdc $design_root/constraints/tfe_shift.sdc
 unset_case_analysis [get_ports scan_en]
@@ -62,7 +99,10 @@ foreach path $paths {
   set slack [get_property $path slack]
   set start [get_property [lindex [get_property $path points] 0] arrival]
   set arrival [expr {[get_property $path arrival] - $start}]
-  if {[string match */SE $name]} {
+  set inst_name [file dirname $name]
+  if {[dict exists $register_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
+    set group "register gate TE"
+  } elseif {[string match */SE $name]} {
     set group "scan flop SE"
   } elseif {[string match *u_scan_gate* $name]} {
     set group "scan gate enable"
@@ -87,9 +127,9 @@ puts $fp ""
 puts $fp [format "%-18s %8s %10s %10s  %s" sinks count latest worst_slack "latest sink"]
 
 set failures 0
-foreach group {"scan flop SE" "scan gate enable" "other"} {
+foreach group {"scan flop SE" "register gate TE" "scan gate enable" "other"} {
   if {![dict exists $groups $group]} {
-    if {$group ne "other"} {
+    if {$group ne "other" && ($group ne "register gate TE" || [dict size $register_gates])} {
       puts $fp [format "%-18s %8d  not reached" $group 0]
       incr failures
     }
@@ -106,6 +146,9 @@ set reached [expr {[dict exists $groups "scan flop SE"] ? [llength [dict get $gr
 puts $fp ""
 puts $fp "scan flops $scan_flops, SE pins reached $reached"
 if {$reached != $scan_flops} { incr failures }
+set gates_reached [expr {[dict exists $groups "register gate TE"] ? [llength [dict get $groups "register gate TE"]] : 0}]
+puts $fp "register clock gates [dict size $register_gates], test enables reached $gates_reached"
+if {$gates_reached != [dict size $register_gates]} { incr failures }
 close $fp
 puts [exec cat $report]
 
