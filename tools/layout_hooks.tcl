@@ -49,10 +49,3 @@ proc hook_view_text {file} {
   }
   return $text
 }
-
-# Options of the tree builder beyond OpenROAD's: register clock gates are
-# copied, one per leaf cluster of their flops, so that no gate drives a tree
-# of its own
-proc hook_cts_options {} {
-  list -clone_clock_gates
-}
