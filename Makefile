@@ -12,7 +12,7 @@ RTL        := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.j
 FLOW       := flow/settings.tcl flow/read_design.tcl $(PLACE_ROUTE_HOOKS)
 SDC        := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place eco timing scan-enable test-scan-enable insertion-delay test-insertion-delay check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
+.PHONY: all synth floorplan place eco timing signoff-full signoff-release scan-enable test-scan-enable insertion-delay test-insertion-delay check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
 
 all: gds picture views
 
@@ -193,6 +193,33 @@ test-insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
 	echo "PASS insertion delay: limits of 100 and 5 ps failed"
 
 # ----------------------------------------------------------------------------
+# Enable timing of the register clock gates
+# ----------------------------------------------------------------------------
+
+GATE_RUNS := func.SS func.FF capture.SS capture.FF
+
+.PHONY: gate-timing test-gate-timing
+
+# Setup at SS and hold at FF of every register gate's enable, func and capture
+gate-timing: $(BUILD_DIR)/6_final.odb scripts/gate_timing.tcl
+	@status=0; for run in $(GATE_RUNS); do \
+	  GATE_MODE=$${run%.*} GATE_CORNER=$${run#*.} $(PLACE_ROUTE) scripts/gate_timing.tcl \
+	    > $(BUILD_DIR)/6_final.gate_timing.$$run.log 2>&1 || status=1; \
+	  test -s $(BUILD_DIR)/6_final.gate_timing.$$run.txt || { echo "gate timing: no report for $$run"; status=1; }; \
+	  head -n 3 $(BUILD_DIR)/6_final.gate_timing.$$run.txt; sed -n '5,6p' $(BUILD_DIR)/6_final.gate_timing.$$run.txt; echo; \
+	done; exit $$status
+
+# A setup uncertainty of one core period must fail the check
+test-gate-timing: $(BUILD_DIR)/6_final.odb
+	@if GATE_UNCERTAINTY=1200 GATE_REPORT=$(BUILD_DIR)/gate_timing_case.txt GATE_MODE=func GATE_CORNER=SS \
+	     $(PLACE_ROUTE) scripts/gate_timing.tcl > $(BUILD_DIR)/gate_timing_case.log 2>&1; then \
+	  echo "FAIL gate timing: 1,200 ps of uncertainty passed"; exit 1; \
+	fi; \
+	grep -q "fault(s) in func at SS" $(BUILD_DIR)/gate_timing_case.log \
+	  || { echo "FAIL gate timing: the run failed for another reason"; tail -20 $(BUILD_DIR)/gate_timing_case.log; exit 1; }; \
+	echo "PASS gate timing: 1,200 ps of uncertainty failed"
+
+# ----------------------------------------------------------------------------
 # Scan enable against the capture protocol's window
 # ----------------------------------------------------------------------------
 
@@ -204,14 +231,14 @@ scan-enable: $(BUILD_DIR)/6_final.odb
 # A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little;
 # a register gate whose test enable is tied low is not reached
 test-scan-enable: $(BUILD_DIR)/6_final.odb
-	@if SCAN_ENABLE_BUDGET=9000 $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_case.log 2>&1; then \
+	@if SCAN_ENABLE_BUDGET=9000 SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_case.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_case.log 2>&1; then \
 	  echo "FAIL scan enable: a 1 ns window passed"; exit 1; \
 	fi; \
 	grep -q "the window is not met" $(BUILD_DIR)/scan_enable_case.log \
 	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_case.log; exit 1; }; \
 	echo "PASS scan enable: a 1 ns window failed"
 	@gate=$$(sed -n '/^[^#]/{s/ .*//p;q}' $(BUILD_DIR)/4_cts.clock_gates.txt); \
-	if SCAN_ENABLE_UNTIE="$$gate" $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_untie.log 2>&1; then \
+	if SCAN_ENABLE_UNTIE="$$gate" SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_untie.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_untie.log 2>&1; then \
 	  echo "FAIL scan enable: register gate $$gate with its test enable tied low passed"; exit 1; \
 	fi; \
 	grep -q "test enables reached" $(BUILD_DIR)/scan_enable_untie.log && grep -q "the window is not met" $(BUILD_DIR)/scan_enable_untie.log \
@@ -260,6 +287,10 @@ signoff-timing: $(BUILD_DIR)/6_final.def
 
 signoff-full: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/tfe.toml -j $(THREADS) --out build/signoff_full
+
+# The same with the release bars, which fail any open item
+signoff-release: $(BUILD_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/tfe.toml --release -j $(THREADS) --out build/signoff_release
 
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/tfe.toml --early $(BUILD_DIR)/3_place.def --out build/signoff_early
@@ -375,12 +406,14 @@ ci:
 
 # Every part runs, and the target fails if any part failed. The views come
 # first, because the sign-off command compares the committed ones with them.
+# The sign-off applies the release bars.
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) views || status=1; \
-	$(MAKE) signoff-full || status=1; \
+	$(MAKE) signoff-release || status=1; \
 	$(MAKE) insertion-delay || status=1; \
 	$(MAKE) scan-enable || status=1; \
+	$(MAKE) gate-timing || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(PLACE_ROUTE) flow/check_floorplan.tcl || status=1; \
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-x || status=1; \

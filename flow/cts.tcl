@@ -61,16 +61,18 @@ clock_tree_synthesis \
   -max_slew $cts_max_slew \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_span \
-  -apply_ndr root_only \
-  {*}[hook_cts_options]
+  -apply_ndr root_only
 report_cts -out_file $build_dir/4_cts.tree.txt
 
 # ----------------------------------------------------------------------------
 # Register clock gates after the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder copies register gates, one per leaf cluster of their
-# flops. A gate that is new after the tree is such a copy; its origin is the
+# Each register gate drives its bank, with tree buffers behind it where the
+# bank spans more than one leaf cluster; the gates are not copied, since a
+# copy's clock pin toggles every cycle (trial in the specification, section
+# Register Clock Gating). Should a tree builder copy a gate all the same, a
+# gate that is new after the tree is such a copy, and its origin is the
 # listed gate whose enable it shares, through the enable's buffers. The list
 # of every register gate is the one that later steps and checks read.
 proc enable_source {gate} {

@@ -11,7 +11,8 @@
 # Every register clock gate (synthesis's gates and the tree builder's copies,
 # as the clock tree step listed them) takes scan_en on its test enable and is
 # counted apart. SCAN_ENABLE_UNTIE names a register gate whose test enable is
-# tied low in this session, for the check's other bad input.
+# tied low in this session, for the check's other bad input, and
+# SCAN_ENABLE_REPORT keeps a bad input's report apart.
 # Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack, an
 # unreached scan flop or an unreached register gate.
 
@@ -116,7 +117,7 @@ foreach path $paths {
 # Report
 # ----------------------------------------------------------------------------
 
-set report $build_dir/$stage.scan_enable.txt
+set report [expr {[info exists ::env(SCAN_ENABLE_REPORT)] ? $::env(SCAN_ENABLE_REPORT) : "$build_dir/$stage.scan_enable.txt"}]
 set fp [open $report w]
 puts $fp "$stage, shift constraints with scan_en as data, SS, extracted wires (ps)"
 puts $fp [format "scan_clk period %.0f, scan_en budget after the rising edge %.0f, window %.0f" \
