@@ -15,9 +15,10 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and 71,655 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
-allowed (synthesis of the frozen RTL, run pass2-c). The requirements estimated
-about 50,000 cells. A flat level keeps one clock tree from each pin to every
+SRAM macros and 57,395 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
+allowed (synthesis of the frozen RTL with register clock gating, release 1.1;
+71,655 in release 1.0, run pass2-c). The requirements estimated about 50,000
+cells. A flat level keeps one clock tree from each pin to every
 sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
 gather beat and one 128-bit canvas beat per core cycle. A gather beat is any
 beat that the core takes from the read-return FIFO, whether it carries payload,
@@ -719,7 +720,8 @@ is given below for both runs, and run pass2-c holds the outline of record.
 The trial synthesis gave the cell counts below for each ``CONTEXT_DEPTH``.
 Depth 2 comes nearest the planned 50,000 cells and is the default. The first
 synthesis of the frozen RTL (commit ``daa3c72``) gave 71,655 cells at depth 2,
-17,297 of them registers.
+17,297 of them registers. The outline below was derived from that netlist and
+frozen; release 1.1 keeps it with fewer cells (section 13.7).
 
 .. list-table::
    :header-rows: 1
@@ -1099,9 +1101,9 @@ the first shift cycles. The controller testbench covers them.
 ``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low, and
 the flow lists the stitched logic as inserted. ``scan_en`` drives the scan
 enable of all scan flops through a buffer tree that the flow builds after
-stitching. Functional clock gates, where the RTL has any, take ``scan_en`` on
-their test enable. The controllers' gates do not, because their enables are the
-test clocks themselves.
+stitching. From release 1.1 the register clock gates that synthesis infers take
+``scan_en`` on their test enable (section 13.5). The controllers' gates do not,
+because their enables are the test clocks themselves.
 
 ----------------------
 12 Integration Notes
@@ -1111,3 +1113,184 @@ The views that the chip takes from this block, and the rules that bind the
 chip around it, are given in the integration notes. These include the tie
 values of the constant AXI4 fields, the resets of the decode pipes and the NoC
 port, and the share of the IR-drop limit of section 9.
+
+---------------------------
+13 Register Clock Gating
+---------------------------
+
+Release 1.1 gates the register clocks. It is a drop-in for release 1.0 at the
+chip: the same outline, pins, ports, behaviour, constraints by mode and limits.
+The RTL is unchanged (the RTL freeze holds): synthesis infers the gates from the
+enables that the RTL already writes. The figures below come from the trial runs
+named in the run record of release 1.1 (trial synthesis, trial trees A and B)
+and from its release layout.
+
+13.1 Gated and ungated registers
+================================
+
+Synthesis turns each shared register enable into an integrated clock gate
+(``ICGx4_ASAP7_75t_SL``, SLVT, a leaf buffer's drive) ahead of the bank, and
+the bank's flops lose the cells that held their value. Nothing else changes in
+the netlist's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Registers
+     - Gated
+     - Reason
+   * - Enable-written banks of the data path and control
+     - yes
+     - Each gate saves the bank's clock-pin power while the enable is low.
+   * - Flops with no enable, and banks whose enable synthesis did not gate
+     - no
+     - Nothing to gate, or the enable logic differs bit by bit (the flop FIFOs'
+       per-entry writes), so no gate is shared.
+   * - The clock controllers' own flops
+     - no
+     - They make the test clocks; a gate ahead of them would let their own
+       output gate their clock.
+   * - Every synchronizer and the three reset synchronizers
+     - no
+     - A synchronizer's first stage must sample every edge, and a reset
+       synchronizer must run while the domain is held.
+   * - The 20 macro clock pins
+     - no
+     - A gate would add a stage to the macros' insertion delay, and the
+       macros' per-edge power is a property of the kit's typical view, not of
+       the access pattern.
+
+The trial synthesis gave 519 gates over 9,345 of the 17,297 register bits: the
+enables of 538 bits were late or untimed and 37 bits lay in sets below the
+minimum width, and keep their hold cells, as do the banks of the second row.
+
+13.2 Cells
+==========
+
+A bit without reset loses its hold cell (an AO32x1, and the inverter of its
+feedback). A bit with a synchronous reset keeps a reset cell in front of its
+flop, since the reset must act whatever the enable. Each gate adds one cell.
+Trial synthesis, against release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - AO32x1 (hold and reset cells)
+     - 15,758
+     - 7,958
+     - -7,800
+   * - INVx1 (mostly hold-loop inverters)
+     - 17,729
+     - 11,825
+     - -5,904
+   * - Other logic
+     - 38,168
+     - 37,093
+     - -1,075
+   * - Register clock gates
+     - 0
+     - 519
+     - +519
+   * - Cells at synthesis
+     - 71,655
+     - 57,395
+     - -14,260
+
+Of the 9,345 gated bits, 109 have a synchronous reset and keep a reset cell;
+9,236 have none and lost their hold cell.
+
+13.3 Width and clusters
+=======================
+
+A gate counts as one bank of at least 4 and at most 24 register bits, and a
+wider bank takes several gates. The bounds come from the trial trees on
+release 1.0's floorplan (power on the sign-off workload at SS):
+
+* A gate's clock pin switches every cycle and costs about 1.43 uW; a gated flop
+  draws 0.19 uW against 0.95 uW for an ungated one. A gate pays from two bits;
+  four leaves room for its enable logic.
+* At most 24 bits, the tree's leaf cluster size, so that a gate whose bank lies
+  in one cluster stands in place of that cluster's leaf buffer.
+
+Trial tree A let the tree builder copy each gate once for each leaf cluster of
+its flops (519 gates and 765 copies, 619 tree buffers). Trial tree B keeps one
+gate per bank, and the tree builder puts leaf buffers behind a gate where its
+bank's flops span more than one cluster (1,425 tree buffers); those buffers
+switch only while the gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial (final layout, SS unless noted)
+     - A: copies per cluster
+     - B: one gate per bank
+   * - Core insertion, func
+     - 291.8 to 336.7 ps
+     - 277.6 to 342.0 ps
+   * - Core skew, func / FF
+     - 44.9 / 23.3 ps
+     - 64.4 / 40.9 ps
+   * - Sequential + clock network power
+     - 9.36 + 7.17 = 16.53 mW
+     - 9.35 + 6.01 = 15.36 mW
+   * - Total power
+     - 107.65 mW
+     - 106.44 mW
+
+The rule is therefore one gate per bank of at most one leaf cluster's width,
+not copied: the copies' clock pins cost more than the leaf buffers they
+replace, and A misses the register and clock power target of 15.7 mW where B
+meets it. B keeps 8 ps of the insertion limit and 15.6 ps of the skew limit;
+the gated flops arrive earlier than the ungated ones (277.6 against 287.1 ps
+at the earliest), since the gate replaces a leaf buffer.
+
+13.4 Reset and enables
+======================
+
+Each gate's enable includes its bank's synchronous reset term as synthesis
+derives it from the RTL, so a reset reaches every register behind a gate. The
+four-state reset simulation and the equivalence proof (functional mode, from
+any power-up state) cover this. Each enable is timed against the gate's own
+clock pin, which is earlier than its flops by the gate's delay and its leaf
+net: setup at SS and hold at FF, in func and capture. The release layout meets
+setup on every gate's enable by 142 ps or more, and hold by 65 ps or more
+(``make gate-timing``).
+
+13.5 Test enable
+================
+
+Only the register gates that synthesis inferred take ``scan_en`` on their test
+enable; the flow finds them by synthesis's list of the gates it made, not by
+cell type. In shift every register gate passes ``scan_clk``. In capture the
+functional enables decide, so the enable logic is tested at speed. In func the
+gates work as designed. The controllers' gates keep their release 1.0
+connections (the own-clock gate's test enable low, the ``scan_clk`` gate
+enabled by ``scan_en``), so no own-clock edge reaches a controller's output in
+shift. The scan-enable check counts every register gate's test enable against
+the 6 ns window of section 4.3, and fails on a gate left tied low.
+
+13.6 Insertion delay behind a gate
+==================================
+
+Insertion delay to every flop, gated or not, and to every macro clock pin stays
+within 350 ps at SS and skew within 80 ps, in func and capture (section 10).
+The gate stands at the leaf level, so the budget behind it is a leaf's: the
+gate's delay, and a leaf buffer where its bank spans clusters. The insertion
+report gives ungated flops, gated flops and macros apart.
+
+13.7 Outline
+============
+
+The outline is release 1.0's frozen one, 280.584 x 175.770 um (49,318 um2),
+derived in section 8.1 at 53% starting utilization from release 1.0's netlist.
+It stays the target from RTL freeze on, and the pins stay as placed, so the
+committed LEF and pin order of release 1.0 still match. Release 1.1's netlist
+fills it to 50.66% at the floorplan; 53% would need a die of about 47,160 um2.
+The difference is an open item, since the chip keeps the block's outline.

@@ -10,13 +10,15 @@ design = "design.json"
 patience = 6
 
 # An earlier stage can be judged with -D stage=3_place
+# and another build folder with -D flow=build/NAME
 [vars]
 stage = "6_final"
+flow  = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/$stage.def"
-gds   = "build/flow/$stage.gds"
+synth = "$flow/1_synth.v"
+def   = "$flow/$stage.def"
+gds   = "$flow/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -150,6 +152,27 @@ reason = "every canvas write is a single-beat burst: AWLEN is 0 and WLAST is 1"
 what   = "unread_input"
 names  = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1 (register clock gating)
+# ----------------------------------------------------------------------------
+
+# Register and clock-network power on the workload, 30% below release 1.0's
+# 22.48 mW (16.15 sequential and 6.33 clock network)
+[[goal]]
+figure = "register_clock_power_mw"
+value  = "sequential_power_mw + clock_power_mw"
+max    = 15.7
+
+# Total power on the workload, below release 1.0's 113.88 mW
+[[goal]]
+figure = "power_mw"
+max    = 113.8
+
+# Cells at synthesis, not above release 1.0's count
+[[goal]]
+figure = "synth_cells"
+max    = 71655
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views
