@@ -223,3 +223,158 @@ where these fixes changed it, and each case is covered by the reset runs of the
      - ``tfe_tb`` reset runs: ring reset alone with ring traffic in flight and
        ``ring_out_ready`` stalls, with each request that the node took
        answered once
+
+-----------------------------------------------
+3 Review of Release 1.1 (Register Clock Gating)
+-----------------------------------------------
+
+The plan's change for release 1.1 was reviewed once from the requirements and
+the whole plan (findings G1 to G5), and the specification's section 13 was then
+reviewed by one reviewer who had only the requirements and that change
+(findings H1 onward). Each finding, and the test or run that covers it, is
+listed below; the results stand in the run record of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.0's core tree reaches 321.6 ps, 28 ps inside the limit. A gate
+       on a wide bank drives a tree of its own, which adds a level past the
+       insertion limit; many narrow gates multiply the level above the leaves.
+     - high
+     - SLVT gates at a leaf buffer's drive, banks of 4 to 24 bits (one leaf
+       cluster), the rule fixed from trial trees on release 1.0's floorplan at
+       SS and FF.
+     - Trial trees A (gates copied per cluster) and B (one gate a bank), each
+       with ``make insertion-delay`` (every sink, SS and FF, func and capture,
+       gated and ungated apart); the release layout's insertion report
+   * - G2
+     - The cell target assumed that every gated bit loses its hold cell, but a
+       bit with a synchronous reset keeps a reset cell and each gate adds one.
+     - medium
+     - The goal is cells at synthesis not above 71,655, and the count by class
+       is recorded from the trial synthesis.
+     - Trial synthesis's cell report against release 1.0's (specification,
+       section 13.2); goal ``synth_cells`` in the sign-off configuration
+   * - G3
+     - A chain stitched by location runs from an ungated flop into a gated
+       bank. With zero-delay cells the gated flop's clock arrives a step
+       later and can take the new value.
+     - medium
+     - Sign-off's gate-level runs and the scan shift simulation run on the
+       first gated netlist before the layout; the shift simulation is to take
+       the cells' delays if a race shows.
+     - ``signoff run --only gatesim`` on the trial synthesis (12 of 12 runs
+       pass), ``make scan-shift`` on the placed and the final netlist (32 of
+       32 chains); no race showed, so the shift stays zero-delay
+   * - G4
+     - Fewer cells in the frozen outline start near 50%, and restoring 53%
+       needs a die near 47,000 um2, outside the locked die-area goal.
+     - low
+     - Keep the frozen outline, report the starting utilization, list the
+       difference as open.
+     - ``make check-floorplan`` with its new bad input (``floorplan_outline``);
+       pending row ``utilization``
+   * - G5
+     - Tying every gate's test enable to ``scan_en`` would make each
+       controller's own-clock gate pass its fast clock in shift, ORed with
+       ``scan_clk``.
+     - low
+     - Only the gates that synthesis inferred take ``scan_en``, found by
+       synthesis's list, not by cell type.
+     - ``make test-clock`` (controller testbench in shift), ``make
+       scan-shift`` on the gated netlist, ``make scan-enable`` counting every
+       register gate's test enable and ``make test-scan-enable`` failing on a
+       gate tied low
+   * - H1
+     - Trial tree B's latest core sink arrives at 342.0 ps at SS, 8 ps inside
+       the limit. A bank whose flops span two leaf clusters is clocked through
+       its gate and a leaf buffer, and the section gave no fabric, capture or
+       FF figures of the release layout.
+     - high
+     - The release layout's insertion report gives both domains, func and
+       capture, SS and FF, with ungated flops, gated flops and macro pins
+       apart. The latest sink is an ungated flop (342.0 ps); the gated flops
+       end at 330.5 ps. The 8 ps margin stays listed as a weakness.
+     - ``make insertion-delay`` on the release layout (``views/tfe.insertion.txt``);
+       sign-off's clock checks
+   * - H2
+     - The choice of tree B over A rests on a 15.7 mW register and clock power
+       target that the section does not source, and B gives up 5.3 ps of
+       insertion margin and 19.5 ps of skew.
+     - medium
+     - The target is release 1.1's goal, 30% below release 1.0's 22.48 mW,
+       held in the sign-off configuration. B meets every limit; A misses the
+       goal. The section now names the source.
+     - Goals ``register_clock_power_mw`` and ``power_mw`` in the sign-off run
+       of release 1.1; both trials' power runs in the run record
+   * - H3
+     - The SLVT share is not rechecked, while 519 SLVT gates come in and the
+       cell count falls.
+     - medium
+     - The floorplan check counts it on the placed and the final layout.
+     - ``make check-floorplan``: 5.50% placed, 7.83% final (6,021 of 76,913
+       logic cells), limit 35%
+   * - H4
+     - A pipe-link or AXI4 output register could be gated, moving the port
+       registers' clock into the gated spread while the port budgets stay.
+     - medium
+     - Port paths are timed by sign-off against the unchanged budgets from the
+       clock arrival at the block's reference registers; no port register was
+       excluded from gating. ``tfe.insertion.tsv`` gives each link flop's
+       arrival and kind (gated or not).
+     - Sign-off slack (port budgets) in func and capture, SS to FF
+   * - H5
+     - If one gate served bits with and without a synchronous reset, the bits
+       without reset would be clocked during reset and take new data, where
+       the RTL holds them; the four-state reset simulation runs on the RTL and
+       does not see gates.
+     - medium
+     - The equivalence proof runs from any power-up state with the resets
+       free, so a bit that takes new data during reset where the RTL holds it
+       fails the proof. Sign-off's gate-level runs take the netlist through
+       every reset alone and together in mid-traffic.
+     - ``make equivalence`` on the trial and the final netlist (EQUIVALENT);
+       sign-off gatesim on both netlists
+   * - H6
+     - Release 1.1 fills the frozen outline to 50.66% against 53%, so the
+       floorplan check must either fail or be loosened.
+     - medium
+     - The outline stays, the check holds the frozen die and an upper bound,
+       reports a start below 53% as open, and the pending row
+       ``utilization`` gives the figure and cause.
+     - ``make check-floorplan`` and ``test-check-floorplan``; pending row
+       ``utilization``
+   * - H7
+     - The cell table does not match the rule that each gated bit without
+       reset loses one AO32x1 and one inverter (9,236 each).
+     - low
+     - Restated: a hold cell is mostly, not always, an AO32x1 with an inverter
+       on the feedback; other hold forms merge the enable with the data
+       select, and the mapper also reshapes the logic around them.
+     - Trial synthesis's cell report (specification, section 13.2)
+   * - H8
+     - In shift every register gate passes ``scan_clk``, and a chain hop from
+       an early ungated flop into a late gated one is a hold risk at FF that
+       the section does not state.
+     - low
+     - Shift is timed by sign-off at every corner like the other modes, and
+       the flow repairs shift hold with ``scan_en`` free. The scan shift
+       simulation runs zero-delay; a run with the cells' delays was not made.
+     - Sign-off hold in shift at FF; ``make scan-shift`` on the final netlist
+   * - H9
+     - The gates are inferred by synthesis rather than instantiated behind RTL
+       wrappers, so another synthesis tool or setting gives another gate set.
+     - low
+     - The RTL is frozen, so inference is the plan's choice. The inference
+       settings stand with the synthesis script, the layout takes synthesis's
+       list of gates, and the scan-enable check fails unless every listed gate
+       is reached. Wrappers are left for the next RTL change.
+     - ``make scan-enable`` and ``make test-scan-enable``; ``make
+       equivalence``

@@ -8,14 +8,20 @@ tfe Tile Front End: Integration Notes
 
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
-that of release 1.0, built by ``make signoff`` from a clean clone of commit
-``86d500a`` with the RTL of commit ``daa3c72`` at ``CONTEXT_DEPTH`` 2. It is
-the same, byte for byte, as the layout of run pass2-c, whose figures below
-the release run repeated. The function and the
-derivations are given in the specification, and the ports, registers and link
-protocols in the interface description.
+that of release 1.1, which gates the register clocks (the specification,
+section 13), built from the RTL of commit ``daa3c72`` at ``CONTEXT_DEPTH`` 2.
+Its figures below are those of run gate-b, the release layout. Release 1.1 is
+a drop-in for release 1.0 (commit ``86d500a``): the outline, the pins, the
+ports, the behaviour and the constraints by mode are unchanged, and the LEF
+and pin order of release 1.0 match it. The function and the derivations are
+given in the specification, and the ports, registers and link protocols in the
+interface description.
 
-The block presents itself to the chip as below (run pass2-c).
+For the chip, release 1.1 changes the power (section 8), the clock arrivals
+inside the block (section 3.2) and the load on ``scan_en``, which now also
+reaches the test enable of every register clock gate (section 9.2).
+
+The block presents itself to the chip as below (run gate-b).
 
 ==================  ===========================================================
 Item                Value
@@ -127,14 +133,14 @@ each sink at SS and the earliest at FF.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      pass2-c  295.6  37.6  277.8 to 315.4
-core     capture  SS      pass2-c  301.8  37.6  284.0 to 321.6
-fabric   func     SS      pass2-c  259.2  12.7  254.3 to 267.0
-fabric   capture  SS      pass2-c  265.6  9.5   260.8 to 270.3
-core     func     FF      pass2-c  171.5  26.5  162.0 to 188.5
-core     capture  FF      pass2-c  174.0  26.5  164.4 to 191.0
-fabric   func     FF      pass2-c  148.8  13.0  143.7 to 156.7
-fabric   capture  FF      pass2-c  151.2  13.0  146.2 to 159.2
+core     func     SS      gate-b   304.8  64.4  277.6 to 342.0
+core     capture  SS      gate-b   310.0  59.2  282.8 to 342.0
+fabric   func     SS      gate-b   244.0  26.6  236.8 to 263.3
+fabric   capture  SS      gate-b   248.0  26.6  240.8 to 267.4
+core     func     FF      gate-b   169.7  40.9  152.4 to 193.3
+core     capture  FF      gate-b   171.7  39.0  154.3 to 193.3
+fabric   func     FF      gate-b   140.3  16.1  136.3 to 152.4
+fabric   capture  FF      gate-b   141.7  16.1  137.7 to 153.8
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
@@ -177,9 +183,9 @@ built, it picks for each clock the register whose clock arrival lies nearest
 the mean, leaving out macros and clock cells, and the budgets count from that
 register's clock pin (``-reference_pin``). The flat SDC of each mode is
 written from the final database at SS with the extracted parasitics, so it
-names these pins, and they move with each new layout. In run pass2-c the
+names these pins, and they move with each new layout. In run gate-b the
 functional budgets of ``core_clk`` count from
-``u_dispatch.g_pipe[2].token_anchor[0]$_DFFE_PP_/CLK``, for example. The reset
+``u_read_fifo.spare_q[1]$_DFFE_PP_/CLK``, for example. The reset
 pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
 where that clock is off, so that their bound is timed.
 
@@ -380,9 +386,9 @@ rest on these powers and on the macros' typical-only views.
 ============================  ========  =====  ========
 Figure                        Value     Limit  Run
 ============================  ========  =====  ========
-Static IR drop on VDD, SS     2.14%     3%     pass2-c
-Static IR drop on VSS, SS     1.79%     3%     pass2-c
-Power on the workload, SS     113.9 mW         pass2-c
+Static IR drop, worst rail    2.13%     3%     gate-b
+Power on the workload, SS     106.4 mW         gate-b
+Registers and clock network   15.4 mW          gate-b
 ============================  ========  =====  ========
 
 The whole 3% limit is given to this block, because the bumps stand on its M9
@@ -434,8 +440,9 @@ A capture cycle runs as follows (the specification, section 4.3).
 its port budget, and must reach each scan flop and both controllers' scan
 gates before the next rising edge. The scan-enable tree therefore has a window
 of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
-final layout. In run pass2-c the latest of the 17,281 SE pins settled 1.73 ns
-after the port and the scan gates 0.97 ns after it, with 4.12 ns of slack.
+final layout. In run gate-b the latest of the 17,281 SE pins settled 1.75 ns
+after the port, the test enables of the 519 register clock gates 1.57 ns after
+it and the controllers' scan gates 0.46 ns after it, with 4.13 ns of slack.
 
 9.3 Scan chains
 ~~~~~~~~~~~~~~~
@@ -443,7 +450,7 @@ after the port and the scan gates 0.97 ns after it, with 4.12 ns of slack.
 All flops but those of the two clock controllers are scan flops, stitched into
 32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
 ``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
-of record hold the flops below (run pass2-c), against a limit of 600 flops a
+of record hold the flops below (run gate-b), against a limit of 600 flops a
 chain.
 
 ========  ======  ===============  ============
@@ -467,21 +474,22 @@ sequencer idle, so they reach a known state in the first shift cycles.
 10 Open Items
 ---------------
 
-Two items stand open at sign-off, as listed below.
+Three items stand open at sign-off, as listed below.
 
 ==================  ============================================================
 Item                Status
 ==================  ============================================================
-Cell count          71,655 cells at the first synthesis (RTL freeze,
-                    ``CONTEXT_DEPTH`` 2, the smallest depth) against about
-                    50,000 in the requirements, 43% over. Registers that do not
-                    depend on the depth hold most of the area, and clock-gating
-                    the enable-written banks is the step not taken.
+Cell count          57,395 cells at synthesis in release 1.1 (71,655 in release
+                    1.0), at ``CONTEXT_DEPTH`` 2, the smallest depth, against
+                    about 50,000 in the requirements, 15% over. The flop FIFOs'
+                    per-entry writes, which synthesis did not gate, hold most
+                    of the rest.
 Canvas absorption   The canvas FIFO absorbs 16 beats of NoC write stalls, not
                     the planned 128 (150 ns), because reassembly also needs room
                     in the 16-entry AW descriptor FIFO for each beat. The
                     frozen RTL is unchanged, and the rate at full write speed
                     is met (1.000 canvas beats per core cycle on the
                     testbench's workload run). Section 7.3 gives the rule.
+Utilization         Release 1.1 starts at 50.66% of the frozen outline, not
+                    53%. The outline is kept, so the block stays a drop-in.
 ==================  ============================================================
-

@@ -1126,7 +1126,7 @@ named in the run record of release 1.1 (trial synthesis, trial trees A and B)
 and from its release layout.
 
 13.1 Gated and ungated registers
-================================
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis turns each shared register enable into an integrated clock gate
 (``ICGx4_ASAP7_75t_SL``, SLVT, a leaf buffer's drive) ahead of the bank, and
@@ -1166,10 +1166,10 @@ enables of 538 bits were late or untimed and 37 bits lay in sets below the
 minimum width, and keep their hold cells, as do the banks of the second row.
 
 13.2 Cells
-==========
+~~~~~~~~~~
 
-A bit without reset loses its hold cell (an AO32x1, and the inverter of its
-feedback). A bit with a synchronous reset keeps a reset cell in front of its
+A bit without reset loses its hold cell (mostly an AO32x1 with an inverter on
+its feedback; other hold forms merge the enable with the data select). A bit with a synchronous reset keeps a reset cell in front of its
 flop, since the reset must act whatever the enable. Each gate adds one cell.
 Trial synthesis, against release 1.0's:
 
@@ -1206,7 +1206,7 @@ Of the 9,345 gated bits, 109 have a synchronous reset and keep a reset cell;
 9,236 have none and lost their hold cell.
 
 13.3 Width and clusters
-=======================
+~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate counts as one bank of at least 4 and at most 24 register bits, and a
 wider bank takes several gates. The bounds come from the trial trees on
@@ -1246,13 +1246,13 @@ switch only while the gate is open.
 
 The rule is therefore one gate per bank of at most one leaf cluster's width,
 not copied: the copies' clock pins cost more than the leaf buffers they
-replace, and A misses the register and clock power target of 15.7 mW where B
-meets it. B keeps 8 ps of the insertion limit and 15.6 ps of the skew limit;
+replace, and A misses release 1.1's goal for register and clock-network power
+(15.7 mW, 30% below release 1.0's 22.48 mW) where B meets it. B keeps 8 ps of the insertion limit and 15.6 ps of the skew limit;
 the gated flops arrive earlier than the ungated ones (277.6 against 287.1 ps
 at the earliest), since the gate replaces a leaf buffer.
 
 13.4 Reset and enables
-======================
+~~~~~~~~~~~~~~~~~~~~~~
 
 Each gate's enable includes its bank's synchronous reset term as synthesis
 derives it from the RTL, so a reset reaches every register behind a gate. The
@@ -1264,7 +1264,7 @@ setup on every gate's enable by 142 ps or more, and hold by 65 ps or more
 (``make gate-timing``).
 
 13.5 Test enable
-================
+~~~~~~~~~~~~~~~~
 
 Only the register gates that synthesis inferred take ``scan_en`` on their test
 enable; the flow finds them by synthesis's list of the gates it made, not by
@@ -1277,16 +1277,20 @@ shift. The scan-enable check counts every register gate's test enable against
 the 6 ns window of section 4.3, and fails on a gate left tied low.
 
 13.6 Insertion delay behind a gate
-==================================
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Insertion delay to every flop, gated or not, and to every macro clock pin stays
 within 350 ps at SS and skew within 80 ps, in func and capture (section 10).
-The gate stands at the leaf level, so the budget behind it is a leaf's: the
-gate's delay, and a leaf buffer where its bank spans clusters. The insertion
-report gives ungated flops, gated flops and macros apart.
+The gate stands at the leaf level, so the budget behind it is the gate's delay,
+and a leaf buffer where its bank spans clusters. The insertion report gives
+ungated flops, gated flops and macros apart. On the release layout the core's
+latest sink is an ungated flop at 342.0 ps in func at SS, 8 ps inside the
+limit, and the gated flops end at 330.5 ps. The gates are SLVT and the SLVT
+share of the final layout is 7.83% (6,021 of 76,913 logic cells), against the
+limit of 35%.
 
 13.7 Outline
-============
+~~~~~~~~~~~~
 
 The outline is release 1.0's frozen one, 280.584 x 175.770 um (49,318 um2),
 derived in section 8.1 at 53% starting utilization from release 1.0's netlist.
