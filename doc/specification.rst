@@ -1032,8 +1032,8 @@ the tree budget allows about 0.66 ps per um. The budget is measured on a trial
 placement before the outline is locked. The flow reports insertion delay per
 domain to every flop and macro clock pin, for the chip's clock owner.
 
-The layout of run pass2-c (run record *Second pass*) reads as follows at SS
-with extracted wires. The core's latest sink lies 28 ps inside the limit in
+The layout of run pass2-c (run record *Second pass*), release 1.0's, reads as
+follows at SS with extracted wires; section 13.6 gives release 1.1's. The core's latest sink lies 28 ps inside the limit in
 capture, where the controller's pulse path is longest.
 
 .. list-table::

@@ -87,6 +87,24 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - trial-a
+     - 2
+     - GDS, sign-off power, IR, slack, clocks, electrical
+     - +48.3, worst of both (sign-off, SS)
+     - 0
+     - +8.7 (shift, FF); +9.1 (func and capture, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
+   * - gate-b
+     - 2
+     - GDS, full sign-off with ``--record``
+     - +22.1, worst of both (sign-off, SS)
+     - 0
+     - +4.2 (every mode, FF)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -102,6 +120,10 @@ Records:
 * *Release 1.0: make signoff from a clean clone* (``release-1.0.rst``):
   release-1.0, the same layout as pass2-c, built at commit ``86d500a``.
 
-``signoff.csv`` holds the main figures of the sign-off of pass2-c, as the
-sign-off command wrote them with ``--record``. The release-1.0 run compared
-its figures with it and agreed, so it was not renewed.
+* *Release 1.1: register clock gating* (``release-1.1.rst``): the trial
+  synthesis, trial-a and gate-b (trial trees A and B), and the clean-clone run
+  of release 1.1, the same layout as gate-b.
+
+``signoff.csv`` holds the main figures of the sign-off of gate-b, as the
+sign-off command wrote them with ``--record``; those of pass2-c, which
+release 1.0 matched, stand in the file at commit ``86d500a``.

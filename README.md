@@ -13,16 +13,24 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete, and
 configuration travels on a register ring. The core runs at 850 MHz, the
 fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
-![Layout without wires: macros, channels and placement density](runs/release-1.0-layout.png)
+![Layout without wires: macros, channels and placement density](runs/release-1.1-layout.png)
 
-Release 1.0 is commit `86d500a`. From a clean clone of that commit with an
-empty build folder, `make signoff` rebuilt the block from the RTL to GDS and
-the hand-off views, and the sign-off command gave `SIGNOFF PASS tfe`;
-every project script that the target runs passed as well (record
-[runs/release-1.0.rst](runs/release-1.0.rst)). The RTL is that of the RTL
-freeze, commit `daa3c72`, at `CONTEXT_DEPTH` 2, and the flow that built the
-layout is the one of commit `86d500a`. The layout is the same, byte for byte,
-as that of run pass2-c.
+Release 1.1 is commit `ef84c33` (tag `v1.1`). It gates the register clocks
+for power and is a drop-in for release 1.0: the same outline, pins, ports,
+behaviour and constraints by mode. Synthesis infers 519 clock gates from the
+enables that the frozen RTL (commit `daa3c72`, `CONTEXT_DEPTH` 2) already
+writes, so the RTL is unchanged. From a clean clone of `ef84c33` with an empty
+build folder, `make signoff` rebuilt the block from the RTL to GDS and the
+hand-off views, and the sign-off command with the release bars gave
+`SIGNOFF PASS tfe` (record [runs/release-1.1.rst](runs/release-1.1.rst)).
+
+Release 1.0 is commit `86d500a` (tag `v1.0`, record
+[runs/release-1.0.rst](runs/release-1.0.rst)). It stays buildable with one
+command from this repository's root:
+
+```
+git clone --branch v1.0 . ../tfe-1.0 && make -C ../tfe-1.0 signoff
+```
 
 `tfe` is one flat level, so it has no partition and no flat-timing script
 across a hierarchy.
@@ -30,47 +38,76 @@ across a hierarchy.
 ## Targets and results
 
 Each figure names the run that made it (records in [runs/](runs/runs.rst)).
-Run release-1.0 is `make signoff` on a clean clone of commit `86d500a`:
-sign-off figures come from its sign-off command, the others from the project's
-scripts in the same run, and the bench figures from the sign-off bench.
+Run gate-b is the release layout of 1.1; its sign-off figures come from
+`signoff run --record`, the others from the project's scripts on the same
+layout, and the bench figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and capture, extracted | WNS >= 0 ps | +74.0 ps (capture), +74.4 ps (func) | release-1.0 sign-off |
-| Hold at SS, TT and FF, func and capture | >= 0 ps | +11.3 ps at FF, worst | release-1.0 sign-off |
-| Hold in shift | >= 0 ps | +10.2 ps at FF | release-1.0 sign-off |
-| Insertion delay, pin to every sink, core | <= 350 ps | 277.8 to 315.4 ps (func), 284.0 to 321.6 ps (capture) at SS | release-1.0 insertion report |
-| Insertion delay, fabric | <= 350 ps | 254.3 to 267.0 ps (func), 260.8 to 270.3 ps (capture) at SS | release-1.0 insertion report |
-| Clock skew, core and fabric | <= 80 ps | 37.6 ps, 12.7 ps (26.5 ps, 13.0 ps at FF) | release-1.0 insertion report |
-| Static IR drop | <= 3% | 2.14% VDD, 1.79% VSS (estimate) | release-1.0 sign-off |
-| SLVT share of cells | <= 35% | 5.5% | release-1.0 floorplan check |
-| Gather beats per core cycle | >= 1.0 | 1.000 (1.000 at depth 6) | tfe_tb workload |
-| Canvas beats per core cycle | >= 1.0 | 1.000 (1.000 at depth 6) | tfe_tb workload |
-| Payload latency, ready to valid | <= 5 cycles | 3 cycles (3 at depth 6) | tfe_tb workload |
-| Gather rate at the supported read latency (750 core cycles) | >= 0.98 | 0.994 (0.998 at depth 6) | tfe_tb long_latency |
-| Capture pulses per trigger | exactly 2, none clipped | 774 checks pass; 2 core and 2 fabric cycles a trigger at the ports | controller testbench, tfe_tb reset_all |
-| scan_en at every SE pin and scan gate | within the 6 ns window | 1.73 ns, 4.12 ns of slack | release-1.0 scan-enable check |
-| Cells | about 50,000 | 71,655 at depth 2 (open, below) | release-1.0 sign-off |
-| Outline aspect, east-west | 1.6:1 | 1.596 (280.58 x 175.77 um die) | release-1.0 |
-| Utilization, start and end | 53% at start | 52.8%, 55.4% | release-1.0 floorplan check |
-| Scan chain length | <= 600 flops | 553, shift passes on all 32 chains | release-1.0 scan-shift |
-| Line and branch coverage | >= 90% | 100% of 1,045 lines, 100% of 504 branches | release-1.0 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30, 19 of 20 | release-1.0 sign-off |
+| Setup at SS, func and capture, extracted | WNS >= 0 ps | +22.1 ps | gate-b sign-off |
+| Hold at SS, TT and FF, every mode | >= 0 ps | +4.2 ps at FF, worst (func, capture and shift) | gate-b sign-off |
+| Insertion delay, pin to every sink, core | <= 350 ps | 277.6 to 342.0 ps at SS (func and capture) | gate-b insertion report |
+| Insertion delay, fabric | <= 350 ps | 236.8 to 263.3 ps (func), 240.8 to 267.4 ps (capture) at SS | gate-b insertion report |
+| Clock skew, core and fabric | <= 80 ps | 64.4 ps, 26.6 ps (40.9 ps, 16.1 ps at FF) | gate-b insertion report |
+| Register and clock-network power | <= 15.7 mW (goal) | 15.36 mW | gate-b sign-off |
+| Power on the workload | <= 113.8 mW (goal) | 106.44 mW (estimate) | gate-b sign-off |
+| Cells at synthesis | <= 71,655 (goal), about 50,000 | 57,395 (open, below) | gate-b sign-off |
+| Static IR drop | <= 3% | 2.13%, worst rail (estimate) | gate-b sign-off |
+| SLVT share of cells | <= 35% | 7.8% | gate-b floorplan check |
+| Register gate enables, SS setup and FF hold | >= 0 ps | +91.1 ps, +52.8 ps | gate-b gate timing |
+| scan_en at every SE pin and register gate | within the 6 ns window | 1.75 ns, 4.13 ns of slack | gate-b scan-enable check |
+| Gather and canvas beats per core cycle | >= 1.0 | 1.000 and 1.000 | tfe_tb workload |
+| Payload latency, ready to valid | <= 5 cycles | 3 cycles | tfe_tb workload |
+| Gather rate at the supported read latency | >= 0.98 | 0.994 | tfe_tb long_latency |
+| Capture pulses per trigger | exactly 2, none clipped | 774 checks pass | controller testbench |
+| Outline | frozen at release 1.0 | 280.58 x 175.77 um, LEF and pins unchanged | gate-b rebuilt check |
+| Utilization, start and end | 53% at start | 50.7%, 53.4% (open, below) | gate-b floorplan check |
+| Scan chain length | <= 600 flops | 553, shift passes on all 32 chains | gate-b scan-shift |
+| Line and branch coverage | >= 90% | 100%, 100% | gate-b sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30, 19 of 20 | gate-b sign-off |
 
-The depth-6 figures are from `make bench-depth6` at commit `86d500a`, which
-runs the sign-off bench's workload, long_latency and sizes runs on the top
-built at `CONTEXT_DEPTH` 6.
+The testbench and reference model are those of release 1.0, unchanged.
+
+### Release 1.0 and 1.1
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cells at synthesis | 71,655 | 57,395 |
+| Register clock gates | 0 | 519 |
+| Power, total | 113.88 mW | 106.44 mW |
+| Macros | 87.53 mW | 87.54 mW |
+| Sequential | 16.15 mW | 9.35 mW |
+| Clock network | 6.33 mW | 6.01 mW |
+| Combinational | 3.86 mW | 3.54 mW |
+| Utilization, floorplan / final | 52.83% / 55.40% | 50.66% / 53.44% |
+| Core insertion, func SS | 277.8 to 315.4 ps, skew 37.6 | 277.6 to 342.0 ps, skew 64.4 |
+| Core insertion, capture SS | 284.0 to 321.6 ps, skew 37.6 | 282.8 to 342.0 ps, skew 59.2 |
+| Core insertion, FF | 162.0 to 191.0 ps, skew 26.5 | 152.4 to 193.3 ps, skew 40.9 |
+| Fabric insertion, func / capture SS | 254.3 to 267.0 / 260.8 to 270.3 ps, skew 12.7 / 9.5 | 236.8 to 263.3 / 240.8 to 267.4 ps, skew 26.6 |
+| Fabric insertion, FF | 143.7 to 159.2 ps, skew 13.0 | 136.3 to 153.8 ps, skew 16.1 |
+| Setup at SS, func / capture / shift | +74.4 / +74.0 / +1,134 ps | +22.1 / +22.1 / +1,137 ps |
+| Hold at FF, func / capture / shift | +11.3 / +11.3 / +10.2 ps | +4.2 / +4.2 / +4.2 ps |
+| Tree buffers | 821 | 1,425 |
+
+Release 1.0's figures are those of run release-1.0, release 1.1's those of
+run gate-b.
 
 ## Open items
 
-Two differences from the requirements stand in
+Three differences from the requirements stand in
 [signoff/pending](signoff/pending) as the project's own rows. The sign-off
 command reads them, and they do not block `SIGNOFF PASS`.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cell count | 71,655 against about 50,000 (43% over) | The requirements' estimate; registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept, with no function cut and nothing added |
+| Cell count | 57,395 against about 50,000 (15% over) | The flop FIFOs' per-entry writes, which synthesis did not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept |
 | Canvas write-stall absorption | 16 beats, where the plan had 128 | Every canvas beat also needs room in the 16-entry AW descriptor FIFO, so the canvas FIFO never fills; the rate at full write speed is met |
+| Utilization | 50.66% at the floorplan, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,160 um2 |
+
+Weaknesses of release 1.1, met but with less margin than release 1.0: the
+core's latest sink is 8 ps inside the 350 ps insertion limit, setup keeps
+22 ps and hold 4 ps. About 6,180 enable-written bits stay ungated because
+synthesis gave their enables no gate (run record, section 1).
 
 Two mutants of the sign-off command survive the testbench, without a better
 test:
@@ -79,10 +116,6 @@ test:
 |---|---|
 | 12, a bit of the canvas FIFO's read pointer synchronizer inverted | Unreachable while every canvas beat needs an AW descriptor (the item above) |
 | 106, `fab_hold` stuck at 0 | The hold only changes `axi_awaddr` and `axi_wdata` while their valid is low, which AXI4 leaves undefined; no transfer is lost or repeated in 23 runs aimed at its window |
-
-`signoff run signoff/tfe.toml --release` on the same build also gave
-`SIGNOFF PASS tfe`, 30 checks passed; the project's own rows are not keys of
-the sign-off command, so no release bar read them, and they stay open here.
 
 ## Build and test
 
@@ -97,12 +130,13 @@ make ci                 # the test command: testbench, flow to placement, checks
 make place              # synthesis, floorplan, placement (build/flow/)
 make gds picture        # clock trees, routing, ECO, final DEF, GDS and picture
 make views              # hand-off views (also built by make)
-make signoff            # every stage, the views, the sign-off command and the project scripts
+make signoff            # every stage, the views, the sign-off command (release bars) and the project scripts
 make timing             # setup per clock in func and capture after placement
 make check-place        # unconstrained endpoints, unmatched constraints, macros, supplies
 make check-floorplan    # utilization, halos, pin sides and order, macros, chains, SLVT
 make insertion-delay    # insertion delay to every sink per fast domain, SS and FF
-make scan-enable        # scan_en against the capture protocol's window
+make scan-enable        # scan_en against the capture protocol's window, every register gate
+make gate-timing        # register gates' enables, setup at SS and hold at FF
 make scan-shift         # shift through every chain of a netlist
 make reset-x            # four-state reset simulation
 make equivalence        # stitched netlist against the RTL
@@ -123,8 +157,9 @@ sign-off command proves them equal to the ones just built. The
 checks, the controller testbench, the flow through placement, the placement
 and floorplan checks with their bad inputs, the equivalence of the placed
 netlist and the RTL, the scan shift and the four-state reset simulation, each
-with its bad input, and the early sign-off on the placed DEF. A clean clone of
-commit `86d500a` ran it in 23 minutes on this machine beside the release run.
+with its bad input, and the early sign-off on the placed DEF. `.ci/run` on a
+clean clone of commit `ef84c33` passed in 19 minutes on this machine, beside
+the release run (`CPUS=11-14`).
 
 ## Documents
 
