@@ -75,11 +75,15 @@ synchronizers sit behind the wrappers ``tfe_sram_256x32``, ``tfe_sram_256x128``,
      - ``tfe_axi_read``
      - fabric
      - AR issue, R beats into the read-return FIFO
-   * - ``u_read_fifo``, ``u_canvas_fifo``
+   * - ``u_read_fifo``
      - ``tfe_macro_fifo``
      - two
-     - 128 x 128-bit two-clock FIFOs on macros
-   * - ``u_ar_fifo``, ``u_aw_fifo``, ``u_done_fifo``
+     - 128 x 128-bit two-clock FIFO on macros
+   * - ``u_canvas_buffer``
+     - ``tfe_canvas_buffer``
+     - two
+     - Eight 16-entry canvas regions on macros, descriptor queue
+   * - ``u_ar_fifo``, ``u_done_fifo``
      - ``tfe_flop_fifo``
      - two
      - Descriptor and completion FIFOs in flops
@@ -141,13 +145,16 @@ A viewport or table load runs as follows.
    bytes are aligned in the lane-select stage, which carries one 64-bit lane
    per pipe.
 9. Reassembly pairs each pipe's 64-bit pixel beats into 128-bit canvas beats,
-   computes each beat's canvas address, and sends one beat per cycle, round
-   robin over the pipes, as a single-beat write. Each beat's data and AW
-   descriptor are pushed into their FIFOs in the same cycle.
-10. The write master issues a beat's AW and W together once both have crossed.
-    When the B response of a tile's last beat returns it reports the tile's
-    slot, and the scoreboard marks it done. The canvas is complete when the done
-    count reaches the tile count.
+   computes each beat's canvas address, and grants one beat per cycle, round
+   robin over the pipes, into that pipe's region of the canvas buffer. It
+   groups each pipe's beats into bursts of up to eight beats inside one row and
+   one 128-byte window, and pushes a burst's descriptor when its last beat is
+   written (section 14).
+10. The write master pops each descriptor once it has crossed, offers the
+    burst's AW and sends its beats from the region as W beats. When the B
+    response of a tile's last burst returns it reports the tile's slot, and the
+    scoreboard marks it done. The canvas is complete when the done count
+    reaches the tile count.
 
 2.2 Pipeline
 ~~~~~~~~~~~~
@@ -222,7 +229,7 @@ macro as ``u_macro``.
      - 2
      - 8.36 x 33.6
      - write core, read fabric
-     - Canvas FIFO
+     - Canvas buffer (section 14)
    * - ``tfe_sram_256x128``
      - ``fakeram_256x128``
      - 8
@@ -512,7 +519,12 @@ two flops.
      - Gray pointers through synchronizers
    * - core
      - fabric
-     - Canvas FIFO ``u_canvas_fifo`` (macros)
+     - Canvas buffer ``u_canvas_buffer`` (macros)
+     - Written before its descriptor's Gray write pointer is synchronized
+       (section 14.4)
+   * - fabric
+     - core
+     - Canvas buffer's eight region read pointers
      - Gray pointers through synchronizers
    * - core
      - fabric
@@ -520,7 +532,7 @@ two flops.
      - Flop storage, read qualified by the synchronized Gray pointer
    * - core
      - fabric
-     - AW descriptor FIFO ``u_aw_fifo``, 16 x 47 bits
+     - Canvas buffer's descriptor queue, 16 x 53 bits
      - Flop storage, read qualified by the synchronized Gray pointer
    * - fabric
      - core
@@ -595,13 +607,12 @@ many entries as this round trip has cycles. The depths follow from that rule.
    * - FIFO
      - Entries x bits
      - Derivation
-   * - AW descriptors
-     - 16 x 47
-     - One descriptor per canvas beat at one beat per core cycle (Design Review,
-       finding R3). The round trip of about 7 cycles needs 8 entries, which
-       leaves less than one entry of margin, and the next power of two is used.
-       The spare entries also cover the cycles in which the write master waits
-       for a beat's data.
+   * - Canvas burst descriptors
+     - 16 x 53
+     - One descriptor per burst. With 16-byte rows every beat is a burst, at
+       one per core cycle (Design Review, finding R3). The round trip of about
+       7 cycles needs 8 entries, and the next power of two is used. With full
+       bursts the 16 entries cover 128 beats, every entry of the regions.
    * - AR descriptors
      - 8 x 40
      - One descriptor per burst. Payload bursts are 16 beats at full rate, but
@@ -616,14 +627,15 @@ many entries as this round trip has cycles. The depths follow from that rule.
      - The rate needs only the round trip, about 8 entries. The depth of a
        128x64 macro lets the memory, at one beat per fabric cycle, run ahead of
        the core's one beat per core cycle before ``axi_rready`` falls.
-   * - Canvas
-     - 128 x 128
-     - Same macro, planned to absorb 128 beats (150 ns of canvas output) of
-       write stalls in the NoC before reassembly stalls the pipes. Reassembly
-       pushes each beat only with room for its AW descriptor as well, so the
-       16-entry AW FIFO limits what waits to 16 beats (about 19 ns), and the
-       canvas FIFO never fills. This shortfall of the frozen RTL is listed as
-       open.
+   * - Canvas buffer
+     - 8 x 16 x 128
+     - Same macros, one region of 16 entries for each pipe. A region needs
+       two full bursts to let one burst wait for the fabric while the next
+       fills, and the round trip of about 7 cycles is shorter than the 64
+       cycles in which a pipe fills a burst. Write stalls in the NoC are
+       absorbed as section 14.6 gives: at least 56 beats at the worst start
+       with full bursts, 128 from an empty buffer, and 16 bursts with short
+       ones.
 
 The gather's request-order queue holds 64 bursts and sets the supported read
 latency (section 7.2). The parser's list buffer holds eight beats, two bursts
@@ -765,7 +777,7 @@ The floorplan follows the data flow.
   one register stage in each channel.
 * Between the buffers and the north macros lie the context queues, reassembly's
   merge toward the centre and the scoreboard. Reassembly carries 128-bit beats
-  north to the canvas FIFO.
+  north to the canvas buffer.
 
 Each macro has a halo of 2.16 um kept clear of cells. The kit places a tap at
 least every 25 um along a row, and the row ends at each halo take one.
@@ -818,7 +830,7 @@ shared channel.
      - MY, R0
      - West of the north-south centre line, top edge at the fabric band,
        facing a 15.12 um channel
-   * - ``u_canvas_fifo`` macros
+   * - ``u_canvas_buffer`` macros
      - MY, R0
      - East of the centre line, as the read-return pair
    * - ``u_offset_table`` macros
@@ -1298,3 +1310,198 @@ It stays the target from RTL freeze on, and the pins stay as placed, so the
 committed LEF and pin order of release 1.0 still match. Release 1.1's netlist
 fills it to 50.66% at the floorplan; 53% would need a die of about 47,160 um2.
 The difference is an open item, since the chip keeps the block's outline.
+
+-----------------------------
+14 Canvas Buffer and Bursts
+-----------------------------
+
+Release 1.2 changes the canvas write path for the open item of release 1.1:
+each 16-byte canvas beat was its own single-beat AXI write, with one descriptor
+a beat in a 16-entry flop FIFO, so a NoC write stall of more than 16 beats
+(about 19 ns) stalled the pipes although the two canvas macros hold 128 beats.
+Release 1.2 writes bursts. It is a drop-in for release 1.1: the same outline,
+pins, ports, macros, clocks, modes, constraints by mode and limits, and the same
+canvas contents. Only reassembly (``tfe_reassembly``), the write master
+(``tfe_axi_write``), the canvas buffer (``tfe_canvas_buffer``, instance
+``u_canvas_buffer``, which takes the place of ``u_canvas_fifo`` and
+``u_aw_fifo``) and the top's wiring change. ``CONTEXT_DEPTH`` stays 2.
+
+14.1 Regions
+~~~~~~~~~~~~
+
+The two canvas macros (``fakeregfile_128x64``, written on the core clock and
+read on the fabric clock) hold 128 entries of 128 bits. The canvas buffer
+divides them into eight regions of 16 entries, one for each pipe; entry
+{p, i} of the macros' 7-bit address is entry i of pipe p's region. Each region
+is a circular buffer with a write pointer in the core and a read pointer in the
+fabric, each five bits, one wider than the index. Pipe p's canvas beats enter
+region p in the order of its tiles and rows, and leave it in the same order, so
+a region needs no address in its descriptors. A region's entries in use, as the
+core sees them, are its write pointer less its read pointer after the crossing.
+
+14.2 Bursts
+~~~~~~~~~~~
+
+Reassembly grants one canvas beat a cycle, round robin over the pipes as in
+release 1.1 (section 2.1, item 9), and writes it into the granted pipe's
+region. For each pipe it forms bursts. A burst is a run of one tile's beats in
+one canvas row and inside one 128-byte-aligned window of the canvas, so it holds
+1 to 8 beats of 16 bytes and never crosses a 4 KiB boundary. The beat that ends
+the tile's row, the 128-byte window or the tile closes the burst; the next beat
+of that pipe opens a new one.
+
+The grant is one edge ahead of the write: a beat granted in cycle t is held in
+reassembly's output register and written into its region by the edge that ends
+cycle t + 1. The edge that writes a closing beat also pushes the burst's
+descriptor into the descriptor queue: the burst's first beat address (bits 39:4),
+its length less one (3 bits), the pipe (3 bits), the tile's last-burst flag and
+the tile's slot (10 bits), 53 bits. A burst's beats are therefore all in the
+buffer before its descriptor can be seen (finding C2 of the design review): the
+descriptor is not pushed at the grant.
+
+A pipe is granted only while its region has room for the beat, and a closing
+beat only while the descriptor queue has room as well. Both rooms count what is
+granted but not yet written or pushed:
+
+* region room: entries in use, plus one if the beat in the output register is
+  the same pipe's, are at most 15;
+* descriptor room: descriptors in the queue as the core sees them, plus one if
+  the beat in the output register closes a burst, are at most 15.
+
+So two closing beats granted in successive cycles against one free descriptor
+entry cannot both be pushed, and 16-byte rows, in which every beat closes a
+burst, still run at one beat a cycle while the queue has two entries free.
+
+An open burst holds at most 7 of its region's 16 entries, and the other entries
+hold closed bursts, whose descriptors the write master drains, so no pipe can
+wait for ever on its own open burst.
+
+14.3 Write master
+~~~~~~~~~~~~~~~~~
+
+The write master pops a descriptor, offers one AW (``axi_awaddr`` the first
+beat's address, ``axi_awlen`` the length less one, INCR bursts of 16-byte
+beats, one ID) and reads the burst's beats from that pipe's region in order as
+W beats, with ``axi_wlast`` on the last. It pops the next descriptor in the
+cycle in which it reads the last beat of the current burst, so bursts follow
+each other without a gap. Its AW register holds two descriptors, so an AW can
+be offered ahead of the W beats of the burst before it. W beats leave in AW
+order and are never interleaved between bursts; no AW is offered whose beats
+are not all in the buffer.
+
+Each read of a region advances that pipe's read pointer in the fabric, and the
+macros' word goes into a two-beat W register (head and spare) that drives
+``axi_wdata``, ``axi_wlast`` and ``axi_wvalid``. The read is issued only if
+that register can take the word, counting the one in flight, so W beats leave at
+one a fabric cycle while ``axi_wready`` is high.
+
+Outstanding writes are counted in bursts, at most 64, each with one mark for a
+tile's last burst. B responses return in AW order (one ID), and a tile is
+reported done on the B of its last burst, as in release 1.1; its completion
+entry is reserved when that burst's descriptor is popped.
+
+14.4 Crossings
+~~~~~~~~~~~~~~
+
+The canvas buffer adds one crossing to section 6 and changes two rows:
+
+* Canvas data (core to fabric), in the macros. An entry is written in the core
+  by the same edge that pushes its burst's descriptor, or earlier. The
+  descriptor's write pointer then crosses in Gray code through a two-flop
+  synchronizer before the write master can pop it and read the entry, so the
+  fabric reads an entry at least two fabric edges after its write.
+* Descriptor queue (core to fabric), 16 x 53 bits in flops, with Gray
+  pointers through synchronizers; its storage is read only where the
+  synchronized write pointer shows it written (qualified).
+* Region read pointers (fabric to core), new: eight Gray pointers of five bits,
+  each through a two-flop synchronizer, then turned to binary in a register of
+  the core. An entry is freed for writing only after its read has been issued.
+
+Each of these paths has the bound of section 6, ``set_max_delay
+-ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``, from the clock
+groups' exceptions of each mode.
+
+14.5 Flush and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+An abort comes only with a reset of one domain (section 5.2). The flush
+handshake covers the sixteen region pointers, the descriptor queue's pointers
+and reassembly's burst state: both sides freeze and acknowledge, and after the
+acknowledgement the pointers clear, every pipe's open burst and the beat in the
+output register are dropped, and each pipe starts a new burst at its next beat.
+An open burst's beats have no descriptor and are dropped with it; the tiles
+that they belong to are not reported done, as any tile in flight at an abort.
+
+* ``fab_rst_n`` alone. The core is not reset but aborts (section 5.2):
+  reassembly clears each pipe's open burst, its length and first address, and
+  the output register, so no stale beat or count survives the flush (finding
+  C3). ``fab_rst_n`` resets both ends of the write port, so a burst in flight
+  ends with it.
+* ``core_rst_n`` alone. AXI4 lets no AW go without its W beats, so the write
+  master offers no new AW once the flush request is seen, but finishes the W
+  beats of every AW that it has popped, reading them from the macros, whose
+  contents no reset clears, and takes every B owed. It reports drained, and
+  the fabric acknowledges, only then. Bursts still in the descriptor queue are
+  dropped by the clear, as release 1.1 dropped its queued beats.
+* The grant-to-write gap. A beat granted in the cycle before the flush is held
+  in the output register; the abort or the core reset drops it together with
+  its descriptor, so neither the data nor the descriptor of a burst is written
+  without the other.
+
+14.6 Absorption
+~~~~~~~~~~~~~~~
+
+Absorption is the number of canvas beats that the block still takes from the
+pipes, counted at the pixel link as pairs of pixel beats, from the first cycle
+in which ``axi_awready`` and ``axi_wready`` are both held low, until it takes no
+more. It is counted from a stall that starts at any cycle of the streaming
+workload (finding C1), not only from an empty buffer, because a burst holds its
+region's entries from its first beat and each pipe gets one beat in eight
+cycles: an open burst waits up to 64 cycles for its eighth beat.
+
+* Full bursts: the canvas base, the tile's row length and the canvas pitch are
+  all multiples of 128 bytes, and eight pipes stream in phase. The worst start
+  is the cycle in which all eight bursts close together. Each region then holds
+  one closed burst and has eight entries free, so the regions take 64 beats at
+  one a cycle, and the 16 descriptors cover them. The target is at least 56
+  beats at the worst start (64 less one burst of arbitration skew), against 16
+  in release 1.1.
+* From an empty buffer the regions take 128 beats.
+* Short bursts (16- or 32-byte rows, unaligned origins): the 16 descriptors
+  bind first, at 16 bursts, and the write master's two AW entries add up to
+  two more (finding C4).
+
+Each pipe's three-entry pixel intake (section 2.1, item 9) also holds a canvas
+beat and a half when it stops, and the count includes it, as it is taken from
+the pipe. The testbench's stall run measures the figure at every phase of a
+burst round and prints the worst (``FIGURE canvas_stall_beats``) and the figure
+from an empty buffer.
+
+14.7 Rate and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The rate of one canvas beat a core cycle is unchanged, for every row length. At
+one beat a core cycle the fabric needs 0.85 W beats a fabric cycle, and with
+1-beat bursts one AW per W beat. New core paths, each inside one cycle at
+850 MHz: the regions' rooms and the descriptor room to the grant (the crossed
+read pointers are first turned to binary in a register), and the output
+register to the macros' write address ({pipe, write pointer}) in the north
+centre. In the fabric: the read pointer of the burst's pipe to the macros' read
+address.
+
+14.8 Verification
+~~~~~~~~~~~~~~~~~
+
+The reference model gives the canvas contents, which bursts do not change, and
+is unchanged. The testbench's memory model takes INCR bursts and checks at the
+port: ``axi_awlen`` at most 7, no burst across a 128-byte window, ``axi_wlast``
+on exactly the last beat, W beats in AW order with none left over or missing, B
+in order, and every canvas beat's address and data against the model. Its
+stall runs start a stall of ``axi_awready`` and ``axi_wready`` at every phase
+of a burst round with eight pipes streaming full bursts (the absorption
+figure), and fill the descriptor queue with 1- and 2-beat bursts (16- and
+32-byte rows at unaligned origins), so that the closing beat's descriptor room
+and the queue's full detection are exercised. Its reset runs apply each reset
+alone in the middle of a burst's W beats, between an AW and its W, while open
+bursts wait in every region, and in each cycle of the grant-to-write gap, then
+an access in the first cycle after it and a full viewport against the model.
