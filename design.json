@@ -15,6 +15,7 @@
     "rtl/tfe_flop_fifo.sv",
     "rtl/tfe_dispatch.sv",
     "rtl/tfe_pipe_buffer.sv",
+    "rtl/tfe_canvas_buffer.sv",
     "rtl/tfe_reassembly.sv",
     "rtl/tfe_axi_write.sv",
     "rtl/tfe_scoreboard.sv",

@@ -561,14 +561,15 @@ module tfe #(
   // Reassembly and write-side crossings
   // --------------------------------------------------------------------------
 
-  logic         cw_push;
-  logic         cw_room;
-  logic [127:0] cw_data;
-  logic         aw_push;
-  logic         aw_room;
-  logic [39:4]  aw_addr;
-  logic         aw_tile_last;
-  logic [9:0]   aw_slot;
+  logic         canvas_write;
+  logic [2:0]   canvas_pipe;
+  logic [127:0] canvas_data;
+  logic [7:0]   region_room_one;
+  logic [7:0]   region_room_two;
+  logic         burst_push;
+  logic [52:0]  burst_wdescriptor;
+  logic         queue_room_one;
+  logic         queue_room_two;
   logic         reassembly_busy;
 
   tfe_reassembly #(.CONTEXT_DEPTH(CONTEXT_DEPTH)) u_reassembly (
@@ -585,52 +586,47 @@ module tfe #(
     .tile_room        (tile_room),
     .cfg_canvas_pitch (cfg_canvas_pitch),
     .cfg_tile_width   (cfg_tile_width),
-    .cw_push          (cw_push),
-    .cw_room          (cw_room),
-    .cw_data          (cw_data),
-    .aw_push          (aw_push),
-    .aw_room          (aw_room),
-    .aw_addr          (aw_addr),
-    .aw_tile_last     (aw_tile_last),
-    .aw_slot          (aw_slot),
+    .canvas_write     (canvas_write),
+    .canvas_pipe      (canvas_pipe),
+    .canvas_data      (canvas_data),
+    .region_room_one  (region_room_one),
+    .region_room_two  (region_room_two),
+    .burst_push       (burst_push),
+    .burst_descriptor (burst_wdescriptor),
+    .queue_room_one   (queue_room_one),
+    .queue_room_two   (queue_room_two),
     .reassembly_busy  (reassembly_busy)
   );
 
-  logic         cw_pop;
-  logic         cw_empty;
-  logic [127:0] cw_rdata;
-  logic         aw_pop;
-  logic         aw_empty;
-  logic [46:0]  aw_fifo_rdata;
+  logic         burst_pop;
+  logic         burst_empty;
+  logic [52:0]  burst_rdescriptor;
+  logic         fetch;
+  logic [2:0]   fetch_pipe;
+  logic [127:0] fetch_data;
 
-  tfe_macro_fifo u_canvas_fifo (
-    .wr_clk   (core_gclk),
-    .wr_hold  (core_hold),
-    .wr_clear (core_clear_shared[0]),
-    .push     (cw_push),
-    .room     (cw_room),
-    .wdata    (cw_data),
-    .rd_clk   (fab_gclk),
-    .rd_hold  (fab_hold),
-    .rd_clear (fab_clear_shared),
-    .pop      (cw_pop),
-    .empty    (cw_empty),
-    .rdata    (cw_rdata)
-  );
-
-  tfe_flop_fifo #(.WIDTH(47), .DEPTH(16)) u_aw_fifo (
-    .wr_clk   (core_gclk),
-    .wr_hold  (core_hold),
-    .wr_clear (core_clear_shared[0]),
-    .push     (aw_push),
-    .room     (aw_room),
-    .wdata    ({aw_addr, aw_tile_last, aw_slot}),
-    .rd_clk   (fab_gclk),
-    .rd_hold  (fab_hold),
-    .rd_clear (fab_clear_shared),
-    .pop      (aw_pop),
-    .empty    (aw_empty),
-    .rdata    (aw_fifo_rdata)
+  tfe_canvas_buffer u_canvas_buffer (
+    .wr_clk          (core_gclk),
+    .wr_hold         (core_hold),
+    .wr_clear        (core_clear_shared[0]),
+    .write           (canvas_write),
+    .write_pipe      (canvas_pipe),
+    .wdata           (canvas_data),
+    .push            (burst_push),
+    .descriptor      (burst_wdescriptor),
+    .region_room_one (region_room_one),
+    .region_room_two (region_room_two),
+    .queue_room_one  (queue_room_one),
+    .queue_room_two  (queue_room_two),
+    .rd_clk          (fab_gclk),
+    .rd_hold         (fab_hold),
+    .rd_clear        (fab_clear_shared),
+    .pop             (burst_pop),
+    .queue_empty     (burst_empty),
+    .queue_head      (burst_rdescriptor),
+    .fetch           (fetch),
+    .fetch_pipe      (fetch_pipe),
+    .rdata           (fetch_data)
   );
 
   logic       done_push;
@@ -644,14 +640,12 @@ module tfe #(
     .rst                (fab_rst),
     .core_flush         (fab_peer_flush),
     .drained            (write_drained),
-    .cw_pop             (cw_pop),
-    .cw_empty           (cw_empty),
-    .cw_data            (cw_rdata),
-    .aw_pop             (aw_pop),
-    .aw_empty           (aw_empty),
-    .aw_addr            (aw_fifo_rdata[46:11]),
-    .aw_tile_last       (aw_fifo_rdata[10]),
-    .aw_slot            (aw_fifo_rdata[9:0]),
+    .burst_pop          (burst_pop),
+    .burst_empty        (burst_empty),
+    .burst_descriptor   (burst_rdescriptor),
+    .fetch              (fetch),
+    .fetch_pipe         (fetch_pipe),
+    .fetch_data         (fetch_data),
     .done_push          (done_push),
     .done_room          (done_room),
     .done_slot          (done_wslot),

@@ -8,15 +8,13 @@ module tfe_axi_write (
   input  logic          core_flush,
   output logic          drained,
 
-  output logic          cw_pop,
-  input  logic          cw_empty,
-  input  logic [127:0]  cw_data,
+  output logic          burst_pop,
+  input  logic          burst_empty,
+  input  logic [52:0]   burst_descriptor,
 
-  output logic          aw_pop,
-  input  logic          aw_empty,
-  input  logic [39:4]   aw_addr,
-  input  logic          aw_tile_last,
-  input  logic [9:0]    aw_slot,
+  output logic          fetch,
+  output logic [2:0]    fetch_pipe,
+  input  logic [127:0]  fetch_data,
 
   output logic          done_push,
   input  logic          done_room,
@@ -38,31 +36,42 @@ module tfe_axi_write (
   output logic          write_error_toggle
 );
 
-  // Writes in flight are bounded by the response tracker, and tile
+  // Bursts in flight are bounded by the response tracker, and tile
   // completions awaiting their response or the completion FIFO by the
   // completion queue.
   localparam int OUTSTANDING = 64;
   localparam int COMPLETIONS = 8;
+
+  logic [35:0] burst_address;
+  logic [2:0]  burst_length;
+  logic [2:0]  burst_pipe;
+  logic        burst_tile_last;
+  logic [9:0]  burst_slot;
+
+  assign {burst_address, burst_length, burst_pipe, burst_tile_last, burst_slot} = burst_descriptor;
 
   logic       issue;
   logic       response;
   logic [6:0] owed;
   logic [3:0] reserved;
   logic [1:0] address_valid;
-  logic [1:0] data_valid;
+  logic [3:0] beats_left;
+  logic       burst_done;
 
-  assign issue = !cw_empty & !aw_empty & !core_flush & !address_valid[1] & !data_valid[1]
-               & (owed != 7'(OUTSTANDING)) & (!aw_tile_last | (reserved != 4'(COMPLETIONS)));
+  // The next descriptor is taken in the cycle that reads the current burst's
+  // last beat, so bursts follow each other without a gap.
+  assign burst_done = (beats_left == '0) | (fetch & (beats_left == 4'd1));
+  assign issue      = !burst_empty & !core_flush & burst_done & !address_valid[1]
+                    & (owed != 7'(OUTSTANDING)) & (!burst_tile_last | (reserved != 4'(COMPLETIONS)));
 
-  assign cw_pop   = issue;
-  assign aw_pop   = issue;
-  assign response = axi_bvalid & axi_bready & (owed != '0);
+  assign burst_pop = issue;
+  assign response  = axi_bvalid & axi_bready & (owed != '0);
 
   // ==========================================================================
   // AW skid
   // ==========================================================================
 
-  logic [35:0] address_entry [2];
+  logic [38:0] address_entry [2];
   logic        address_pop;
   logic [1:0]  address_kept;
 
@@ -81,56 +90,105 @@ module tfe_axi_write (
     if (address_pop & address_kept[0]) begin
       address_entry[0] <= address_entry[1];
     end else if (issue & !address_kept[0]) begin
-      address_entry[0] <= aw_addr;
+      address_entry[0] <= {burst_address, burst_length};
     end
     if (issue & address_kept[0]) begin
-      address_entry[1] <= aw_addr;
+      address_entry[1] <= {burst_address, burst_length};
     end
   end
 
   assign axi_awvalid = address_valid[0];
-  assign axi_awaddr  = {address_entry[0], 4'd0};
-  assign axi_awlen   = 8'd0;
+  assign axi_awaddr  = {address_entry[0][38:3], 4'd0};
+  assign axi_awlen   = {5'd0, address_entry[0][2:0]};
 
   // ==========================================================================
-  // W skid
+  // Beat reads
   // ==========================================================================
 
-  logic [127:0] data_entry [2];
-  logic         data_pop;
-  logic [1:0]   data_kept;
-
-  assign data_pop  = data_valid[0] & axi_wready;
-  assign data_kept = data_pop ? {1'b0, data_valid[1]} : data_valid;
+  // Each W beat is read from its pipe's region. A read is issued only while
+  // the W queue can take its word, counting the one in flight, so the
+  // decision does not wait on axi_wready.
+  logic [2:0] reading_pipe;
+  logic       fetch_q;
+  logic       fetch_last_q;
+  logic [1:0] data_queued;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_valid <= '0;
-    end else begin
-      data_valid <= data_kept | (issue ? {data_kept[0], !data_kept[0]} : 2'b00);
+      beats_left <= '0;
+    end else if (issue) begin
+      beats_left <= 4'(burst_length) + 4'd1;
+    end else if (fetch) begin
+      beats_left <= beats_left - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (data_pop & data_kept[0]) begin
-      data_entry[0] <= data_entry[1];
-    end else if (issue & !data_kept[0]) begin
-      data_entry[0] <= cw_data;
-    end
-    if (issue & data_kept[0]) begin
-      data_entry[1] <= cw_data;
+    if (issue) begin
+      reading_pipe <= burst_pipe;
     end
   end
 
-  assign axi_wvalid = data_valid[0];
-  assign axi_wdata  = data_entry[0];
-  assign axi_wlast  = 1'b1;
+  assign fetch      = (beats_left != '0) & ((3'(data_queued) + 3'(fetch_q)) <= 3'd2);
+  assign fetch_pipe = reading_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_q <= 1'b0;
+    end else begin
+      fetch_q <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_last_q <= beats_left == 4'd1;
+  end
+
+  // ==========================================================================
+  // W queue
+  // ==========================================================================
+
+  // Three entries in order, the head driving the port
+  logic [2:0][128:0] data_entry;
+  logic [2:0][128:0] data_above;
+  logic [128:0]      data_in;
+  logic              data_pop;
+  logic [1:0]        data_kept;
+  logic [1:0]        data_count;
+
+  assign data_pop   = (data_queued != '0) & axi_wready;
+  assign data_kept  = data_queued - 2'(data_pop);
+  assign data_count = data_kept + 2'(fetch_q);
+  assign data_in    = {fetch_last_q, fetch_data};
+  assign data_above = {129'd0, data_entry[2:1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_queued <= '0;
+    end else begin
+      data_queued <= data_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (data_pop & (2'(i) < data_kept)) begin
+        data_entry[i] <= data_above[i];
+      end else if (fetch_q & (2'(i) == data_kept)) begin
+        data_entry[i] <= data_in;
+      end
+    end
+  end
+
+  assign axi_wvalid = data_queued != '0;
+  assign axi_wdata  = data_entry[0][127:0];
+  assign axi_wlast  = data_entry[0][128];
 
   // ==========================================================================
   // Responses
   // ==========================================================================
 
-  // One bit per write in flight, in issue order, marks a tile's last beat.
+  // One bit per burst in flight, in issue order, marks a tile's last burst.
   logic [OUTSTANDING-1:0] last_marks;
   logic [5:0]             mark_write;
   logic [5:0]             mark_read;
@@ -164,7 +222,7 @@ module tfe_axi_write (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      last_marks[mark_write] <= aw_tile_last;
+      last_marks[mark_write] <= burst_tile_last;
     end
   end
 
@@ -174,7 +232,7 @@ module tfe_axi_write (
   // Completion queue
   // ==========================================================================
 
-  // An entry is reserved when a tile's last beat is issued, filled by its
+  // An entry is reserved when a tile's last burst is issued, filled by its
   // response and pushed when the completion FIFO has room, so that no
   // response ever waits. While the core is flushing, completions are dropped.
   logic [9:0] completion_slot  [COMPLETIONS];
@@ -196,7 +254,7 @@ module tfe_axi_write (
       reserved        <= '0;
       answered        <= '0;
     end else begin
-      if (issue & aw_tile_last) begin
+      if (issue & burst_tile_last) begin
         reserve_pointer <= reserve_pointer + 3'd1;
       end
       if (response_last) begin
@@ -205,14 +263,14 @@ module tfe_axi_write (
       if (done_push) begin
         push_pointer <= push_pointer + 3'd1;
       end
-      reserved <= reserved + 4'(issue & aw_tile_last) - 4'(done_push);
+      reserved <= reserved + 4'(issue & burst_tile_last) - 4'(done_push);
       answered <= answered + 4'(response_last) - 4'(done_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue & aw_tile_last) begin
-      completion_slot[reserve_pointer] <= aw_slot;
+    if (issue & burst_tile_last) begin
+      completion_slot[reserve_pointer] <= burst_slot;
     end
     if (response_last) begin
       completion_error[answer_pointer] <= response_error;

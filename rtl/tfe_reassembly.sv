@@ -1,5 +1,5 @@
 // ============================================================================
-// tfe_reassembly.sv  Pixel pairing, canvas addresses and arbitration
+// tfe_reassembly.sv  Pixel pairing, canvas bursts and arbitration
 // ============================================================================
 
 module tfe_reassembly #(
@@ -22,15 +22,16 @@ module tfe_reassembly #(
   input  logic [23:0]   cfg_canvas_pitch,
   input  logic [15:0]   cfg_tile_width,
 
-  output logic          cw_push,
-  input  logic          cw_room,
-  output logic [127:0]  cw_data,
+  output logic          canvas_write,
+  output logic [2:0]    canvas_pipe,
+  output logic [127:0]  canvas_data,
+  input  logic [7:0]    region_room_one,
+  input  logic [7:0]    region_room_two,
 
-  output logic          aw_push,
-  input  logic          aw_room,
-  output logic [39:4]   aw_addr,
-  output logic          aw_tile_last,
-  output logic [9:0]    aw_slot,
+  output logic          burst_push,
+  output logic [52:0]   burst_descriptor,
+  input  logic          queue_room_one,
+  input  logic          queue_room_two,
 
   output logic          reassembly_busy
 );
@@ -56,10 +57,22 @@ module tfe_reassembly #(
   logic [PIPES-1:0] candidate;
   logic [PIPES-1:0] grant;
   logic [PIPES-1:0] pipe_busy;
-  logic [127:0]     pipe_pair    [PIPES];
-  logic [35:0]      pipe_address [PIPES];
-  logic [9:0]       pipe_slot    [PIPES];
+  logic [127:0]     pipe_pair          [PIPES];
+  logic [35:0]      pipe_burst_address [PIPES];
+  logic [2:0]       pipe_burst_length  [PIPES];
+  logic [9:0]       pipe_slot          [PIPES];
   logic [PIPES-1:0] pipe_last;
+  logic [PIPES-1:0] pipe_close;
+
+  // Rooms count the beat that waits in the output register, since the grant
+  // is one edge ahead of the write into the region.
+  logic             out_valid;
+  logic [PIPES-1:0] out_granted;
+  logic [2:0]       out_pipe;
+  logic             out_close;
+  logic             queue_room;
+
+  assign queue_room = (out_valid & out_close) ? queue_room_two : queue_room_one;
 
   // ==========================================================================
   // Pipes
@@ -222,33 +235,66 @@ module tfe_reassembly #(
       end
     end
 
-    assign candidate[p]    = pair_complete & !discard & (queue_count != '0);
-    assign pipe_pair[p]    = {single ? 64'd0 : beat_entry[1][63:0], beat_entry[0][63:0]};
-    assign pipe_address[p] = current_address;
-    assign pipe_slot[p]    = queue_slot[read_pointer];
-    assign pipe_last[p]    = pair_last;
-    assign pipe_busy[p]    = (queue_count != '0) | (beat_valid != '0) | discard_hold;
+    // ------------------------------------------------------------------------
+    // Bursts
+    // ------------------------------------------------------------------------
+
+    // A burst stays inside one row of one tile and one 128-byte window
+    logic        burst_open;
+    logic [2:0]  burst_beats;
+    logic [35:0] burst_address;
+    logic        closes;
+    logic        region_room;
+
+    assign closes      = pair_last | (current_column == '0) | (current_address[2:0] == 3'b111);
+    assign region_room = out_granted[p] ? region_room_two[p] : region_room_one[p];
+
+    always_ff @(posedge clk) begin
+      if (rst | discard) begin
+        burst_open <= 1'b0;
+      end else if (grant[p]) begin
+        burst_open <= !closes;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[p]) begin
+        burst_beats <= burst_open ? burst_beats + 3'd1 : 3'd1;
+        if (!burst_open) begin
+          burst_address <= current_address;
+        end
+      end
+    end
+
+    assign candidate[p]          = pair_complete & !discard & (queue_count != '0) & region_room
+                                 & (!closes | queue_room);
+    assign pipe_pair[p]          = {single ? 64'd0 : beat_entry[1][63:0], beat_entry[0][63:0]};
+    assign pipe_burst_address[p] = burst_open ? burst_address : current_address;
+    assign pipe_burst_length[p]  = burst_open ? burst_beats : 3'd0;
+    assign pipe_slot[p]          = queue_slot[read_pointer];
+    assign pipe_last[p]          = pair_last;
+    assign pipe_close[p]         = closes;
+    assign pipe_busy[p]          = (queue_count != '0) | (beat_valid != '0) | discard_hold;
   end
 
   // ==========================================================================
   // Canvas beat arbitration
   // ==========================================================================
 
-  logic             out_valid;
   logic [127:0]     out_data;
-  logic [35:0]      out_address;
+  logic [35:0]      out_burst_address;
+  logic [2:0]       out_burst_length;
   logic             out_last;
   logic [9:0]       out_slot;
-  logic             out_advance;
   logic [2:0]       grant_last;
   logic [2:0]       grant_index;
   logic [PIPES-1:0] pick;
   logic [127:0]     pick_data;
-  logic [35:0]      pick_address;
+  logic [35:0]      pick_burst_address;
+  logic [2:0]       pick_burst_length;
   logic             pick_last;
+  logic             pick_close;
   logic [9:0]       pick_slot;
-
-  assign out_advance = !out_valid | (cw_room & aw_room);
 
   // round robin from the pipe after the last one granted
   always_comb begin
@@ -264,53 +310,62 @@ module tfe_reassembly #(
     end
   end
 
-  assign grant = out_advance ? pick : '0;
+  assign grant = pick;
 
   always_comb begin
-    pick_data    = '0;
-    pick_address = '0;
-    pick_last    = 1'b0;
-    pick_slot    = '0;
+    pick_data          = '0;
+    pick_burst_address = '0;
+    pick_burst_length  = '0;
+    pick_last          = 1'b0;
+    pick_close         = 1'b0;
+    pick_slot          = '0;
     for (int p = 0; p < PIPES; p++) begin
-      pick_data    = pick_data | (pick[p] ? pipe_pair[p] : '0);
-      pick_address = pick_address | (pick[p] ? pipe_address[p] : '0);
-      pick_last    = pick_last | (pick[p] & pipe_last[p]);
-      pick_slot    = pick_slot | (pick[p] ? pipe_slot[p] : '0);
+      pick_data          = pick_data | (pick[p] ? pipe_pair[p] : '0);
+      pick_burst_address = pick_burst_address | (pick[p] ? pipe_burst_address[p] : '0);
+      pick_burst_length  = pick_burst_length | (pick[p] ? pipe_burst_length[p] : '0);
+      pick_last          = pick_last | (pick[p] & pipe_last[p]);
+      pick_close         = pick_close | (pick[p] & pipe_close[p]);
+      pick_slot          = pick_slot | (pick[p] ? pipe_slot[p] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | abort) begin
-      out_valid <= 1'b0;
-    end else if (out_advance) begin
-      out_valid <= candidate != '0;
+      out_granted <= '0;
+    end else begin
+      out_granted <= pick;
     end
   end
+
+  assign out_valid = out_granted != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_last <= 3'(PIPES - 1);
-    end else if (out_advance & (candidate != '0)) begin
+    end else if (candidate != '0) begin
       grant_last <= grant_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_advance & (candidate != '0)) begin
-      out_data    <= pick_data;
-      out_address <= pick_address;
-      out_last    <= pick_last;
-      out_slot    <= pick_slot;
+    if (candidate != '0) begin
+      out_data          <= pick_data;
+      out_pipe          <= grant_index;
+      out_burst_address <= pick_burst_address;
+      out_burst_length  <= pick_burst_length;
+      out_last          <= pick_last;
+      out_close         <= pick_close;
+      out_slot          <= pick_slot;
     end
   end
 
-  // data and descriptor go into their FIFOs in the same cycle
-  assign cw_push      = out_valid & cw_room & aw_room & !abort;
-  assign aw_push      = cw_push;
-  assign cw_data      = out_data;
-  assign aw_addr      = out_address;
-  assign aw_tile_last = out_last;
-  assign aw_slot      = out_slot;
+  // The closing beat and its burst's descriptor go in by the same edge, so a
+  // descriptor never reaches the fabric ahead of its data.
+  assign canvas_write     = out_valid & !abort;
+  assign canvas_pipe      = out_pipe;
+  assign canvas_data      = out_data;
+  assign burst_push       = out_valid & out_close & !abort;
+  assign burst_descriptor = {out_burst_address, out_burst_length, out_pipe, out_last, out_slot};
 
   assign reassembly_busy = (pipe_busy != '0) | out_valid;
 
