@@ -148,41 +148,56 @@ module tfe_axi_write (
   // W queue
   // ==========================================================================
 
-  // Three entries in order, the head driving the port
-  logic [2:0][128:0] data_entry;
-  logic [2:0][128:0] data_above;
-  logic [128:0]      data_in;
+  // Three entries in order, the head driving the port. The last marks are
+  // reset, so axi_wlast is known while axi_wvalid is low.
+  logic [2:0][127:0] data_entry;
+  logic [2:0][127:0] data_above;
+  logic [2:0]        last_entry;
   logic              data_pop;
   logic [1:0]        data_kept;
   logic [1:0]        data_count;
+  logic [2:0]        data_shift;
+  logic [2:0]        data_fill;
 
   assign data_pop   = (data_queued != '0) & axi_wready;
   assign data_kept  = data_queued - 2'(data_pop);
   assign data_count = data_kept + 2'(fetch_q);
-  assign data_in    = {fetch_last_q, fetch_data};
-  assign data_above = {129'd0, data_entry[2:1]};
+  assign data_above = {128'd0, data_entry[2:1]};
+
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    assign data_shift[i] = data_pop & (2'(i) < data_kept);
+    assign data_fill[i]  = fetch_q & (2'(i) == data_kept);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       data_queued <= '0;
+      last_entry  <= '0;
     end else begin
       data_queued <= data_count;
+      for (int i = 0; i < 3; i++) begin
+        if (data_shift[i]) begin
+          last_entry[i] <= (i < 2) ? last_entry[i+1] : 1'b0;
+        end else if (data_fill[i]) begin
+          last_entry[i] <= fetch_last_q;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (data_pop & (2'(i) < data_kept)) begin
+      if (data_shift[i]) begin
         data_entry[i] <= data_above[i];
-      end else if (fetch_q & (2'(i) == data_kept)) begin
-        data_entry[i] <= data_in;
+      end else if (data_fill[i]) begin
+        data_entry[i] <= fetch_data;
       end
     end
   end
 
   assign axi_wvalid = data_queued != '0;
-  assign axi_wdata  = data_entry[0][127:0];
-  assign axi_wlast  = data_entry[0][128];
+  assign axi_wdata  = data_entry[0];
+  assign axi_wlast  = last_entry[0];
 
   // ==========================================================================
   // Responses
