@@ -37,9 +37,10 @@ set_false_path -to [get_ports scan_out*]
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Core and fabric are asynchronous. Gray pointers, the words they qualify,
-# flush handshakes and error toggles cross between them. Each path is held
-# to one fabric period, and its hold check is cut.
+# Core and fabric are asynchronous. Gray pointers (the FIFOs', the canvas
+# descriptor queue's and the eight canvas regions' read pointers), the words
+# they qualify, flush handshakes and error toggles cross between them. Each
+# path is held to one fabric period, and its hold check is cut.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

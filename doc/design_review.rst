@@ -378,3 +378,153 @@ listed below; the results stand in the run record of release 1.1.
        is reached. Wrappers are left for the next RTL change.
      - ``make scan-enable`` and ``make test-scan-enable``; ``make
        equivalence``
+
+4 Review of Release 1.2 (Canvas Write Bursts)
+---------------------------------------------
+
+The plan's change for release 1.2 was reviewed once from the requirements and
+the whole plan (findings C1 to C4). The specification's section 14 was then
+reviewed by one reviewer who had only the requirements and that change
+(findings D1 to D11). Each finding, and the test or run that covers it, is
+listed below; the results stand in the run record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An open burst holds its region's entries for up to 64 cycles, so a stall
+       that starts while eight bursts wait for the fabric meets regions already
+       half full. 128 beats hold only from an empty buffer, and a test that
+       starts there measures nothing of the listed item.
+     - high
+     - Absorption is counted from a stall at any cycle of the streaming
+       workload. Full bursts need base, row length and pitch all multiples of
+       128 bytes. Worst start 64 beats, target at least 56, 128 from empty, 16
+       bursts with short bursts (section 14.6).
+     - The testbench's ``canvas_stall`` run, a stall at every phase of a burst
+       round, ``FIGURE canvas_stall_beats``; goal ``bench_canvas_stall_beats``
+   * - C2
+     - With 16-byte rows every beat closes a burst. Two closing beats granted in
+       successive cycles against one free descriptor entry overflow the queue
+       if the push lands with the write; pushing at the grant instead lets a
+       1-beat burst be read before its write.
+     - high
+     - The descriptor is pushed by the edge that writes the closing beat, and
+       both rooms count the beat that waits in the output register
+       (section 14.2).
+     - The short-burst stall run that fills the descriptor queue, and the reset
+       runs in each cycle of the grant-to-write gap
+   * - C3
+     - ``fab_rst_n`` alone cleared the region pointers but left a pipe's open
+       burst in the core, whose next beats then pushed a descriptor for stale
+       entries and left that pipe's region counting 27 entries in use.
+     - medium
+     - The flush clears every pipe's burst state and the output register
+       (section 14.5).
+     - ``reset_fabric`` with open bursts in every region and resets in the
+       grant-to-write gap, then a full viewport against the model
+   * - C4
+     - With full bursts the descriptor queue peaks at 15, so the closing
+       beat's room and the queue's full detection stay unexercised.
+     - low
+     - A stall run with 1- and 2-beat bursts (16- and 32-byte rows at
+       unaligned origins).
+     - The short-burst stall run, ``FIGURE canvas_stall_beats_short``; the
+       mutant run of the release
+   * - D1
+     - A core reset that cleared the descriptor write pointer at once would
+       change several Gray bits while the fabric samples them, and the fabric
+       could pop stale descriptors.
+     - high
+     - Already so by the flush handshake: no pointer is reset by the domain's
+       reset, and pointers clear only after the acknowledgement while the
+       other side is frozen (section 14.5, section 5.1).
+     - ``reset_core`` with the reset started at every cycle of a window that
+       covers pushes and pops; the port checks match every AW to a burst of
+       the model
+   * - D2
+     - A core reset with ``axi_wready`` held low waits for the drain without a
+       bound, and pixel beats taken before the acknowledgement would be lost.
+     - high
+     - The core stays in reset until the acknowledgement, so its pixel links
+       take nothing meanwhile; a NoC that holds W or B back holds the core's
+       reset as long, as in release 1.1 (section 14.5).
+     - ``reset_core`` with W held back across the reset, then an access in the
+       first cycle after it and a full viewport
+   * - D3
+     - A two-entry W register whose read decision counts only registered state
+       gives two beats in three fabric cycles, 0.67 against the 0.85 needed;
+       counting the leaving head puts ``axi_wready`` on the macros' read path.
+     - high
+     - A three-entry W queue with the read decided from registers alone
+       (section 14.3).
+     - ``workload`` (canvas beats per core cycle) and the 16-byte rows of
+       ``sizes``; sign-off timing of the ``axi_wready`` input
+   * - D4
+     - A flush seen between a pop and its AW left unclear whether the AW is
+       still offered, and whether W waits for ``axi_awready``.
+     - medium
+     - A popped descriptor is committed: its AW is held until taken and all
+       its W beats are sent, and W does not wait for ``axi_awready``
+       (section 14.3).
+     - ``reset_core`` with ``axi_awready`` held low across the reset; the port
+       checks count W beats against each AW's length
+   * - D5
+     - After ``fab_rst_n`` a pipe would start a new burst with the rest of an
+       aborted tile and report its slot done.
+     - medium
+     - Reassembly discards each pipe's pixels through the last beat of every
+       tile it has taken (section 5.2), so nothing of an aborted tile is
+       written after the flush (section 14.5).
+     - ``reset_fabric``: the model fails any canvas write of an aborted
+       viewport and any slot reported done that was not written
+   * - D6
+     - A B that returns during a core flush would push a completion into the
+       next viewport.
+     - medium
+     - Completions are dropped while the core is flushing and the completion
+       queue clears with the flush, as in release 1.1 (section 14.5).
+     - ``reset_core`` with a tile's last burst outstanding, then a viewport
+       that reuses the slots
+   * - D7
+     - A reset between an AW and its last W beat leaves a partial burst unless
+       the NoC is reset too.
+     - low
+     - ``fab_rst_n`` is the port's ARESETn and resets both ends (Interface
+       Specification, section 7.3; Integration Notes, section 7.3).
+     - ``reset_fabric`` in the middle of a burst's W beats; the testbench's
+       memory model resets its side with the port
+   * - D8
+     - Eight bursts never close together, the allowance behind 56 was not
+       derived, and the short-burst figure was counted from empty.
+     - low
+     - The worst start is the cycle after the last of eight successive
+       closes, the allowance is one burst a region, the short-burst figure is
+       measured from a streaming start, and the pixel intake is counted
+       (section 14.6).
+     - ``canvas_stall``, its three figures
+   * - D9
+     - With 1-beat bursts and 64 outstanding, full rate needs B within about
+       75 ns.
+     - low
+     - Stated as the supported write-response latency (section 14.3).
+     - Not run: no testbench run delays B by 70 and 90 ns (listed in the run
+       record)
+   * - D10
+     - A bound on canvas data in the macros matches no timing path.
+     - low
+     - The text says that no path runs through a macro and gives the spacing
+       between a write and a read of an entry instead (section 14.4).
+     - ``signoff run --early`` and the crossing check of the sign-off
+   * - D11
+     - Section 14.5 covered each reset alone only.
+     - low
+     - Both resets together, or one during the other's flush, act as section 5
+       gives (section 14.5).
+     - ``reset_all``

@@ -329,8 +329,8 @@ ARREGION, AWREGION, where present    4'b0000     One region
 ===================================  ==========  ==============================
 
 A few ports are constant as well and are connected as usual. ``axi_araddr[3:0]``
-and ``axi_awaddr[3:0]`` are 0, ``axi_arlen[7:4]`` and ``axi_awlen`` are 0, and
-``axi_wlast`` is 1.
+and ``axi_awaddr[3:0]`` are 0, and ``axi_arlen[7:4]`` and ``axi_awlen[7:3]`` are
+0.
 
 7.2 Reads
 ~~~~~~~~~
@@ -348,16 +348,25 @@ READ_ERROR and is used as it came.
 7.3 Writes
 ~~~~~~~~~~
 
-Each canvas beat is one single-beat write with ID 0 and all strobes set. The
-write master offers a beat's AW and W in the same cycle, and the NoC may take
-the two in either order. The block expects B responses in AW order, and a B
-response with SLVERR or DECERR sets WRITE_ERROR.
+Canvas writes are INCR bursts of 1 to 8 beats with ID 0 and all strobes set
+(release 1.1 wrote single beats). A burst stays in one canvas row and one
+128-byte-aligned window, so a canvas whose base, tile row length and pitch are
+multiples of 128 bytes is written in bursts of 8 beats, one AW for 128 bytes.
+Rows of 16 bytes still give one AW a beat, at up to 0.85 AWs per fabric cycle.
+The write master offers an AW only once the burst's beats are all in the
+block, sends W beats in AW order without interleaving, and can offer up to two
+AWs ahead of their W beats, so the NoC may take AW and W in either order. Up
+to 64 bursts are outstanding. The block expects one B response a burst in AW
+order, and a B response with SLVERR or DECERR sets WRITE_ERROR.
 
-The canvas FIFO absorbs 16 beats of NoC write stalls, about 19 ns of canvas
-output, where 128 were planned. Reassembly pushes a canvas beat only when its
-AW descriptor has room as well, and the 16-entry AW descriptor FIFO fills first
-(the specification, section 7.1). The chip's NoC owner must accept that AW or
-W back-pressure of more than 16 beats stalls the pipes' pixel links.
+A write stall of the NoC (``axi_awready`` and ``axi_wready`` low) is absorbed
+in the canvas buffer's eight 16-entry regions and the 16-entry descriptor
+queue before the pipes' pixel links stall: at least 56 canvas beats from the
+worst cycle of a stream of full bursts, 128 from an empty buffer, and 16
+bursts when bursts are short (the specification, section 14.6, gives the
+rule, and the release record the measured figures). On ``core_rst_n`` alone
+the port sends the W beats of every AW already offered and takes every B
+before the core's flush completes.
 
 ---------
 8 Power

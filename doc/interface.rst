@@ -285,11 +285,11 @@ The write channels below are timed with 550 ps on ``fab_clk``.
    * - ``axi_awaddr``
      - out
      - 40
-     - Beat address, 16-byte aligned
+     - Address of the burst's first beat, 16-byte aligned
    * - ``axi_awlen``
      - out
      - 8
-     - Always 0 (single beat)
+     - Beats of the burst less one, 0 to 7
    * - ``axi_wvalid``
      - out
      - 1
@@ -305,7 +305,7 @@ The write channels below are timed with 550 ps on ``fab_clk``.
    * - ``axi_wlast``
      - out
      - 1
-     - Always 1
+     - Last beat of a burst
    * - ``axi_bvalid``
      - in
      - 1
@@ -962,23 +962,31 @@ token that the pipe has taken.
 
 Reassembly pairs each tile's pixel beats 2k and 2k+1 into canvas beat k, with
 beat 2k in bits 63:0. Canvas beat j of the tile in slot n covers row
-y = 16j / TILE_WIDTH and byte x = 16j % TILE_WIDTH of the tile. It is written
-as one single-beat AXI write to::
+y = 16j / TILE_WIDTH and byte x = 16j % TILE_WIDTH of the tile, and goes to::
 
   origin(n) + y x CANVAS_PITCH + x
 
-A tile's canvas beats are written in the order of j. Beats from different pipes
-are interleaved one per core cycle, round robin over the pipes that have a
-complete pair.
+A tile's canvas beats are written in the order of j, in bursts. A burst holds
+the consecutive beats of one tile that lie in one row and in one 128-byte-aligned
+window, 1 to 8 beats. A row that starts and ends on the window grid is written
+in bursts of 8 beats; any other row gives shorter bursts at its ends (a 144-byte
+row at a window boundary gives bursts of 8 and 1). Beats from different pipes
+are taken one per core cycle, round robin over the pipes that have a complete
+pair and room for it in the block, and each pipe's bursts are written in the
+order of its tiles.
 
 Round robin starts after the pipe granted last, so a pipe with a complete pair
-is granted before any other pipe's second beat: at most seven canvas beats of
-other pipes go ahead of it. A pixel beat that a pipe offers and the block does
-not take means that a complete pair of that pipe waits. From the first cycle in
-which the beat is not taken until ``pipe_pix_ready`` of the pipe rises, at most
-eight canvas beats are granted, and at most 27 canvas writes complete at the
-AXI port, since up to 19 beats granted earlier can still be inside the block
-(output register, AW FIFO of 16, write master's skid of 2).
+and room is granted before any other pipe's second beat: at most seven canvas
+beats of other pipes go ahead of it. A pipe has room while its 16-entry region
+of the canvas buffer has an entry free and, for a beat that ends a burst, the
+16-entry descriptor queue has an entry free. A pixel beat that a pipe offers and
+the block does not take means that a complete pair of that pipe waits. With
+room, at most eight canvas beats are granted from the first cycle in which the
+beat is not taken until ``pipe_pix_ready`` of the pipe rises. Without room the
+pair waits for the pipe's oldest burst to leave its region. That burst has at
+most 17 descriptors ahead of it (15 in the queue and 2 in the write master), so
+at most 17 bursts of up to 8 beats, 136 canvas writes, complete at the AXI port
+before its entries are freed.
 
 --------------
 7 AXI4 Usage
@@ -1005,12 +1013,24 @@ latency given in the Specification, section 7.2.
 7.2 Writes
 ~~~~~~~~~~
 
-Each canvas beat is one single-beat write with ID 0, ``axi_awlen`` = 0,
-``axi_wlast`` = 1 and all strobes set. ``axi_awaddr`` is the beat's address
-from section 6.4. The write master offers a beat's AW and W in the same cycle,
-and never offers an AW without its data at hand. The NoC may take the two in
-either order. ``axi_bready`` is high except while the fabric is held. The block
-expects B responses in AW order.
+Canvas writes are INCR bursts of 16-byte beats with ID 0 and all strobes set,
+formed as section 6.4 gives.
+
+* ``axi_awaddr`` is the address of the burst's first beat and ``axi_awlen`` is
+  its beats less one (0 to 7). No burst crosses a 128-byte-aligned window, so
+  none crosses a 4 KiB boundary.
+* W beats follow the AWs' order, one burst after another and never
+  interleaved, with ``axi_wlast`` on the last beat of each burst. The write
+  master offers an AW only once all of its beats are in the block, and can
+  offer up to two AWs ahead of their W beats. The NoC may take AW and W in
+  either order.
+* Up to 64 bursts can be outstanding. ``axi_bready`` is high except while the
+  fabric is held, and the block expects one B response a burst, in AW order.
+
+At one canvas beat per core cycle the port carries 0.85 W beats per fabric
+cycle, and with 16-byte rows one AW per W beat. A write stall is absorbed
+inside the block as the Specification, section 14.6, gives, before the pixel
+links stall.
 
 7.3 Responses and reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1065,7 +1085,17 @@ below. Where the order is free, a test must accept every order.
      - ``ring_irq`` follows both from the next ring cycle.
    * - Canvas beats of several pipes ready in one cycle
      - One is taken per cycle, round robin from the pipe after the one granted
-       last, within the bound of section 6.4.
+       last among the pipes with room, within the bound of section 6.4.
+   * - A pipe's region of the canvas buffer full
+     - That pipe waits until the write master has read its oldest burst. The
+       other pipes go on.
+   * - A beat that ends a burst while the descriptor queue is full
+     - That pipe waits until a descriptor has been taken. Beats of other pipes
+       that do not end a burst go on.
+   * - A core reset while AWs of the write port wait for their W beats
+     - The fabric sends the W beats of every AW that it has offered and takes
+       every B before it acknowledges the flush. Bursts not yet offered are
+       dropped with the viewport.
    * - Two tiles whose canvas areas overlap
      - The order of their writes is free. The overlap holds either tile's
        pixels.

@@ -1169,9 +1169,12 @@ the netlist's function.
        synchronizer must run while the domain is held.
    * - The 20 macro clock pins
      - no
-     - A gate would add a stage to the macros' insertion delay, and the
-       macros' per-edge power is a property of the kit's typical view, not of
-       the access pattern.
+     - A gate would add a stage to the macros' insertion delay, which has the
+       least margin of the core's sinks. The power estimate takes each macro
+       clock pin's toggles from the workload, so a gate that closed while a
+       macro is idle would save that macro's clock-pin power in those cycles.
+       The release record of release 1.2 gives each macro's clock-pin power and
+       its share of accessed cycles as the figures for that later decision.
 
 The trial synthesis gave 519 gates over 9,345 of the 17,297 register bits: the
 enables of 538 bits were late or untimed and 37 bits lay in sets below the
@@ -1390,26 +1393,41 @@ order and are never interleaved between bursts; no AW is offered whose beats
 are not all in the buffer.
 
 Each read of a region advances that pipe's read pointer in the fabric, and the
-macros' word goes into a two-beat W register (head and spare) that drives
-``axi_wdata``, ``axi_wlast`` and ``axi_wvalid``. The read is issued only if
-that register can take the word, counting the one in flight, so W beats leave at
-one a fabric cycle while ``axi_wready`` is high.
+macros' word goes into a three-entry W queue whose head drives ``axi_wdata``,
+``axi_wlast`` and ``axi_wvalid``. A read is issued while the queue's entries in
+use, counting the word in flight, are at most two. That decision is taken from
+registers alone, so ``axi_wready`` reaches only the queue's own shift, and W
+beats still leave at one a fabric cycle while ``axi_wready`` is high (a
+two-entry queue would need ``axi_wready`` in the read decision, or fall to two
+beats in three cycles).
+
+A popped descriptor is committed: its AW is held in the AW register until it
+is taken and all of its W beats are sent, whatever happens in the core. W
+beats do not wait for ``axi_awready``, since AXI4 lets a slave wait for
+``axi_wvalid`` before it takes the address.
 
 Outstanding writes are counted in bursts, at most 64, each with one mark for a
 tile's last burst. B responses return in AW order (one ID), and a tile is
 reported done on the B of its last burst, as in release 1.1; its completion
-entry is reserved when that burst's descriptor is popped.
+entry is reserved when that burst's descriptor is popped. Full rate with
+16-byte rows, one burst a core cycle, therefore needs B responses within 64
+core cycles (75 ns) of the AW; with 8-beat bursts the bound is eight times
+longer. Above it the rate falls, and nothing is lost.
 
 14.4 Crossings
 ~~~~~~~~~~~~~~
 
 The canvas buffer adds one crossing to section 6 and changes two rows:
 
-* Canvas data (core to fabric), in the macros. An entry is written in the core
-  by the same edge that pushes its burst's descriptor, or earlier. The
-  descriptor's write pointer then crosses in Gray code through a two-flop
+* Canvas data (core to fabric), in the macros. No timing path runs through a
+  macro, since its write port is on the core clock and its read port on the
+  fabric clock, so ordering alone keeps the data safe. An entry is written in
+  the core by the same edge that pushes its burst's descriptor, or earlier.
+  The descriptor's write pointer then crosses in Gray code through a two-flop
   synchronizer before the write master can pop it and read the entry, so the
-  fabric reads an entry at least two fabric edges after its write.
+  fabric reads an entry at least two fabric edges after its write. An entry is
+  written again only after its read pointer has crossed back through two core
+  edges and the binary register, at least three core edges after its read.
 * Descriptor queue (core to fabric), 16 x 53 bits in flops, with Gray
   pointers through synchronizers; its storage is read only where the
   synchronized write pointer shows it written (qualified).
@@ -1417,20 +1435,27 @@ The canvas buffer adds one crossing to section 6 and changes two rows:
   each through a two-flop synchronizer, then turned to binary in a register of
   the core. An entry is freed for writing only after its read has been issued.
 
-Each of these paths has the bound of section 6, ``set_max_delay
--ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``, from the clock
-groups' exceptions of each mode.
+The pointer and descriptor paths have the bound of section 6,
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path
+-hold``, from the clock-pair exceptions of the func and capture modes; in shift
+every flop runs on ``scan_clk`` and nothing crosses.
 
 14.5 Flush and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
 An abort comes only with a reset of one domain (section 5.2). The flush
 handshake covers the sixteen region pointers, the descriptor queue's pointers
-and reassembly's burst state: both sides freeze and acknowledge, and after the
-acknowledgement the pointers clear, every pipe's open burst and the beat in the
-output register are dropped, and each pipe starts a new burst at its next beat.
-An open burst's beats have no descriptor and are dropped with it; the tiles
-that they belong to are not reported done, as any tile in flight at an abort.
+and reassembly's burst state. As for the other FIFOs, no pointer is reset by
+the domain's reset itself: both sides freeze, and the pointers clear only after
+the acknowledgement, while the other side is still frozen, so no pointer jumps
+while it is being synchronized. Every pipe's open burst and the beat in the
+output register are dropped. An open burst's beats have no descriptor and are
+dropped with it, and reassembly discards each pipe's pixels through the last
+beat of every tile that the pipe has taken (section 5.2), so no part of an
+aborted tile is written after the flush and its slot is not reported done. A
+pipe's next burst starts with the first beat of a tile dispatched after the
+flush. Both resets together, or one during the other's flush, act as
+section 5 gives, and the burst state clears with the core's reset.
 
 * ``fab_rst_n`` alone. The core is not reset but aborts (section 5.2):
   reassembly clears each pipe's open burst, its length and first address, and
@@ -1438,11 +1463,16 @@ that they belong to are not reported done, as any tile in flight at an abort.
   C3). ``fab_rst_n`` resets both ends of the write port, so a burst in flight
   ends with it.
 * ``core_rst_n`` alone. AXI4 lets no AW go without its W beats, so the write
-  master offers no new AW once the flush request is seen, but finishes the W
-  beats of every AW that it has popped, reading them from the macros, whose
-  contents no reset clears, and takes every B owed. It reports drained, and
-  the fabric acknowledges, only then. Bursts still in the descriptor queue are
-  dropped by the clear, as release 1.1 dropped its queued beats.
+  master pops no descriptor once the flush request is seen, but offers the AW
+  and sends the W beats of every descriptor that it has popped, reading them
+  from the macros, whose contents no reset clears, and takes every B owed. It
+  reports drained, and the fabric acknowledges, only then. The core stays in
+  reset until the acknowledgement, so its pixel links take nothing meanwhile,
+  and a NoC that holds ``axi_wready`` or B back holds the core's reset as
+  long, as in release 1.1. Completions that return meanwhile are dropped, and
+  the completion queue clears with the flush, so no slot of the next viewport
+  is marked early. Bursts still in the descriptor queue are dropped by the
+  clear, as release 1.1 dropped its queued beats.
 * The grant-to-write gap. A beat granted in the cycle before the flush is held
   in the output register; the abort or the core reset drops it together with
   its descriptor, so neither the data nor the descriptor of a burst is written
@@ -1460,10 +1490,13 @@ region's entries from its first beat and each pipe gets one beat in eight
 cycles: an open burst waits up to 64 cycles for its eighth beat.
 
 * Full bursts: the canvas base, the tile's row length and the canvas pitch are
-  all multiples of 128 bytes, and eight pipes stream in phase. The worst start
-  is the cycle in which all eight bursts close together. Each region then holds
-  one closed burst and has eight entries free, so the regions take 64 beats at
-  one a cycle, and the 16 descriptors cover them. The target is at least 56
+  all multiples of 128 bytes, and eight pipes stream in phase. Round robin
+  closes the eight pipes' bursts in eight successive cycles, and the worst
+  start is the cycle after the last of them closes. Each region then holds one
+  closed burst and has eight entries free, so the regions take 64 beats at one
+  a cycle, and the 16 descriptors cover them. A stall that starts earlier
+  meets bursts that the fabric has not yet drained by up to one burst a
+  region less, hence the allowance of one burst. The target is at least 56
   beats at the worst start (64 less one burst of arbitration skew), against 16
   in release 1.1.
 * From an empty buffer the regions take 128 beats.

@@ -87,8 +87,14 @@ reason = "in the test modes the reset synchronizers are scan flops, and the test
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*.wr_gray_q", "*.fetch_gray_q", "*.rd_gray_q"]
+from   = ["u_read_fifo.*_gray_q", "u_ar_fifo.*_gray_q", "u_done_fifo.*_gray_q", "u_canvas_buffer.wr_gray_q",
+          "u_canvas_buffer.rd_gray_q"]
 reason = "Gray-coded FIFO pointers, which change one bit a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_canvas_buffer.g_region*.rd_gray_q"]
+reason = "the canvas regions' Gray read pointers, which change one bit a read, into the core's room logic"
 
 [[crossing]]
 scheme = "qualified"
@@ -145,8 +151,8 @@ reason = "read bursts are at most 16 beats, so the high length bits are 0"
 
 [[allow]]
 what   = "constant_output"
-names  = ["axi_awlen", "axi_wlast"]
-reason = "every canvas write is a single-beat burst: AWLEN is 0 and WLAST is 1"
+names  = ["axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "canvas bursts are at most eight beats, so the high length bits are 0"
 
 [[allow]]
 what   = "unread_input"
@@ -154,8 +160,14 @@ names  = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.1 (register clock gating)
+# Goals of releases 1.1 (register clock gating) and 1.2 (canvas bursts)
 # ----------------------------------------------------------------------------
+
+# Canvas beats taken after a write stall that starts at the worst cycle of a
+# stream of full bursts: 64 less one burst of arbitration skew
+[[goal]]
+figure = "bench_canvas_stall_beats"
+min    = 56
 
 # Register and clock-network power on the workload, 30% below release 1.0's
 # 22.48 mW (16.15 sequential and 6.33 clock network)
