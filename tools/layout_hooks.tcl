@@ -31,6 +31,17 @@ proc hook_routed_repair {rules setup_margin design_args route_args} {
     -route_args $route_args
 }
 
+# Hold repair on extracted wires, with routing and extraction. Setup is
+# guarded by the same rounds, with no margin of its own.
+proc hook_routed_hold_repair {rules hold_margin route_args} {
+  repair_routed_timing \
+    -rounds 2 \
+    -skip_design \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules -exact] \
+    -route_args $route_args
+}
+
 # Router markers and wiring faults of the routed design
 proc hook_route_check {report} {
   detailed_route -check_only -output_drc $report
