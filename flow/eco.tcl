@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Last slew repairs on the routed database
+# eco.tcl  Last slew and hold repairs on the routed database
 # ============================================================================
 
 set stage_input [file join [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}] 5_route.odb]
@@ -50,13 +50,43 @@ foreach item $swapped {
 }
 
 # ----------------------------------------------------------------------------
-# Timing after the swaps
+# Hold on the routed wires
+# ----------------------------------------------------------------------------
+
+# The routed setup repair resizes drivers without hold rounds and can take a
+# few ps from the near ends that the global-route repair left at its margin,
+# such as the pipe buffers' write data. Those ends are mended here with hold
+# buffers, fillers taken out first and laid again after.
+hook_extract $rcx_rules
+write_slack_report "5_eco before hold repair" $report
+
+# scan_mode changes only while every clock is stopped, so its paths into the
+# controllers' select cells need no hold check; the mode constraints hold it
+# constant. Left in, they read as misses of several ns.
+set_false_path -hold -from [get_ports scan_mode]
+
+set eco_hold_margin 4
+remove_fillers
+unset_dont_use $hold_cells
+hook_routed_hold_repair $rcx_rules $eco_hold_margin \
+  [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -droute_time_limit $route_time_limit]
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+lassign [hook_route_check $build_dir/5_eco.drc.rpt] route_faults wiring_faults
+puts "ECO: $route_faults router markers, $wiring_faults wiring faults"
+
+# ----------------------------------------------------------------------------
+# Timing after the swaps and the hold repair
 # ----------------------------------------------------------------------------
 
 hook_extract $rcx_rules
 write_slack_report "5_eco extracted" $report
+write_cell_report $report
 set fp [open $report a]
 puts $fp [format "%-28s %12d" "drivers swapped to SLVT" [llength $swapped]]
+puts $fp [format "%-28s %12s" "router violations" $route_faults]
+puts $fp [format "%-28s %12s" "wiring faults" $wiring_faults]
 close $fp
 
 write_db $build_dir/5_eco.odb
