@@ -111,7 +111,7 @@ module tfe_axi_write (
   logic [2:0] reading_pipe;
   logic       fetch_q;
   logic       fetch_last_q;
-  logic [1:0] data_queued;
+  logic [2:0] data_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,7 +129,7 @@ module tfe_axi_write (
     end
   end
 
-  assign fetch      = (beats_left != '0) & ((3'(data_queued) + 3'(fetch_q)) <= 3'd2);
+  assign fetch      = (beats_left != '0) & !data_valid[2] & !(data_valid[1] & fetch_q);
   assign fetch_pipe = reading_pipe;
 
   always_ff @(posedge clk) begin
@@ -154,27 +154,22 @@ module tfe_axi_write (
   logic [2:0][127:0] data_above;
   logic [2:0]        last_entry;
   logic              data_pop;
-  logic [1:0]        data_kept;
-  logic [1:0]        data_count;
+  logic [2:0]        data_kept;
   logic [2:0]        data_shift;
   logic [2:0]        data_fill;
 
-  assign data_pop   = (data_queued != '0) & axi_wready;
-  assign data_kept  = data_queued - 2'(data_pop);
-  assign data_count = data_kept + 2'(fetch_q);
+  assign data_pop   = data_valid[0] & axi_wready;
+  assign data_kept  = data_pop ? {1'b0, data_valid[2:1]} : data_valid;
+  assign data_shift = data_pop ? data_kept : 3'b000;
+  assign data_fill  = fetch_q ? (~data_kept & {data_kept[1:0], 1'b1}) : 3'b000;
   assign data_above = {128'd0, data_entry[2:1]};
-
-  for (genvar i = 0; i < 3; i++) begin : g_slot
-    assign data_shift[i] = data_pop & (2'(i) < data_kept);
-    assign data_fill[i]  = fetch_q & (2'(i) == data_kept);
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_queued <= '0;
-      last_entry  <= '0;
+      data_valid <= '0;
+      last_entry <= '0;
     end else begin
-      data_queued <= data_count;
+      data_valid <= data_kept | data_fill;
       for (int i = 0; i < 3; i++) begin
         if (data_shift[i]) begin
           last_entry[i] <= (i < 2) ? last_entry[i+1] : 1'b0;
@@ -195,7 +190,7 @@ module tfe_axi_write (
     end
   end
 
-  assign axi_wvalid = data_queued != '0;
+  assign axi_wvalid = data_valid[0];
   assign axi_wdata  = data_entry[0];
   assign axi_wlast  = last_entry[0];
 
