@@ -182,6 +182,7 @@ module tfe_tb;
   longint      read_beats_total = 0;
   longint      read_requests_total = 0;
   longint      write_beats_total = 0;
+  longint      write_bursts_total = 0;
   longint      last_read_beat_cycle = 0;
   bit          trace_on = 0;
   longint      gather_trace[$];
@@ -203,8 +204,8 @@ module tfe_tb;
   int           capture_beats[PIPES];
   int           capture_writes = 0;
   logic [68:0]  capture_pay_seen[PIPES];
-  logic [40:0]  capture_aw_seen = '0;
-  logic [128:0] capture_w_seen = '0;
+  logic [48:0]  capture_aw_seen = '0;
+  logic [129:0] capture_w_seen = '0;
 
   // Set while an abort may cut a payload short
   bit          abort_window = 0;
@@ -259,6 +260,21 @@ module tfe_tb;
   longint pipe_pause_until[PIPES];
   bit     pixel_pause = 0;
   bit     pixel_force = 0;
+
+  // Canvas stalls. A parked pipe offers no new pixel beat at beat
+  // park_phase of a row of park_row_beats pixel beats (0: no parking).
+  // While canvas_stall is set the write port holds axi_awready and
+  // axi_wready low, from stall_from, the first fabric edge that sees both low.
+  int      park_row_beats    = 0;
+  int      park_phase        = 0;
+  bit      canvas_stall      = 0;
+  bit      stall_applied     = 0;
+  realtime stall_from        = 0;
+  bit      stall_logging     = 0;
+  realtime stall_takes[$];
+  longint  last_take_cycle   = 0;
+  int      write_idle_cycles = 0;
+  event    row_end_event;
 
   // ==========================================================================
   // Decode pipe models
@@ -434,12 +450,17 @@ module tfe_tb;
     end
   endfunction
 
+  function automatic bit pipe_parked(int p);
+    return park_row_beats > 0 && pipe_pixel_beat[p] % park_row_beats == park_phase;
+  endfunction
+
   // Pixel link: present a beat, commit it when the design is ready
   function automatic void pipe_pixels(int p);
     pixel_job job;
     bit       present;
     present = pipe_pix_hold[p];
-    if (!present && pipe_jobs[p].size() > 0 && !pixel_pause && (chance(pix_valid_pct) || pixel_force))
+    if (!present && pipe_jobs[p].size() > 0 && !pixel_pause && !pipe_parked(p)
+        && (chance(pix_valid_pct) || pixel_force))
       present = 1;
     if (!present) begin
       pipe_pix_valid[p] = 1'b0;
@@ -454,6 +475,14 @@ module tfe_tb;
       pixel_beats_total++;
       ->pixel_beat_event;
       pipe_pixel_beat[p]++;
+
+      // The beat moves at the coming rising edge
+      last_take_cycle = core_cycle;
+      if (stall_logging)
+        stall_takes.push_back($realtime + core_period / 2.0);
+      if (pipe_pixel_beat[p] % (job.viewport.tile_width / 8) == 0)
+        ->row_end_event;
+
       if (pipe_pixel_beat[p] == job.beats) begin
         pipe_pixel_beat[p] = 0;
         pipe_outstanding[p]--;
@@ -611,12 +640,13 @@ module tfe_tb;
   // ==========================================================================
 
   // A pixel beat that a pipe offers and the block does not take means that a
-  // canvas beat of that pipe waits. Round robin grants it within eight grants,
-  // and its ready rises in the next cycle. The AXI port counts the beats
-  // granted before the wait as well, at most the output register, the AW FIFO
-  // and the write master's two-entry skid: 27 writes, one more for sampling.
+  // canvas beat of that pipe waits. With room, round robin grants it within
+  // eight grants, and its ready rises in the next cycle. Without room it waits
+  // for its pipe's oldest burst, behind at most 17 descriptors of up to eight
+  // beats. The freed entry's pointer then crosses back within three core
+  // cycles, four writes at the port. One more write for sampling.
   localparam int RR_GRANTS         = 8;
-  localparam int RR_BACKLOG        = 1 + 16 + 2;
+  localparam int RR_BACKLOG        = 17 * 8 + 4;
   localparam int RR_BOUND_WRITES   = RR_GRANTS + RR_BACKLOG + 1;
 
   bit     rr_waiting[PIPES];
@@ -654,20 +684,36 @@ module tfe_tb;
   endclass
 
   class write_beat;
-    logic [39:0] address;
     logic [127:0] data;
-    bit          last;
+    bit           last;
   endclass
 
+  // An AW taken, with the tile of each W beat paired to it so far
+  class write_burst;
+    logic [39:0] address;
+    int          beats;
+    int          taken;
+    tfe_viewport tile_viewport;
+    int          tile;
+    int          row;
+    tfe_viewport viewports[$];
+    int          numbers[$];
+  endclass
+
+  // One B for each burst, covering the tiles of its beats
   class write_response;
-    tfe_viewport viewport;
-    int          number;
+    tfe_viewport viewports[$];
+    int          numbers[$];
     longint      ready_cycle;
     logic [1:0]  resp;
   endclass
 
+  // W beats may come before their AW, at most two bursts ahead, since the
+  // write master's AW register holds two descriptors
+  localparam int W_AHEAD_BEATS = 2 * 8;
+
   read_burst     read_queue[$];
-  write_beat     address_queue[$];
+  write_burst    burst_queue[$];
   write_beat     data_queue[$];
   write_response response_queue[$];
   bit            r_holding = 0;
@@ -687,7 +733,9 @@ module tfe_tb;
   logic [39:0]   ar_previous_addr = '0;
   logic [7:0]    ar_previous_len = '0;
   logic [39:0]   aw_previous_addr = '0;
+  logic [7:0]    aw_previous_len = '0;
   logic [127:0]  w_previous_data = '0;
+  logic          w_previous_last = '0;
 
   // SLVERR or DECERR at the error rate, else EXOKAY or OKAY. A negative
   // budget sends errors at their rate without limit.
@@ -732,24 +780,17 @@ module tfe_tb;
     read_queue.push_back(burst);
   endfunction
 
-  function automatic void canvas_write(logic [39:0] address, logic [127:0] data);
-    tfe_viewport   viewport;
-    write_response response;
-    int            number;
-    int            index;
+  // One canvas beat at the port, against the model
+  function automatic bit canvas_write(logic [39:0] address, logic [127:0] data, output tfe_viewport viewport,
+                                      output int number, output int index);
     viewport = null;
+    number   = -1;
+    index    = -1;
     for (int v = viewports.size() - 1; v >= 0; v--)
       if (viewports[v].in_canvas(address)) begin
         viewport = viewports[v];
         break;
       end
-    response = new();
-    response.viewport    = viewport;
-    response.number      = -1;
-    response.ready_cycle = fabric_cycle + write_latency;
-    response.resp        = response_code(write_error_pct, write_error_budget);
-    if (response.resp[1])
-      write_errors_sent++;
     write_beats_total++;
     if (viewport == null) begin
       fail($sformatf("canvas write at %h outside every canvas", address));
@@ -768,28 +809,128 @@ module tfe_tb;
       if (data != viewport.expected_beat(number, index))
         fail($sformatf("canvas beat %h (tile %0d, byte %0d) is %h, expected %h", address, number, index,
                        data, viewport.expected_beat(number, index)));
-      response.number = number;
+      return 1;
     end
-    response_queue.push_back(response);
+    return 0;
   endfunction
 
-  function automatic void acknowledge_write(write_response response);
-    if (response.viewport == null || response.number < 0)
-      return;
-    if (!response.viewport.beats_acknowledged.exists(response.number))
-      response.viewport.beats_acknowledged[response.number] = 0;
-    response.viewport.beats_acknowledged[response.number]++;
-    if (response.viewport.beats_acknowledged[response.number] == response.viewport.beats_per_tile()) begin
-      response.viewport.tiles_acknowledged++;
-      if (response.viewport.complete())
-        response.viewport.complete_time = $realtime;
+  function automatic void accept_write_address(logic [39:0] address, logic [7:0] length);
+    write_burst burst;
+    if (address[3:0] != 4'h0)
+      fail($sformatf("write address %h is not 16-byte aligned", address));
+    if (length > 8'd7)
+      fail($sformatf("write burst at %h of %0d beats, more than 8", address, int'(length) + 1));
+    else if (int'(address[6:4]) + int'(length) > 7)
+      fail($sformatf("write burst at %h of %0d beats crosses a 128-byte window", address, int'(length) + 1));
+    write_bursts_total++;
+    burst = new();
+    burst.address = address;
+    burst.beats   = int'(length) + 1;
+    burst.taken   = 0;
+    burst.row     = -1;
+    burst_queue.push_back(burst);
+  endfunction
+
+  function automatic void accept_write_data(logic [127:0] data, bit last);
+    write_beat beat;
+    beat = new();
+    beat.data = data;
+    beat.last = last;
+    data_queue.push_back(beat);
+  endfunction
+
+  // W beats go to the AWs in AW order, each burst's beats at its address plus 16 a beat
+  function automatic void pair_write_beats();
+    while (burst_queue.size() > 0 && data_queue.size() > 0) begin
+      write_burst    burst;
+      write_beat     beat;
+      write_response response;
+      tfe_viewport   viewport;
+      logic [39:0]   address;
+      int            number;
+      int            index;
+      burst   = burst_queue[0];
+      beat    = data_queue.pop_front();
+      address = burst.address + 40'(16 * burst.taken);
+      if (beat.last && burst.taken != burst.beats - 1)
+        fail($sformatf("axi_wlast on beat %0d of the %0d-beat burst at %h", burst.taken + 1, burst.beats,
+                       burst.address));
+      else if (!beat.last && burst.taken == burst.beats - 1)
+        fail($sformatf("axi_wlast low on the last beat of the %0d-beat burst at %h", burst.beats, burst.address));
+      if (canvas_write(address, beat.data, viewport, number, index)) begin
+        if (burst.row < 0) begin
+          burst.tile_viewport = viewport;
+          burst.tile          = number;
+          burst.row           = index / viewport.tile_width;
+        end else if (viewport != burst.tile_viewport || number != burst.tile) begin
+          fail($sformatf("write burst at %h holds beats of tiles %0d and %0d", burst.address, burst.tile, number));
+        end else if (index / viewport.tile_width != burst.row) begin
+          fail($sformatf("write burst at %h runs past the end of a row of tile %0d", burst.address, number));
+        end
+      end
+      burst.viewports.push_back(viewport);
+      burst.numbers.push_back(number);
+      burst.taken++;
+      if (burst.taken == burst.beats) begin
+        response = new();
+        response.viewports   = burst.viewports;
+        response.numbers     = burst.numbers;
+        response.ready_cycle = fabric_cycle + write_latency;
+        response.resp        = response_code(write_error_pct, write_error_budget);
+        if (response.resp[1])
+          write_errors_sent++;
+        response_queue.push_back(response);
+        void'(burst_queue.pop_front());
+      end
     end
+    if (data_queue.size() > W_AHEAD_BEATS) begin
+      fail($sformatf("%0d W beats taken ahead of their AW", data_queue.size()));
+      data_queue.delete();
+    end
+  endfunction
+
+  // A tile is acknowledged once every one of its beats has had its burst's B
+  function automatic void acknowledge_write(write_response response);
+    foreach (response.numbers[i]) begin
+      tfe_viewport viewport;
+      int          number;
+      viewport = response.viewports[i];
+      number   = response.numbers[i];
+      if (viewport == null || number < 0)
+        continue;
+      if (!viewport.beats_acknowledged.exists(number))
+        viewport.beats_acknowledged[number] = 0;
+      viewport.beats_acknowledged[number]++;
+      if (viewport.beats_acknowledged[number] == viewport.beats_per_tile()) begin
+        viewport.tiles_acknowledged++;
+        if (viewport.complete())
+          viewport.complete_time = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic bit other_viewport_open(tfe_viewport viewport);
+    foreach (viewports[v])
+      if (viewports[v] != viewport && !viewports[v].closed && !viewports[v].aborted)
+        return 1;
+    return 0;
+  endfunction
+
+  // No AW may wait for W beats and no W beat for an AW once the port has settled
+  function automatic void check_write_port_settled(string when);
+    if (burst_queue.size() > 0)
+      fail($sformatf("%0d AW bursts without all their W beats %s (first at %h, %0d of %0d beats)",
+                     burst_queue.size(), when, burst_queue[0].address, burst_queue[0].taken, burst_queue[0].beats));
+    if (data_queue.size() > 0)
+      fail($sformatf("%0d W beats without an AW %s", data_queue.size(), when));
+    burst_queue.delete();
+    data_queue.delete();
   endfunction
 
   // Capture: AW and W, each taken when its port changed, are paired in order
   function automatic void fabric_hold_step();
-    logic [40:0]  aw_now;
-    logic [128:0] w_now;
+    logic [48:0]  aw_now;
+    logic [129:0] w_now;
     if (!fabric_frozen) begin
       axi_arready   = 1'b0;
       axi_rvalid    = 1'b0;
@@ -800,33 +941,21 @@ module tfe_tb;
     end
     if (!capture_watch)
       return;
-    aw_now = {axi_awvalid, axi_awaddr};
-    w_now  = {axi_wvalid, axi_wdata};
+    aw_now = {axi_awvalid, axi_awlen, axi_awaddr};
+    w_now  = {axi_wvalid, axi_wlast, axi_wdata};
     if (aw_now != capture_aw_seen) begin
-      if (capture_aw_seen[40]) begin
-        write_beat beat;
-        beat = new();
-        beat.address = capture_aw_seen[39:0];
-        address_queue.push_back(beat);
-        capture_writes++;
-      end
+      if (capture_aw_seen[48])
+        accept_write_address(capture_aw_seen[39:0], capture_aw_seen[47:40]);
       capture_aw_seen = aw_now;
     end
     if (w_now != capture_w_seen) begin
-      if (capture_w_seen[128]) begin
-        write_beat beat;
-        beat = new();
-        beat.data = capture_w_seen[127:0];
-        beat.last = 1'b1;
-        data_queue.push_back(beat);
+      if (capture_w_seen[129]) begin
+        accept_write_data(capture_w_seen[127:0], capture_w_seen[128]);
+        capture_writes++;
       end
       capture_w_seen = w_now;
     end
-    while (address_queue.size() > 0 && data_queue.size() > 0) begin
-      canvas_write(address_queue[0].address, data_queue[0].data);
-      void'(address_queue.pop_front());
-      void'(data_queue.pop_front());
-    end
+    pair_write_beats();
   endfunction
 
   always @(negedge fab_clk) begin
@@ -860,16 +989,16 @@ module tfe_tb;
     if (fab_rst_n && fabric_release_age > 2) begin
       if (ar_waiting && (!axi_arvalid || axi_araddr != ar_previous_addr || axi_arlen != ar_previous_len))
         fail("AR changed before it was taken");
-      if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_previous_addr))
+      if (aw_waiting && (!axi_awvalid || axi_awaddr != aw_previous_addr || axi_awlen != aw_previous_len))
         fail("AW changed before it was taken");
-      if (w_waiting && (!axi_wvalid || axi_wdata != w_previous_data))
+      if (w_waiting && (!axi_wvalid || axi_wdata != w_previous_data || axi_wlast != w_previous_last))
         fail("W changed before it was taken");
     end
 
     if (!fab_rst_n) begin
       // AXI interface reset of the memory side as well
       read_queue.delete();
-      address_queue.delete();
+      burst_queue.delete();
       data_queue.delete();
       response_queue.delete();
       r_holding   = 0;
@@ -916,35 +1045,27 @@ module tfe_tb;
         ->read_beat_event;
       end
 
-      // Write address and data, paired in order
-      axi_awready = chance(aw_ready_pct) || first_cycles;
-      axi_wready  = chance(w_ready_pct) || first_cycles;
-      if (axi_awvalid && axi_awready) begin
-        write_beat beat;
-        beat = new();
-        beat.address = axi_awaddr;
-        if (axi_awaddr[3:0] != 4'h0 || axi_awlen != 8'h00)
-          fail($sformatf("write burst at %h of length %0d", axi_awaddr, axi_awlen));
-        address_queue.push_back(beat);
+      // Write address and data, paired in AW order
+      axi_awready = (chance(aw_ready_pct) || first_cycles) && !canvas_stall;
+      axi_wready  = (chance(w_ready_pct) || first_cycles) && !canvas_stall;
+      if (canvas_stall && !stall_applied) begin
+        stall_applied = 1;
+        stall_from    = $realtime + fabric_period / 2.0;
       end
-      if (axi_wvalid && axi_wready) begin
-        write_beat beat;
-        beat = new();
-        beat.data = axi_wdata;
-        beat.last = axi_wlast;
-        if (!axi_wlast)
-          fail("write beat without last");
-        data_queue.push_back(beat);
-      end
+      stall_applied = stall_applied && canvas_stall;
+      if (axi_awvalid && axi_awready)
+        accept_write_address(axi_awaddr, axi_awlen);
+      if (axi_wvalid && axi_wready)
+        accept_write_data(axi_wdata, axi_wlast);
       aw_waiting       = axi_awvalid && !axi_awready;
       w_waiting        = axi_wvalid && !axi_wready;
       aw_previous_addr = axi_awaddr;
+      aw_previous_len  = axi_awlen;
       w_previous_data  = axi_wdata;
-      while (address_queue.size() > 0 && data_queue.size() > 0) begin
-        canvas_write(address_queue[0].address, data_queue[0].data);
-        void'(address_queue.pop_front());
-        void'(data_queue.pop_front());
-      end
+      w_previous_last  = axi_wlast;
+      pair_write_beats();
+      write_idle_cycles = axi_awvalid || axi_wvalid || burst_queue.size() > 0 || data_queue.size() > 0 ? 0
+                          : write_idle_cycles + 1;
 
       // Write response
       if (!b_holding && response_queue.size() > 0 && response_queue[0].ready_cycle <= fabric_cycle
@@ -1315,8 +1436,10 @@ module tfe_tb;
     // ==========================================================================
 
     // Build a list in memory and write the viewport registers
+    // A canvas offset places the canvas that far past a 4 KiB boundary
     task automatic prepare_viewport(int count, int tile_width, int tile_height, int columns,
-                                    int size_override = 0, bit in_order = 0, int low_tiles = -1);
+                                    int size_override = 0, bit in_order = 0, int low_tiles = -1,
+                                    int canvas_offset = -1, int pitch_override = 0);
       tfe_tile     tiles[$];
       int          indices[$];
       logic [39:0] list_address;
@@ -1361,6 +1484,10 @@ module tfe_tb;
       pitch        = columns * tile_width + 16 * random_range(0, 3);
       rows         = (count + columns - 1) / columns;
       canvas_base  = canvas_next + {28'h0, 8'($urandom), 4'h0};
+      if (canvas_offset >= 0)
+        canvas_base = canvas_next + 40'(canvas_offset);
+      if (pitch_override > 0)
+        pitch = pitch_override;
       canvas_next  = {canvas_base[39:12] + 28'(longint'(rows) * tile_height * pitch / 4096 + 2), 12'h0};
 
       write_registers('{REG_LIST_ADDR_LO, REG_LIST_ADDR_HI, REG_PAYLOAD_LO, REG_PAYLOAD_HI, REG_CANVAS_LO,
@@ -1494,6 +1621,8 @@ module tfe_tb;
         fail($sformatf("TILE_COUNT %0d for a viewport of %0d tiles", count, viewport.tile_count));
       if (viewport.beats_written != viewport.canvas_beats())
         fail($sformatf("%0d of %0d canvas beats written", viewport.beats_written, viewport.canvas_beats()));
+      if (!other_viewport_open(viewport))
+        check_write_port_settled($sformatf("at the end of viewport %0d", viewport.identifier));
       if (viewport.read_beats_base >= 0 && read_requests_total - viewport.read_beats_base != viewport.read_beats())
         fail($sformatf("viewport %0d read %0d beats, expected exactly %0d", viewport.identifier,
                        read_requests_total - viewport.read_beats_base, viewport.read_beats()));
@@ -1506,10 +1635,11 @@ module tfe_tb;
       viewport.closed = 1;
     endtask
 
-    task automatic run_viewport(int count, int tile_width, int tile_height, int columns, int size_override = 0);
+    task automatic run_viewport(int count, int tile_width, int tile_height, int columns, int size_override = 0,
+                                int canvas_offset = -1, int pitch = 0);
       tfe_viewport viewport;
       bit          accepted;
-      prepare_viewport(count, tile_width, tile_height, columns, size_override);
+      prepare_viewport(count, tile_width, tile_height, columns, size_override, 0, -1, canvas_offset, pitch);
       start_viewport(viewport, accepted, 0);
       if (accepted)
         wait_viewport(viewport);
@@ -1557,7 +1687,8 @@ module tfe_tb;
       repeat (40) @(negedge ring_clk);
       if (core && !fabric) begin
         waited = 0;
-        while ((read_queue.size() > 0 || r_holding || response_queue.size() > 0 || b_holding) && waited < 3000) begin
+        while ((read_queue.size() > 0 || r_holding || response_queue.size() > 0 || b_holding || burst_queue.size() > 0
+                || data_queue.size() > 0 || axi_awvalid || axi_wvalid) && waited < 3000) begin
           @(negedge fab_clk);
           waited++;
         end
@@ -1565,6 +1696,9 @@ module tfe_tb;
           fail($sformatf("%0d read bursts still owed after a core reset", read_queue.size()));
         if (response_queue.size() > 0 || b_holding)
           fail($sformatf("%0d write responses still owed after a core reset", response_queue.size()));
+        if (axi_awvalid || axi_wvalid)
+          fail("AW or W still offered after the drain of a core reset");
+        check_write_port_settled("after a core reset");
         repeat (12) @(negedge ring_clk);
       end
       if (fabric && !core) begin
@@ -1633,6 +1767,165 @@ module tfe_tb;
       end
     endtask
 
+    task automatic wait_write_beats(longint beats);
+      longint target;
+      int     waited;
+      target = write_beats_total + beats;
+      waited = 0;
+      while (write_beats_total < target && waited < 200000) begin
+        @(negedge fab_clk);
+        waited++;
+      end
+    endtask
+
+    // ==========================================================================
+    // Canvas stalls
+    // ==========================================================================
+
+    // Every pipe stops at one beat of its row, and the write port empties
+    task automatic park_pipes(int row_beats, int phase);
+      int waited;
+      int unparked;
+      park_row_beats = row_beats;
+      park_phase     = phase;
+      waited = 0;
+      do begin
+        @(negedge core_clk);
+        waited++;
+        unparked = 0;
+        for (int p = 0; p < PIPES; p++)
+          if (pipe_jobs[p].size() == 0 || pipe_pix_hold[p] || !pipe_parked(p))
+            unparked++;
+      end while ((unparked > 0 || write_idle_cycles < 32) && waited < 20000);
+      if (unparked > 0)
+        fail($sformatf("%0d pipes not parked at pixel beat %0d of a row, or out of pixels", unparked, phase));
+      if (write_idle_cycles < 32)
+        fail("write port not idle with every pipe parked");
+    endtask
+
+    // Canvas beats taken at the pixel link from the first stalled cycle until
+    // none has been taken for 48 cycles
+    task automatic count_absorbed(output int beats);
+      int pixels;
+      int waited;
+      wait (stall_applied);
+      waited = 0;
+      while ((waited < 48 || core_cycle - last_take_cycle < 48) && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 4000)
+        fail("pixel link still taking beats 4000 cycles into a canvas stall");
+      stall_logging = 0;
+      pixels = 0;
+      foreach (stall_takes[i])
+        if (stall_takes[i] > stall_from - 0.01)
+          pixels++;
+      beats = pixels / 2;
+    endtask
+
+    task automatic measure_stall(output int beats);
+      stall_takes.delete();
+      stall_logging = 1;
+      canvas_stall  = 1;
+      count_absorbed(beats);
+    endtask
+
+    // Canvas beats inside the block once a stall has stopped the pixel link,
+    // where each pipe's three-entry intake holds one and a half
+    function automatic int beats_held();
+      return int'((pixel_beats_total - 3 * PIPES) / 2 - write_beats_total - data_queue.size());
+    endfunction
+
+    // Stalls at start points of a round while every pipe streams. Each pipe
+    // parks before the stall is released, so that the buffer drains at the
+    // write port's rate, and all restart together.
+    task automatic stall_sweep(int row_beats, int first_delay, int step, int stalls, output int worst,
+                               output int least_held, output string counts, output string held);
+      int beats;
+      worst      = -1;
+      least_held = -1;
+      counts     = "";
+      held       = "";
+      for (int k = 0; k < stalls; k++) begin
+        park_row_beats = row_beats;
+        park_phase     = 0;
+        canvas_stall   = 0;
+        park_pipes(row_beats, 0);
+        park_row_beats = 0;
+        repeat (first_delay + step * k) @(negedge core_clk);
+        measure_stall(beats);
+        counts = $sformatf("%s %0d", counts, beats);
+        held   = $sformatf("%s %0d", held, beats_held());
+        if (worst < 0 || beats < worst)
+          worst = beats;
+        if (least_held < 0 || beats_held() < least_held)
+          least_held = beats_held();
+      end
+      park_row_beats = row_beats;
+      canvas_stall   = 0;
+      park_pipes(row_beats, 0);
+      park_row_beats = 0;
+    endtask
+
+    task automatic test_canvas_stall();
+      tfe_viewport viewport;
+      bit          accepted;
+      int          worst;
+      int          empty;
+      int          short_worst;
+      int          held;
+      string       counts;
+      string       held_counts;
+
+      // Full bursts: 128-byte rows, canvas base and pitch multiples of 128
+      prepare_viewport(40, 128, 64, 8, 400, 0, -1, 0, 9 * 128);
+
+      // From an empty buffer: the stall is on and the pipes parked before the first pixel beat
+      stall_takes.delete();
+      stall_logging  = 1;
+      canvas_stall   = 1;
+      park_row_beats = 16;
+      park_phase     = 0;
+      start_viewport(viewport, accepted, 0);
+      park_pipes(16, 0);
+      park_row_beats = 0;
+      count_absorbed(empty);
+
+      // Every start phase of a 64-cycle round, one round after the pipes restart
+      stall_sweep(16, 64, 1, 64, worst, held, counts, held_counts);
+      $display("canvas stalls with 128-byte rows: beats absorbed by start phase%s", counts);
+      $display("canvas stalls with 128-byte rows: beats held at the end%s", held_counts);
+      $display("FIGURE canvas_stall_beats %0d", worst);
+      $display("FIGURE canvas_stall_beats_empty %0d", empty);
+      if (worst < 56)
+        fail($sformatf("a canvas stall absorbed %0d beats at the worst start phase, fewer than 56", worst));
+      if (empty < 128)
+        fail($sformatf("a canvas stall from an empty buffer absorbed %0d beats, fewer than 128", empty));
+      if (held < 128)
+        fail($sformatf("a canvas stall left %0d beats in the block, fewer than the 128 of its regions", held));
+      wait_viewport(viewport);
+
+      // Short bursts fill the descriptor queue: 16-byte rows in 1-beat
+      // bursts, then 32-byte rows 16 bytes off a 32-byte boundary, some split
+      // into two 1-beat bursts by a 128-byte window. Each beat held in a
+      // 16-byte stall is a burst, in the queue or the write master's AW register.
+      short_worst = -1;
+      for (int width = 16; width <= 32; width += 16) begin
+        prepare_viewport(16, width, 1024 / width, 8, 400, 0, -1, width == 16 ? 48 : 80, 8 * width + 16);
+        start_viewport(viewport, accepted, 0);
+        stall_sweep(width / 8, 20, 7, 4, worst, held, counts, held_counts);
+        $display("canvas stalls with %0d-byte rows: beats absorbed%s, held at the end%s", width, counts, held_counts);
+        if (short_worst < 0 || worst < short_worst)
+          short_worst = worst;
+        if (width == 16 && held < 16 + 2)
+          fail($sformatf("a stall of 1-beat bursts held %0d bursts, fewer than 16 descriptors and 2 AW entries",
+                         held));
+        wait_viewport(viewport);
+      end
+      $display("FIGURE canvas_stall_beats_short %0d", short_worst);
+    endtask
+
     // ==========================================================================
     // Tests
     // ==========================================================================
@@ -1691,10 +1984,19 @@ module tfe_tb;
       bit          accepted;
       real         gather_rate;
       real         canvas_rate;
+      longint      beats_before;
+      longint      bursts_before;
 
+      beats_before  = write_beats_total;
+      bursts_before = write_bursts_total;
       rate_viewport(gather_rate, canvas_rate);
       $display("FIGURE gather_beats_per_cycle %0.3f", gather_rate);
       $display("FIGURE canvas_beats_per_cycle %0.3f", canvas_rate);
+      if (write_bursts_total == bursts_before)
+        fail("no AW taken in the workload");
+      else
+        $display("FIGURE canvas_beats_per_aw %0.3f",
+                 real'(write_beats_total - beats_before) / real'(write_bursts_total - bursts_before));
       if (gather_rate < 0.99)
         fail($sformatf("gather rate %0.3f beats per core cycle", gather_rate));
       if (canvas_rate < 0.99)
@@ -1783,6 +2085,26 @@ module tfe_tb;
         run_viewport(random_range(40, 80), 16 * random_range(1, 3), random_range(1, 6), random_range(1, 9),
                      round == 1 ? 3000 : 0);
       end
+      steady_traffic();
+      test_canvas_stall();
+    endtask
+
+    task automatic steady_traffic();
+      memory_latency  = 24;
+      latency_random  = 0;
+      write_latency   = 6;
+      ar_ready_pct    = 100;
+      r_valid_pct     = 100;
+      aw_ready_pct    = 100;
+      w_ready_pct     = 100;
+      b_valid_pct     = 100;
+      tok_ready_pct   = 100;
+      pay_ready_pct   = 100;
+      pix_valid_pct   = 100;
+      ring_in_pct     = 100;
+      ring_out_pct    = 100;
+      passthrough_pct = 0;
+      wait_ring_idle();
     endtask
 
     task automatic test_errors();
@@ -1975,6 +2297,15 @@ module tfe_tb;
       run_viewport(1, 64, 3, 1);
       run_viewport(1024, 16, 2, 32);
 
+      // Rows of 144, 32 and 16 bytes off the 128-byte windows, and one-row tiles
+      run_viewport(40, 144, 2, 5, 0, 48, 5 * 144 + 16);
+      run_viewport(40, 144, 1, 8, 0, 0, 8 * 144);
+      run_viewport(64, 32, 1, 16, 0, 16, 16 * 32 + 48);
+      run_viewport(64, 16, 1, 64, 0, 112);
+
+      // Rows and tiles that follow each other in the canvas, pitch equal to the row
+      run_viewport(16, 32, 4, 1, 0, 16, 32);
+
       // One canvas beat per tile and slow write responses fill the completion queue
       write_latency = 60;
       b_valid_pct   = 50;
@@ -2125,6 +2456,107 @@ module tfe_tb;
       end
     endtask
 
+    // A reset on the burst write path, then a status read in the first ring
+    // cycle after it and a full viewport against the model
+    // Points: 0 inside a burst's W beats, 1 an AW taken ahead of its W beats,
+    // 2 an open burst in every region, 3 a pixel beat that ends a row, 4 none,
+    // 5 an AW held back with W beats taken ahead of it. At points 1 and 5 the
+    // held channel is released 64 x delay fabric cycles after the pin rises.
+    task automatic burst_reset(bit core, bit fabric, int point, int delay);
+      tfe_viewport viewport;
+      bit          accepted;
+      bit          busy_at_reset;
+      bit          ok;
+      logic [31:0] status;
+      int          status_tag;
+      int          waited;
+      int          saved_aw_ready;
+      int          saved_w_ready;
+      saved_aw_ready = aw_ready_pct;
+      saved_w_ready  = w_ready_pct;
+      prepare_viewport(random_range(24, 40), 128, 4, 8, 600, 0, -1, 0, 128 * random_range(8, 9));
+      start_viewport(viewport, accepted, 0);
+      waited = 0;
+      case (point)
+        0: begin
+          w_ready_pct = 50;
+          wait_write_beats(16);
+          while ((burst_queue.size() == 0 || burst_queue[0].taken == 0) && waited < 20000) begin
+            @(negedge fab_clk);
+            waited++;
+          end
+        end
+        1: begin
+          wait_write_beats(16);
+          w_ready_pct = 0;
+          while ((burst_queue.size() == 0 || burst_queue[burst_queue.size() - 1].taken > 0) && waited < 20000) begin
+            @(negedge fab_clk);
+            waited++;
+          end
+        end
+        2: park_pipes(16, 8);
+        3: begin
+          wait_write_beats(24);
+          @(row_end_event);
+        end
+        5: begin
+          wait_write_beats(16);
+          aw_ready_pct = 0;
+          while (!(axi_awvalid && aw_waiting) && waited < 20000) begin
+            @(negedge fab_clk);
+            waited++;
+          end
+
+          // W beats go on ahead of the held AW
+          repeat (20) @(negedge fab_clk);
+        end
+        default: wait_read_beats(random_range(16, 120));
+      endcase
+      if (waited >= 20000)
+        fail($sformatf("reset point %0d of the write port not reached", point));
+      if (point != 1 && point != 5)
+        repeat (delay) @(negedge core_clk);
+      busy_at_reset = !viewport.complete();
+      $display("reset (core %0d, fabric %0d) at write point %0d, delay %0d: %0d AWs owed W beats%s, %0d W beats ahead",
+               core, fabric, point, delay, burst_queue.size(),
+               burst_queue.size() > 0 ? $sformatf(" (head %0d of %0d)", burst_queue[0].taken, burst_queue[0].beats) : "",
+               data_queue.size());
+      pulse_resets(core, fabric, 0);
+      status_tag     = ring_post(0, REG_STATUS, 0);
+      park_row_beats = 0;
+      fork
+        begin
+          if (point == 1 || point == 5)
+            repeat (64 * delay) @(negedge fab_clk);
+          aw_ready_pct = saved_aw_ready;
+          w_ready_pct  = saved_w_ready;
+        end
+      join_none
+      ring_wait(status_tag, status, ok);
+      if (!ok)
+        fail("status read in the first ring cycle after a reset lost");
+      recover(core, fabric, 0, busy_at_reset);
+      case ((point + delay) % 3)
+        0:       run_viewport(16, 144, 1, 5, 0, 16 * random_range(0, 7), 5 * 144 + 16);
+        1:       run_viewport(24, 32, 2, 8, 0, 16 * random_range(1, 7));
+        default: run_viewport(16, 128, 2, 4, 0, 0, 4 * 128);
+      endcase
+    endtask
+
+    task automatic burst_resets(bit core, bit fabric);
+      burst_reset(core, fabric, 4, random_range(0, 400));
+      for (int delay = 0; delay < 2; delay++)
+        burst_reset(core, fabric, 0, delay);
+      burst_reset(core, fabric, 1, 0);
+      burst_reset(core, fabric, 1, 3);
+      burst_reset(core, fabric, 5, 3);
+      burst_reset(core, fabric, 2, 0);
+
+      // Each cycle around the closing beat of a row, granted, written and its descriptor pushed
+      for (int delay = 0; delay < 8; delay++)
+        burst_reset(core, fabric, 3, delay);
+    endtask
+
     // A start pending in the ring node across a core reset is dropped
     task automatic start_across_core_reset(int delay);
       tfe_viewport viewport;
@@ -2172,6 +2604,9 @@ module tfe_tb;
 
       // A table load cut by the reset, then reloaded
       reset_in_table_load(1, 0);
+
+      // Resets on the burst write path
+      burst_resets(1, 0);
 
       // A start pending across the reset is dropped with ABORTED
       for (int delay = 0; delay < 24; delay += 2)
@@ -2232,6 +2667,7 @@ module tfe_tb;
       for (int delay = 0; delay < 8; delay++)
         reset_in_viewport(0, 1, 0, 1, delay);
       reset_in_table_load(0, 1);
+      burst_resets(0, 1);
       $display("payloads cut short by a fabric reset: %0d", terminated_payloads);
       if (terminated_payloads == 0)
         fail("no fabric reset hit a payload in progress");
@@ -2329,7 +2765,7 @@ module tfe_tb;
 
     // Capture with a viewport in flight: every trigger gives the core and the
     // fabric exactly two cycles, seen as two payload beats on each watched pipe
-    // and two canvas writes, checked against the model. Then a shift of zeros
+    // and two W beats, checked against the model. Then a shift of zeros
     // through every chain, and after a reset of all domains a table load and a
     // viewport. The netlist with chains shifts chain data, so nothing of the
     // functional state is expected to survive the shift.
@@ -2348,7 +2784,7 @@ module tfe_tb;
       start_viewport(viewport, accepted, 0);
 
       // Canvas writes stall once some have gone out, which fills the canvas
-      // FIFO; then the payload links stall, which fills the pipe buffers
+      // buffer; then the payload links stall, which fills the pipe buffers
       waited = 0;
       while (write_beats_total < 32 && waited < 40000) begin
         @(negedge fab_clk);
@@ -2404,8 +2840,8 @@ module tfe_tb;
         capture_pay_seen[p] = {pipe_pay_valid[p], pipe_pay_last[p], pipe_pay_bytes[p*3 +: 3], pipe_pay_data[p*64 +: 64]};
       end
       capture_writes  = 0;
-      capture_aw_seen = {axi_awvalid, axi_awaddr};
-      capture_w_seen  = {axi_wvalid, axi_wdata};
+      capture_aw_seen = {axi_awvalid, axi_awlen, axi_awaddr};
+      capture_w_seen  = {axi_wvalid, axi_wlast, axi_wdata};
       capture_watch   = 1;
       pipe_pay_ready  = capture_pipes;
       axi_awready     = 1'b1;
@@ -2491,14 +2927,14 @@ module tfe_tb;
       run_viewport(64, 32, 2, 8);
     endtask
 
-    // Beats taken on each watched payload link and canvas writes so far in capture
+    // Beats taken on each watched payload link and W beats so far in capture
     function automatic void capture_check(int expected, string when);
       for (int p = 0; p < PIPES; p++)
         if (capture_pipes[p] && capture_beats[p] != expected)
           fail($sformatf("capture: pipe %0d took %0d payload beats %s, expected %0d (two core cycles a trigger)",
                          p, capture_beats[p], when, expected));
       if (capture_writes != expected)
-        fail($sformatf("capture: %0d canvas writes %s, expected %0d (two fabric cycles a trigger)",
+        fail($sformatf("capture: %0d W beats taken %s, expected %0d (two fabric cycles a trigger)",
                        capture_writes, when, expected));
     endfunction
 
@@ -2590,6 +3026,10 @@ module tfe_tb;
       "workload":     run.test_workload();
       "long_latency": run.test_long_latency();
       "stalls":       run.test_stalls();
+      "canvas_stall": begin
+        run.load_random_table(0, 256, 1, 400);
+        run.test_canvas_stall();
+      end
       "errors":       run.test_errors();
       "table_ring":   run.test_table_ring();
       "sizes":        run.test_sizes();
@@ -2602,6 +3042,8 @@ module tfe_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("canvas round robin: a refused pixel beat waited at most %0d canvas writes (bound %0d)", rr_wait_worst, RR_BOUND_WRITES);
+    if (!other_viewport_open(null))
+      check_write_port_settled("at the end of the test");
     repeat (20) @(negedge ring_clk);
     $display("FIGURE cycles %0d", core_cycle);
     $display("test %s seed %0d: %0d read beats, %0d canvas beats, %0d pixel beats, %0d tiles per pipe at most, %0d errors",
