@@ -438,7 +438,10 @@ The rules below hold for all valid/ready interfaces, the ring included.
   fabric and the pipe links behind the core.
 * While the core is held, the fabric offers no new AR or AW and keeps
   ``axi_rready`` and ``axi_bready`` high until every owed R beat and B response
-  has arrived. An AR or AW already offered stays offered until it is taken.
+  has arrived. An AR or AW already offered stays offered until it is taken,
+  and the W beats of every AW offered are sent. The write master takes no
+  canvas burst from its queue once it sees the core's flush, so an AW can rise
+  only in the few fabric cycles that the flush request takes to cross.
 * After a domain leaves reset, any cycle in which one of its ready outputs is
   high is a transfer cycle, the first one included.
 
@@ -1094,8 +1097,8 @@ below. Where the order is free, a test must accept every order.
        that do not end a burst go on.
    * - A core reset while AWs of the write port wait for their W beats
      - The fabric sends the W beats of every AW that it has offered and takes
-       every B before it acknowledges the flush. Bursts not yet offered are
-       dropped with the viewport.
+       every B before it acknowledges the flush. Bursts still in the
+       descriptor queue are dropped with the viewport.
    * - Two tiles whose canvas areas overlap
      - The order of their writes is free. The overlap holds either tile's
        pixels.
