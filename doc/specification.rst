@@ -15,9 +15,9 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and 57,395 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
-allowed (synthesis of the frozen RTL with register clock gating, release 1.1;
-71,655 in release 1.0, run pass2-c). The requirements estimated about 50,000
+SRAM macros and 58,771 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
+allowed (synthesis of release 1.2 with register clock gating; 57,395 in
+release 1.1 and 71,655 in release 1.0). The requirements estimated about 50,000
 cells. A flat level keeps one clock tree from each pin to every
 sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
 gather beat and one 128-bit canvas beat per core cycle. A gather beat is any
@@ -1298,11 +1298,11 @@ Insertion delay to every flop, gated or not, and to every macro clock pin stays
 within 350 ps at SS and skew within 80 ps, in func and capture (section 10).
 The gate stands at the leaf level, so the budget behind it is the gate's delay,
 and a leaf buffer where its bank spans clusters. The insertion report gives
-ungated flops, gated flops and macros apart. On the release layout the core's
-latest sink is an ungated flop at 342.0 ps in func at SS, 8 ps inside the
-limit, and the gated flops end at 330.5 ps. The gates are SLVT and the SLVT
-share of the final layout is 7.83% (6,021 of 76,913 logic cells), against the
-limit of 35%.
+ungated flops, gated flops and macros apart. On release 1.1's layout the
+core's latest sink is an ungated flop at 342.0 ps in func at SS, 8 ps inside
+the limit, and the gated flops end at 330.5 ps. The gates are SLVT and the SLVT
+share of that layout is 7.83% (6,021 of 76,913 logic cells), against the limit
+of 35%.
 
 13.7 Outline
 ~~~~~~~~~~~~
@@ -1501,14 +1501,43 @@ cycles: an open burst waits up to 64 cycles for its eighth beat.
   in release 1.1.
 * From an empty buffer the regions take 128 beats.
 * Short bursts (16- or 32-byte rows, unaligned origins): the 16 descriptors
-  bind first, at 16 bursts, and the write master's two AW entries add up to
-  two more (finding C4).
+  bind first (finding C4). The queue and the write master's two AW entries
+  hold 18 bursts, but a streaming start finds about four descriptors already
+  in flight, so 1-beat bursts gain nothing over release 1.1. No target is set
+  for them.
 
-Each pipe's three-entry pixel intake (section 2.1, item 9) also holds a canvas
-beat and a half when it stops, and the count includes it, as it is taken from
-the pipe. The testbench's stall run measures the figure at every phase of a
-burst round and prints the worst (``FIGURE canvas_stall_beats``) and the figure
-from an empty buffer.
+Each pipe's three-entry pixel intake (section 2.1, item 9) holds a canvas beat
+and a half when it stops. The count includes it where it is empty at the
+start, as it is from an empty buffer; in a stream the intakes are already full.
+The testbench's stalls run measures the figure at each of the 64 phases of a
+burst round and prints the worst (``FIGURE canvas_stall_beats``), the figure
+from an empty buffer (``canvas_stall_beats_empty``) and the worst with 1- and
+2-beat bursts (``canvas_stall_beats_short``).
+
+The stalls run measured the figures below on release 1.2's RTL and on
+release 1.1's RTL (run record of release 1.2). Release 1.1's run stops at its
+first miss, before the short bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stall
+     - Release 1.1
+     - Release 1.2
+     - Target
+   * - Full bursts, worst start
+     - 13
+     - 70
+     - at least 56
+   * - Full bursts, from an empty buffer
+     - 31
+     - 143 (128 regions, 12 intakes, 3 W queue)
+     - 128 in the regions
+   * - 16- and 32-byte rows, worst start
+     - not measured
+     - 14
+     - none
 
 14.7 Rate and timing
 ~~~~~~~~~~~~~~~~~~~~
