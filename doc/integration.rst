@@ -8,20 +8,25 @@ tfe Tile Front End: Integration Notes
 
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
-that of release 1.1, which gates the register clocks (the specification,
-section 13), built from the RTL of commit ``daa3c72`` at ``CONTEXT_DEPTH`` 2.
-Its figures below are those of run gate-b, the release layout. Release 1.1 is
-a drop-in for release 1.0 (commit ``86d500a``): the outline, the pins, the
-ports, the behaviour and the constraints by mode are unchanged, and the LEF
-and pin order of release 1.0 match it. The function and the derivations are
-given in the specification, and the ports, registers and link protocols in the
-interface description.
+that of release 1.2 (commit ``1f4bf7a``, tag ``v1.2``), which writes the canvas
+in bursts (the specification, section 14) and keeps release 1.1's register
+clock gating (section 13), at ``CONTEXT_DEPTH`` 2. Its figures below are those
+of run burst-c, the release layout. Release 1.2 is a drop-in for releases 1.1
+and 1.0: the outline, the pins, the ports, the macros, the clocks, the modes
+and the constraints by mode are unchanged, and the LEF and pin order of
+release 1.0 match it. The function and the derivations are given in the
+specification, and the ports, registers and link protocols in the interface
+description.
 
-For the chip, release 1.1 changes the power (section 8), the clock arrivals
-inside the block (section 3.2) and the load on ``scan_en``, which now also
-reaches the test enable of every register clock gate (section 9.2).
+For the chip, release 1.2 changes what the NoC sees on the write port: INCR
+bursts of up to eight beats in place of single beats, W beats that can lead
+or follow their AW, and a write stall that the block absorbs for longer
+(section 7.3). The clock arrivals inside the block (section 3.2) and the
+power (section 8) moved slightly. Release 1.1 had changed the power and the
+load on ``scan_en``, which also reaches the test enable of every register
+clock gate (section 9.2).
 
-The block presents itself to the chip as below (run gate-b).
+The block presents itself to the chip as below (run burst-c).
 
 ==================  ===========================================================
 Item                Value
@@ -133,14 +138,14 @@ each sink at SS and the earliest at FF.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      gate-b   304.8  64.4  277.6 to 342.0
-core     capture  SS      gate-b   310.0  59.2  282.8 to 342.0
-fabric   func     SS      gate-b   244.0  26.6  236.8 to 263.3
-fabric   capture  SS      gate-b   248.0  26.6  240.8 to 267.4
-core     func     FF      gate-b   169.7  40.9  152.4 to 193.3
-core     capture  FF      gate-b   171.7  39.0  154.3 to 193.3
-fabric   func     FF      gate-b   140.3  16.1  136.3 to 152.4
-fabric   capture  FF      gate-b   141.7  16.1  137.7 to 153.8
+core     func     SS      burst-c  306.1  44.2  282.4 to 326.6
+core     capture  SS      burst-c  310.3  44.2  286.6 to 330.9
+fabric   func     SS      burst-c  251.2  19.2  244.6 to 263.8
+fabric   capture  SS      burst-c  255.6  19.1  249.0 to 268.1
+core     func     FF      burst-c  175.0  29.1  160.5 to 189.7
+core     capture  FF      burst-c  176.6  29.1  162.1 to 191.2
+fabric   func     FF      burst-c  145.4   9.7  141.0 to 150.7
+fabric   capture  FF      burst-c  146.8   9.7  142.4 to 152.2
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
@@ -183,9 +188,9 @@ built, it picks for each clock the register whose clock arrival lies nearest
 the mean, leaving out macros and clock cells, and the budgets count from that
 register's clock pin (``-reference_pin``). The flat SDC of each mode is
 written from the final database at SS with the extracted parasitics, so it
-names these pins, and they move with each new layout. In run gate-b the
+names these pins, and they move with each new layout. In run burst-c the
 functional budgets of ``core_clk`` count from
-``u_read_fifo.spare_q[1]$_DFFE_PP_/CLK``, for example. The reset
+``u_scoreboard.done_bits[400]$_SDFFE_PP0P_/CLK``, for example. The reset
 pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
 where that clock is off, so that their bound is timed.
 
@@ -395,9 +400,9 @@ rest on these powers and on the macros' typical-only views.
 ============================  ========  =====  ========
 Figure                        Value     Limit  Run
 ============================  ========  =====  ========
-Static IR drop, worst rail    2.13%     3%     gate-b
-Power on the workload, SS     106.4 mW         gate-b
-Registers and clock network   15.4 mW          gate-b
+Static IR drop, worst rail    2.12%     3%     burst-c
+Power on the workload, SS     106.4 mW         burst-c
+Registers and clock network   15.2 mW          burst-c
 ============================  ========  =====  ========
 
 The whole 3% limit is given to this block, because the bumps stand on its M9
@@ -449,9 +454,9 @@ A capture cycle runs as follows (the specification, section 4.3).
 its port budget, and must reach each scan flop and both controllers' scan
 gates before the next rising edge. The scan-enable tree therefore has a window
 of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
-final layout. In run gate-b the latest of the 17,281 SE pins settled 1.75 ns
-after the port, the test enables of the 519 register clock gates 1.57 ns after
-it and the controllers' scan gates 0.46 ns after it, with 4.13 ns of slack.
+final layout. In run burst-c the latest of the 17,780 SE pins settled 1.91 ns
+after the port, the test enables of the 573 register clock gates 1.60 ns after
+it and the controllers' scan gates 0.42 ns after it, with 3.95 ns of slack.
 
 9.3 Scan chains
 ~~~~~~~~~~~~~~~
@@ -459,18 +464,18 @@ it and the controllers' scan gates 0.46 ns after it, with 4.13 ns of slack.
 All flops but those of the two clock controllers are scan flops, stitched into
 32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
 ``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
-of record hold the flops below (run gate-b), against a limit of 600 flops a
+of record hold the flops below (run burst-c), against a limit of 600 flops a
 chain.
 
 ========  ======  ===============  ============
 Chains    Domain  Flops per chain  Flops in all
 ========  ======  ===============  ============
-0 to 27   core    552 or 553       15,477
-28 to 30  fabric  444              1,332
+0 to 27   core    572 or 573       16,040
+28 to 30  fabric  422 or 423       1,268
 31        ring    472              472
 ========  ======  ===============  ============
 
-A full load takes 553 cycles of ``scan_clk`` (5.53 us). No chain mixes
+A full load takes 573 cycles of ``scan_clk`` (5.73 us). No chain mixes
 domains, and no chain ends on the first stage of a synchronizer.
 
 The 16 controller flops are left off the chains. Each controller has eight,
@@ -483,22 +488,17 @@ sequencer idle, so they reach a known state in the first shift cycles.
 10 Open Items
 ---------------
 
-Three items stand open at sign-off, as listed below.
+Two items stand open at sign-off, as listed below. The canvas absorption item
+of release 1.1 is closed by the bursts of release 1.2 (section 7.3).
 
 ==================  ============================================================
 Item                Status
 ==================  ============================================================
-Cell count          57,395 cells at synthesis in release 1.1 (71,655 in release
-                    1.0), at ``CONTEXT_DEPTH`` 2, the smallest depth, against
-                    about 50,000 in the requirements, 15% over. The flop FIFOs'
-                    per-entry writes, which synthesis did not gate, hold most
-                    of the rest.
-Canvas absorption   The canvas FIFO absorbs 16 beats of NoC write stalls, not
-                    the planned 128 (150 ns), because reassembly also needs room
-                    in the 16-entry AW descriptor FIFO for each beat. The
-                    frozen RTL is unchanged, and the rate at full write speed
-                    is met (1.000 canvas beats per core cycle on the
-                    testbench's workload run). Section 7.3 gives the rule.
-Utilization         Release 1.1 starts at 50.66% of the frozen outline, not
+Cell count          58,771 cells at synthesis in release 1.2 (57,395 in release
+                    1.1, 71,655 in release 1.0), at ``CONTEXT_DEPTH`` 2, the
+                    smallest depth, against about 50,000 in the requirements,
+                    18% over. The flop FIFOs' per-entry writes, which synthesis
+                    does not gate, hold most of the rest.
+Utilization         Release 1.2 starts at 51.13% of the frozen outline, not
                     53%. The outline is kept, so the block stays a drop-in.
 ==================  ============================================================

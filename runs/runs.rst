@@ -105,6 +105,33 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - burst-a
+     - 2
+     - GDS, flow report
+     - +58.6 / +42.0 (flow, SS)
+     - 0
+     - +8.5 (core, FF, flow)
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
+   * - burst-b
+     - 2
+     - GDS, flow report; ECO hold repair tried on its routed database
+     - +60.0 / +33.4 (flow, SS)
+     - 0
+     - -3.9 (core, FF, flow), +14.5 after the ECO trial
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
+   * - burst-c
+     - 2
+     - GDS, full sign-off with ``--record``
+     - +46.1, worst of both (sign-off, SS)
+     - 0
+     - +8.3 (func), +7.7 (capture), +5.6 (shift), FF
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -124,6 +151,11 @@ Records:
   synthesis, trial-a and gate-b (trial trees A and B), and the clean-clone run
   of release 1.1, the same layout as gate-b.
 
-``signoff.csv`` holds the main figures of the sign-off of gate-b, as the
-sign-off command wrote them with ``--record``; those of pass2-c, which
-release 1.0 matched, stand in the file at commit ``86d500a``.
+* *Release 1.2: canvas write bursts* (``release-1.2.rst``): burst-a, burst-b
+  and burst-c, and the clean-clone run of release 1.2, the same layout as
+  burst-c.
+
+``signoff.csv`` holds the main figures of the sign-off of burst-c, as the
+sign-off command wrote them with ``--record``; those of gate-b stand in the
+file at commit ``ef84c33`` and those of pass2-c, which release 1.0 matched,
+at commit ``86d500a``.
