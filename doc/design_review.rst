@@ -407,7 +407,7 @@ listed below; the results stand in the run record of release 1.2.
        workload. Full bursts need base, row length and pitch all multiples of
        128 bytes. Worst start 64 beats, target at least 56, 128 from empty, 16
        bursts with short bursts (section 14.6).
-     - The testbench's ``canvas_stall`` run, a stall at every phase of a burst
+     - The testbench's ``stalls`` run, a stall at every phase of a burst
        round, ``FIGURE canvas_stall_beats``; goal ``bench_canvas_stall_beats``
    * - C2
      - With 16-byte rows every beat closes a burst. Two closing beats granted in
@@ -508,7 +508,7 @@ listed below; the results stand in the run record of release 1.2.
        closes, the allowance is one burst a region, the short-burst figure is
        measured from a streaming start, and the pixel intake is counted
        (section 14.6).
-     - ``canvas_stall``, its three figures
+     - ``stalls``, its three figures
    * - D9
      - With 1-beat bursts and 64 outstanding, full rate needs B within about
        75 ns.
