@@ -13,22 +13,28 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete, and
 configuration travels on a register ring. The core runs at 850 MHz, the
 fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
-![Layout without wires: macros, channels and placement density](runs/release-1.1-layout.png)
+![Layout without wires: macros, channels and placement density](runs/release-1.2-layout.png)
 
-Release 1.1 is commit `ef84c33` (tag `v1.1`). It gates the register clocks
-for power and is a drop-in for release 1.0: the same outline, pins, ports,
-behaviour and constraints by mode. Synthesis infers 519 clock gates from the
-enables that the frozen RTL (commit `daa3c72`, `CONTEXT_DEPTH` 2) already
-writes, so the RTL is unchanged. From a clean clone of `ef84c33` with an empty
-build folder, `make signoff` rebuilt the block from the RTL to GDS and the
-hand-off views, and the sign-off command with the release bars gave
-`SIGNOFF PASS tfe` (record [runs/release-1.1.rst](runs/release-1.1.rst)).
+Release 1.2 is commit `1f4bf7a` (tag `v1.2`). It writes the canvas in AXI4
+bursts of up to eight beats from eight per-pipe regions of the canvas macros,
+so a NoC write stall is absorbed in the block before the pipes stall, and it is
+a drop-in for release 1.1: the same outline, pins, ports, macros, clocks,
+modes and constraints by mode, and the same canvas contents. Only reassembly,
+the write master, the new canvas buffer and the top's wiring changed
+(specification, section 14). The testbench was changed from the
+specification for the burst rules at the port; the reference model is
+unchanged. From a clean clone of `1f4bf7a` with an empty build folder,
+`make signoff` rebuilt the block from the RTL to GDS and the hand-off views,
+and the sign-off command with the release bars gave `SIGNOFF PASS tfe`, with
+every project script passing (record [runs/release-1.2.rst](runs/release-1.2.rst)).
 
-Release 1.0 is commit `86d500a` (tag `v1.0`, record
-[runs/release-1.0.rst](runs/release-1.0.rst)). It stays buildable with one
-command from this repository's root:
+Releases 1.1 (commit `ef84c33`, tag `v1.1`, record
+[runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit `86d500a`, tag
+`v1.0`, record [runs/release-1.0.rst](runs/release-1.0.rst)) stay buildable
+with one command each from this repository's root:
 
 ```
+git clone --branch v1.1 . ../tfe-1.1 && make -C ../tfe-1.1 signoff
 git clone --branch v1.0 . ../tfe-1.0 && make -C ../tfe-1.0 signoff
 ```
 
@@ -38,84 +44,96 @@ across a hierarchy.
 ## Targets and results
 
 Each figure names the run that made it (records in [runs/](runs/runs.rst)).
-Run gate-b is the release layout of 1.1; its sign-off figures come from
+Run burst-c is the release layout of 1.2; its sign-off figures come from
 `signoff run --record`, the others from the project's scripts on the same
 layout, and the bench figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and capture, extracted | WNS >= 0 ps | +22.1 ps | gate-b sign-off |
-| Hold at SS, TT and FF, every mode | >= 0 ps | +4.2 ps at FF, worst (func, capture and shift) | gate-b sign-off |
-| Insertion delay, pin to every sink, core | <= 350 ps | 277.6 to 342.0 ps at SS (func and capture) | gate-b insertion report |
-| Insertion delay, fabric | <= 350 ps | 236.8 to 263.3 ps (func), 240.8 to 267.4 ps (capture) at SS | gate-b insertion report |
-| Clock skew, core and fabric | <= 80 ps | 64.4 ps, 26.6 ps (40.9 ps, 16.1 ps at FF) | gate-b insertion report |
-| Register and clock-network power | <= 15.7 mW (goal) | 15.36 mW | gate-b sign-off |
-| Power on the workload | <= 113.8 mW (goal) | 106.44 mW (estimate) | gate-b sign-off |
-| Cells at synthesis | <= 71,655 (goal), about 50,000 | 57,395 (open, below) | gate-b sign-off |
-| Static IR drop | <= 3% | 2.13%, worst rail (estimate) | gate-b sign-off |
-| SLVT share of cells | <= 35% | 7.8% | gate-b floorplan check |
-| Register gate enables, SS setup and FF hold | >= 0 ps | +91.1 ps, +52.8 ps | gate-b gate timing |
-| scan_en at every SE pin and register gate | within the 6 ns window | 1.75 ns, 4.13 ns of slack | gate-b scan-enable check |
+| Setup at SS, func and capture, extracted | WNS >= 0 ps | +46.1 ps | burst-c sign-off |
+| Hold at SS, TT and FF, every mode | >= 0 ps | +8.3 (func), +7.7 (capture), +5.6 ps (shift), at FF | burst-c sign-off |
+| Insertion delay, pin to every sink, core | <= 350 ps | 282.4 to 326.6 ps (func), 286.6 to 330.9 ps (capture) at SS | burst-c insertion report |
+| Insertion delay, fabric | <= 350 ps | 244.6 to 263.8 ps (func), 249.0 to 268.1 ps (capture) at SS | burst-c insertion report |
+| Clock skew, core and fabric | <= 80 ps | 44.2 ps, 19.2 ps (29.1 ps, 9.7 ps at FF) | burst-c insertion report |
+| Canvas write-stall absorption, full bursts, worst start | >= 56 beats (goal) | 70 beats | tfe_tb stalls |
+| Register and clock-network power | <= 15.7 mW (goal) | 15.24 mW | burst-c sign-off |
+| Power on the workload | <= 113.8 mW (goal) | 106.39 mW (estimate) | burst-c sign-off |
+| Cells at synthesis | <= 71,655 (goal), about 50,000 | 58,771 (open, below) | burst-c sign-off |
+| Static IR drop | <= 3% | 2.12%, worst rail (estimate) | burst-c sign-off |
+| SLVT share of cells | <= 35% | 6.35% | burst-c floorplan check |
+| Register gate enables, SS setup and FF hold | >= 0 ps | +83.3 ps, +65.1 ps | burst-c gate timing |
+| scan_en at every SE pin and register gate | within the 6 ns window | 1.91 ns, 3.95 ns of slack | burst-c scan-enable check |
 | Gather and canvas beats per core cycle | >= 1.0 | 1.000 and 1.000 | tfe_tb workload |
 | Payload latency, ready to valid | <= 5 cycles | 3 cycles | tfe_tb workload |
 | Gather rate at the supported read latency | >= 0.98 | 0.994 | tfe_tb long_latency |
 | Capture pulses per trigger | exactly 2, none clipped | 774 checks pass | controller testbench |
-| Outline | frozen at release 1.0 | 280.58 x 175.77 um, LEF and pins unchanged | gate-b rebuilt check |
-| Utilization, start and end | 53% at start | 50.7%, 53.4% (open, below) | gate-b floorplan check |
-| Scan chain length | <= 600 flops | 553, shift passes on all 32 chains | gate-b scan-shift |
-| Line and branch coverage | >= 90% | 100%, 100% | gate-b sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30, 19 of 20 | gate-b sign-off |
+| Outline | frozen at release 1.0 | 280.58 x 175.77 um, LEF and pins unchanged | burst-c rebuilt check |
+| Utilization, start and end | 53% at start | 51.1%, 54.1% (open, below) | burst-c floorplan check |
+| Scan chain length | <= 600 flops | 573, shift passes on all 32 chains | burst-c scan-shift |
+| Line and branch coverage | >= 90% | 100%, 99.8% | burst-c sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 19 of 20 | burst-c sign-off |
 
-The testbench and reference model are those of release 1.0, unchanged.
+### Releases 1.1 and 1.2
 
-### Release 1.0 and 1.1
-
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Cells at synthesis | 71,655 | 57,395 |
-| Register clock gates | 0 | 519 |
-| Power, total | 113.88 mW | 106.44 mW |
-| Macros | 87.53 mW | 87.54 mW |
-| Sequential | 16.15 mW | 9.35 mW |
-| Clock network | 6.33 mW | 6.01 mW |
-| Combinational | 3.86 mW | 3.54 mW |
-| Utilization, floorplan / final | 52.83% / 55.40% | 50.66% / 53.44% |
-| Core insertion, func SS | 277.8 to 315.4 ps, skew 37.6 | 277.6 to 342.0 ps, skew 64.4 |
-| Core insertion, capture SS | 284.0 to 321.6 ps, skew 37.6 | 282.8 to 342.0 ps, skew 59.2 |
-| Core insertion, FF | 162.0 to 191.0 ps, skew 26.5 | 152.4 to 193.3 ps, skew 40.9 |
-| Fabric insertion, func / capture SS | 254.3 to 267.0 / 260.8 to 270.3 ps, skew 12.7 / 9.5 | 236.8 to 263.3 / 240.8 to 267.4 ps, skew 26.6 |
-| Fabric insertion, FF | 143.7 to 159.2 ps, skew 13.0 | 136.3 to 153.8 ps, skew 16.1 |
-| Setup at SS, func / capture / shift | +74.4 / +74.0 / +1,134 ps | +22.1 / +22.1 / +1,137 ps |
-| Hold at FF, func / capture / shift | +11.3 / +11.3 / +10.2 ps | +4.2 / +4.2 / +4.2 ps |
-| Tree buffers | 821 | 1,425 |
+| Cells at synthesis | 57,395 | 58,771 |
+| Register clock gates | 519 | 573 |
+| Power, total | 106.44 mW | 106.39 mW |
+| Macros | 87.54 mW | 87.58 mW |
+| Sequential | 9.35 mW | 9.23 mW |
+| Clock network | 6.01 mW | 6.02 mW |
+| Combinational | 3.54 mW | 3.56 mW |
+| Canvas beats per AW, workload | 1.000 | 2.000 |
+| Stall absorption, full bursts, worst start | 13 beats | 70 beats |
+| Stall absorption, from an empty buffer | 31 beats | 143 beats |
+| Stall absorption, 16- and 32-byte rows | not reached | 14 beats |
+| Core insertion, func SS | 277.6 to 342.0 ps, skew 64.4 | 282.4 to 326.6 ps, skew 44.2 |
+| Core insertion, capture SS | 282.8 to 342.0 ps, skew 59.2 | 286.6 to 330.9 ps, skew 44.2 |
+| Core insertion, FF | 152.4 to 193.3 ps, skew 40.9 | 160.5 to 191.2 ps, skew 29.1 |
+| Fabric insertion, func / capture SS | 236.8 to 263.3 / 240.8 to 267.4 ps, skew 26.6 | 244.6 to 263.8 / 249.0 to 268.1 ps, skew 19.2 |
+| Fabric insertion, FF | 136.3 to 153.8 ps, skew 16.1 | 141.0 to 152.2 ps, skew 9.7 |
+| Setup at SS, func / capture / shift | +22.1 / +22.1 / +1,137 ps | +46.1 / +46.1 / +1,094 ps |
+| Hold at FF, func / capture / shift | +4.2 / +4.2 / +4.2 ps | +8.3 / +7.7 / +5.6 ps |
+| Utilization, floorplan / final | 50.66% / 53.44% | 51.13% / 54.09% |
 
-Release 1.0's figures are those of run release-1.0, release 1.1's those of
-run gate-b.
+Release 1.1's figures are those of run gate-b, release 1.2's those of run
+burst-c; the stall figures of release 1.1 come from release 1.2's testbench
+run on release 1.1's RTL, which stops at its first miss, before the short
+bursts. Release 1.0's figures stand in its record and in the README at
+commit `86d500a`.
 
 ## Open items
 
-Three differences from the requirements stand in
+Two differences from the requirements stand in
 [signoff/pending](signoff/pending) as the project's own rows. The sign-off
 command reads them, and they do not block `SIGNOFF PASS`.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cell count | 57,395 against about 50,000 (15% over) | The flop FIFOs' per-entry writes, which synthesis did not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept |
-| Canvas write-stall absorption | 16 beats, where the plan had 128 | Every canvas beat also needs room in the 16-entry AW descriptor FIFO, so the canvas FIFO never fills; the rate at full write speed is met |
-| Utilization | 50.66% at the floorplan, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,160 um2 |
+| Cell count | 58,771 against about 50,000 (18% over) | The flop FIFOs' per-entry writes, which synthesis does not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept; the canvas bursts added 499 flops |
+| Utilization | 51.13% at the floorplan, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,580 um2 |
 
-Weaknesses of release 1.1, met but with less margin than release 1.0: the
-core's latest sink is 8 ps inside the 350 ps insertion limit, setup keeps
-22 ps and hold 4 ps. About 6,180 enable-written bits stay ungated because
-synthesis gave their enables no gate (run record, section 1).
+The canvas absorption row of release 1.1 is closed: 70 beats at the worst
+start with full bursts, against the specification's target of at least 56
+(section 14.6). With 16- and 32-byte rows the 16 descriptors bind, and the
+block absorbs 14 beats, no more than release 1.1; no target is set for them.
 
-Two mutants of the sign-off command survive the testbench, without a better
+Weaknesses found and not closed: no testbench run delays B responses by 70 or
+90 ns, where full rate with 1-beat bursts needs them within 75 ns (design
+review, finding D9); a B response counted twice by the write master is caught
+only indirectly; the status-read check after a reset was not seen to fail on
+its own fault. Synthesis leaves the per-entry writes of the flop FIFOs, the
+descriptor queue and the W queue ungated. The 20 macro clock pins stay
+ungated; the release record gives each one's power and its share of accessed
+cycles for a later decision.
+
+One mutant of the sign-off command survives the testbench, without a better
 test:
 
 | Mutant | Cause |
 |---|---|
-| 12, a bit of the canvas FIFO's read pointer synchronizer inverted | Unreachable while every canvas beat needs an AW descriptor (the item above) |
-| 106, `fab_hold` stuck at 0 | The hold only changes `axi_awaddr` and `axi_wdata` while their valid is low, which AXI4 leaves undefined; no transfer is lost or repeated in 23 runs aimed at its window |
+| 105, `fab_hold` stuck at 0 | The hold is redundant with the read and write masters' own flush gating (neither pops a descriptor while the core flushes) and with their resets; it only changes what the idle FIFO outputs show. Release 1.1's mutant 106 was the same. |
 
 ## Build and test
 
@@ -158,7 +176,7 @@ checks, the controller testbench, the flow through placement, the placement
 and floorplan checks with their bad inputs, the equivalence of the placed
 netlist and the RTL, the scan shift and the four-state reset simulation, each
 with its bad input, and the early sign-off on the placed DEF. `.ci/run` on a
-clean clone of commit `ef84c33` passed in 19 minutes on this machine, beside
+clean clone of commit `e4844aa` passed in 20 minutes on this machine, beside
 the release run (`CPUS=11-14`).
 
 ## Documents
