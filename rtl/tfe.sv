@@ -332,6 +332,7 @@ module tfe #(
 
   tfe_offset_table u_offset_table (
     .clk              (core_gclk),
+    .test_enable      (scan_en),
     .rst              (core_rst),
     .abort            (abort),
     .start_table      (start_table),
@@ -450,18 +451,19 @@ module tfe #(
   );
 
   tfe_macro_fifo u_read_fifo (
-    .wr_clk   (fab_gclk),
-    .wr_hold  (fab_hold),
-    .wr_clear (fab_clear_shared),
-    .push     (rr_push),
-    .room     (rr_room),
-    .wdata    (rr_wdata),
-    .rd_clk   (core_gclk),
-    .rd_hold  (core_hold),
-    .rd_clear (core_clear_shared[0]),
-    .pop      (rr_pop),
-    .empty    (rr_empty),
-    .rdata    (rr_data)
+    .test_enable (scan_en),
+    .wr_clk      (fab_gclk),
+    .wr_hold     (fab_hold),
+    .wr_clear    (fab_clear_shared),
+    .push        (rr_push),
+    .room        (rr_room),
+    .wdata       (rr_wdata),
+    .rd_clk      (core_gclk),
+    .rd_hold     (core_hold),
+    .rd_clear    (core_clear_shared[0]),
+    .pop         (rr_pop),
+    .empty       (rr_empty),
+    .rdata       (rr_data)
   );
 
   tfe_axi_read u_axi_read (
@@ -547,6 +549,7 @@ module tfe #(
   for (genvar p = 0; p < PIPES; p++) begin : pipe
     tfe_pipe_buffer u_buffer (
       .clk         (core_gclk),
+      .test_enable (scan_en),
       .write       (buf_write[p]),
       .waddr       (buf_waddr[p*8 +: 8]),
       .wdata       (buf_wdata[p*128 +: 128]),
@@ -606,6 +609,7 @@ module tfe #(
   logic [127:0] fetch_data;
 
   tfe_canvas_buffer u_canvas_buffer (
+    .test_enable     (scan_en),
     .wr_clk          (core_gclk),
     .wr_hold         (core_hold),
     .wr_clear        (core_clear_shared[0]),

@@ -5,6 +5,7 @@
 module tfe_canvas_buffer #(
   parameter int DESCRIPTOR_WIDTH = 53
 ) (
+  input  logic                        test_enable,
   input  logic                        wr_clk,
   input  logic                        wr_hold,
   input  logic                        wr_clear,
@@ -123,25 +124,27 @@ module tfe_canvas_buffer #(
   assign raddr = {fetch_pipe, region_read[fetch_pipe][3:0]};
 
   tfe_sram_2clk_128x64 u_sram_low (
-    .wclk  (wr_clk),
-    .write (taken),
-    .waddr (waddr),
-    .wdata (wdata[63:0]),
-    .rclk  (rd_clk),
-    .read  (fetch),
-    .raddr (raddr),
-    .rdata (rdata[63:0])
+    .test_enable (test_enable),
+    .wclk        (wr_clk),
+    .write       (taken),
+    .waddr       (waddr),
+    .wdata       (wdata[63:0]),
+    .rclk        (rd_clk),
+    .read        (fetch),
+    .raddr       (raddr),
+    .rdata       (rdata[63:0])
   );
 
   tfe_sram_2clk_128x64 u_sram_high (
-    .wclk  (wr_clk),
-    .write (taken),
-    .waddr (waddr),
-    .wdata (wdata[127:64]),
-    .rclk  (rd_clk),
-    .read  (fetch),
-    .raddr (raddr),
-    .rdata (rdata[127:64])
+    .test_enable (test_enable),
+    .wclk        (wr_clk),
+    .write       (taken),
+    .waddr       (waddr),
+    .wdata       (wdata[127:64]),
+    .rclk        (rd_clk),
+    .read        (fetch),
+    .raddr       (raddr),
+    .rdata       (rdata[127:64])
   );
 
   // ==========================================================================

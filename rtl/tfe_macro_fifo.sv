@@ -3,6 +3,7 @@
 // ============================================================================
 
 module tfe_macro_fifo (
+  input  logic         test_enable,
   input  logic         wr_clk,
   input  logic         wr_hold,
   input  logic         wr_clear,
@@ -70,25 +71,27 @@ module tfe_macro_fifo (
   // ---------------------------------------------------------------------------
 
   tfe_sram_2clk_128x64 u_sram_low (
-    .wclk  (wr_clk),
-    .write (write),
-    .waddr (wr_bin_q[PTR-2:0]),
-    .wdata (wdata[63:0]),
-    .rclk  (rd_clk),
-    .read  (fetch),
-    .raddr (fetch_bin_q[PTR-2:0]),
-    .rdata (macro_rdata[63:0])
+    .test_enable (test_enable),
+    .wclk        (wr_clk),
+    .write       (write),
+    .waddr       (wr_bin_q[PTR-2:0]),
+    .wdata       (wdata[63:0]),
+    .rclk        (rd_clk),
+    .read        (fetch),
+    .raddr       (fetch_bin_q[PTR-2:0]),
+    .rdata       (macro_rdata[63:0])
   );
 
   tfe_sram_2clk_128x64 u_sram_high (
-    .wclk  (wr_clk),
-    .write (write),
-    .waddr (wr_bin_q[PTR-2:0]),
-    .wdata (wdata[127:64]),
-    .rclk  (rd_clk),
-    .read  (fetch),
-    .raddr (fetch_bin_q[PTR-2:0]),
-    .rdata (macro_rdata[127:64])
+    .test_enable (test_enable),
+    .wclk        (wr_clk),
+    .write       (write),
+    .waddr       (wr_bin_q[PTR-2:0]),
+    .wdata       (wdata[127:64]),
+    .rclk        (rd_clk),
+    .read        (fetch),
+    .raddr       (fetch_bin_q[PTR-2:0]),
+    .rdata       (macro_rdata[127:64])
   );
 
   // ---------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 module tfe_offset_table (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   /* verilator lint_off SYMRSVDWORD */
   input  logic         abort,
@@ -273,12 +274,13 @@ module tfe_offset_table (
     logic read;
     assign read = lookup & (entry_index[1:0] == 2'(m));
     tfe_sram_256x32 u_sram (
-      .clk    (clk),
-      .enable (c_write[m] | read),
-      .write  (c_write[m]),
-      .addr   (loading ? c_addr[m] : entry_index[9:2]),
-      .wdata  (c_data[m]),
-      .rdata  (bank_rdata[m])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (c_write[m] | read),
+      .write       (c_write[m]),
+      .addr        (loading ? c_addr[m] : entry_index[9:2]),
+      .wdata       (c_data[m]),
+      .rdata       (bank_rdata[m])
     );
   end
 

@@ -4,6 +4,7 @@
 
 module tfe_pipe_buffer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         write,
   input  logic [7:0]   waddr,
   input  logic [127:0] wdata,
@@ -16,12 +17,13 @@ module tfe_pipe_buffer (
   assign read_accept = read & !write;
 
   tfe_sram_256x128 u_sram (
-    .clk    (clk),
-    .enable (write | read),
-    .write  (write),
-    .addr   (write ? waddr : raddr),
-    .wdata  (wdata),
-    .rdata  (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (write | read),
+    .write       (write),
+    .addr        (write ? waddr : raddr),
+    .wdata       (wdata),
+    .rdata       (rdata)
   );
 
 endmodule

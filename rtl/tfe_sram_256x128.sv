@@ -4,6 +4,7 @@
 
 module tfe_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -11,8 +12,19 @@ module tfe_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // Clock gate
+  tfe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // Macro
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
