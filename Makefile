@@ -314,6 +314,16 @@ test-clock:
 	tests/clock/run.sh
 	tests/clock/run.sh --self-test
 
+# Macro clock gates of the SRAM wrappers in functional, capture and shift
+# modes, and the test's own faults (a gate held open, a gate never opened)
+.PHONY: sram-clock test-sram-clock
+
+sram-clock:
+	tests/sram/run.sh
+
+test-sram-clock:
+	tests/sram/run.sh --self-test
+
 # The sign-off bench's workload, long_latency and sizes runs on a copy of the
 # top built at CONTEXT_DEPTH 6 (not part of CI)
 .PHONY: bench-depth6 test-bench-depth6
@@ -393,6 +403,7 @@ test-reset-x:
 ci:
 	$(MAKE) signoff-bench
 	$(MAKE) test-clock
+	$(MAKE) sram-clock test-sram-clock
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan
 	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
@@ -419,4 +430,5 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) test-clock || status=1; \
+	$(MAKE) sram-clock || status=1; \
 	exit $$status
