@@ -15,23 +15,42 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 buffer_ports -inputs
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the nets
+# Macro clock gates off the nets
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, clocked well ahead of
-# the flops. Their pins are taken off here and hung on the flops' leaves.
-set macro_clocks {}
+# the flops. Each macro clock pin is driven by its own gate, which is taken
+# off the tree here, with the gate's clock net kept as its root.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend macro_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+    set gate NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set gate [$pin getInst] }
+    }
+    if {$gate eq "NULL" || ![string match $clock_gate_family [[$gate getMaster] getName]]} {
+      error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "macro clock gate [$gate getName] drives more than its macro pin"
+    }
+    set gate_clock [$gate findITerm $clock_gate_clock_pin]
+    lappend macro_gates [list $gate $iterm [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    $net setSigType CLOCK
   }
 }
-puts "macro clock pins taken off: [llength $macro_clocks]"
+# The database escapes the brackets of a name
+set names [lsort [lmap entry $macro_gates { string map {\\ {}} [[lindex $entry 0] getName] }]]
+if {$names ne [lsort [concat $macro_gates_core $macro_gates_fabric]]} {
+  error "macro clock gates differ from the settings' list: $names"
+}
+puts "macro clock gates taken off: [llength $macro_gates]"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -155,12 +174,13 @@ proc pin_center {iterm} {
   list [$box xCenter] [$box yCenter]
 }
 
-# A macro pin loads a leaf with about fifty register pins' worth, so it gets
-# a stronger buffer of its own, a sibling of the nearest leaf buffer.
+# A macro pin loads a leaf with about fifty register pins' worth, so its gate
+# is a sibling of the nearest leaf buffer and drives the pin alone. The gate
+# is placed at the pin and legalized outside the halo.
 set trunk_nets {}
 set trees {}
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
+foreach entry $macro_gates {
+  lassign $entry gate iterm root_name
   if {![dict exists $trees $root_name]} {
     dict set trees $root_name [tree_nets [$block findNet $root_name]]
     lappend trunk_nets {*}[lindex [dict get $trees $root_name] 1]
@@ -179,15 +199,9 @@ foreach entry $macro_clocks {
     }
   }
   set leaf_buffer [$best getInst]
-  set name "macro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_buffer] clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  [$gate findITerm $clock_gate_clock_pin] connect [[$leaf_buffer findITerm A] getNet]
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
   puts [format "%-48s %-5s beside %-28s %6.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
           [$leaf_buffer getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }

@@ -75,7 +75,7 @@ set dont_use_cells {
 # flops (the clock tree's cluster size below). Banks narrower than the
 # minimum keep their hold cells. The clock controllers, every synchronizer
 # and the reset synchronizers keep ungated flops. The macros' clock pins are
-# not registers and are never gated.
+# not registers: their gates stand in the SRAM wrappers.
 set clock_gating        1
 set clock_gate_cell     ICGx4_ASAP7_75t_SL
 set clock_gate_test_pin SE
@@ -210,9 +210,38 @@ set cts_cluster_size 24
 set cts_cluster_span 30
 set cts_trunk_layers M6-M7
 
-# Macro clock pins are taken off before the tree and hung on its leaves after
+# Each macro clock pin has a gate of its own in its SRAM wrapper. The gates
+# are taken off the tree before it is built and hung beside their pins after,
+# each in place of the pin's last buffer at the drive below, whose delay into
+# a macro pin is about a leaf buffer's (30 ps at SS).
 set macro_clock_pins {clk rclk wclk}
-set cts_macro_buffer BUFx8_ASAP7_75t_SL
+set macro_gate_cell  ICGx8DC_ASAP7_75t_SL
+
+# Macro clock gates by instance: 16 on the core tree, 4 on the fabric tree
+set macro_gates_core {
+  pipe[0].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[1].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[2].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[3].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[4].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[5].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[6].u_buffer.u_sram.u_clock_gate.u_icg
+  pipe[7].u_buffer.u_sram.u_clock_gate.u_icg
+  u_offset_table.g_bank[0].u_sram.u_clock_gate.u_icg
+  u_offset_table.g_bank[1].u_sram.u_clock_gate.u_icg
+  u_offset_table.g_bank[2].u_sram.u_clock_gate.u_icg
+  u_offset_table.g_bank[3].u_sram.u_clock_gate.u_icg
+  u_read_fifo.u_sram_low.u_read_gate.u_icg
+  u_read_fifo.u_sram_high.u_read_gate.u_icg
+  u_canvas_buffer.u_sram_low.u_write_gate.u_icg
+  u_canvas_buffer.u_sram_high.u_write_gate.u_icg
+}
+set macro_gates_fabric {
+  u_read_fifo.u_sram_low.u_write_gate.u_icg
+  u_read_fifo.u_sram_high.u_write_gate.u_icg
+  u_canvas_buffer.u_sram_low.u_read_gate.u_icg
+  u_canvas_buffer.u_sram_high.u_read_gate.u_icg
+}
 
 # Repair after the tree, at both corners
 set cts_setup_margin 10
