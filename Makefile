@@ -196,41 +196,62 @@ test-insertion-delay: $(BUILD_DIR)/$(INSERTION_STAGE).odb
 # Enable timing of the register clock gates
 # ----------------------------------------------------------------------------
 
-GATE_RUNS := func.SS func.FF capture.SS capture.FF
+GATE_RUNS  := func.SS func.FF capture.SS capture.FF
+GATE_STAGE ?= 6_final
+GATE_BASE  := $(BUILD_DIR)/$(GATE_STAGE).gate_timing
+# The first macro gate of the core tree, for the bad inputs
+MACRO_GATE := $(shell sed -n '/^set macro_gates_core {/{n;s/^ *//p;q;}' flow/settings.tcl)
 
 .PHONY: gate-timing test-gate-timing
 
-# Setup at SS and hold at FF of every register gate's enable, func and capture
-gate-timing: $(BUILD_DIR)/6_final.odb scripts/gate_timing.tcl
+# Setup at SS and hold at FF of every register and macro gate's enable, func
+# and capture
+gate-timing: $(BUILD_DIR)/$(GATE_STAGE).odb scripts/gate_timing.tcl
 	@status=0; for run in $(GATE_RUNS); do \
-	  GATE_MODE=$${run%.*} GATE_CORNER=$${run#*.} $(PLACE_ROUTE) scripts/gate_timing.tcl \
-	    > $(BUILD_DIR)/6_final.gate_timing.$$run.log 2>&1 || status=1; \
-	  test -s $(BUILD_DIR)/6_final.gate_timing.$$run.txt || { echo "gate timing: no report for $$run"; status=1; }; \
-	  head -n 3 $(BUILD_DIR)/6_final.gate_timing.$$run.txt; sed -n '5,6p' $(BUILD_DIR)/6_final.gate_timing.$$run.txt; echo; \
+	  rm -f $(GATE_BASE).$$run.txt; \
+	  GATE_STAGE=$(GATE_STAGE) GATE_MODE=$${run%.*} GATE_CORNER=$${run#*.} $(PLACE_ROUTE) scripts/gate_timing.tcl \
+	    > $(GATE_BASE).$$run.log 2>&1 || status=1; \
+	  test -s $(GATE_BASE).$$run.txt || { echo "gate timing: no report for $$run"; status=1; }; \
+	  head -n 3 $(GATE_BASE).$$run.txt; sed -n '5,6p' $(GATE_BASE).$$run.txt; grep '^macro gates' $(GATE_BASE).$$run.txt; \
+	  grep '^gate timing: macro' $(GATE_BASE).$$run.log; echo; \
 	done; exit $$status
 
-# A setup uncertainty of one core period must fail the check
-test-gate-timing: $(BUILD_DIR)/6_final.odb
-	@if GATE_UNCERTAINTY=1200 GATE_REPORT=$(BUILD_DIR)/gate_timing_case.txt GATE_MODE=func GATE_CORNER=SS \
+# A setup uncertainty of one core period must fail the check, and so must a
+# macro gate's enable made 1,500 ps late
+test-gate-timing: $(BUILD_DIR)/$(GATE_STAGE).odb
+	@if GATE_UNCERTAINTY=1200 GATE_REPORT=$(BUILD_DIR)/gate_timing_case.txt GATE_STAGE=$(GATE_STAGE) GATE_MODE=func GATE_CORNER=SS \
 	     $(PLACE_ROUTE) scripts/gate_timing.tcl > $(BUILD_DIR)/gate_timing_case.log 2>&1; then \
 	  echo "FAIL gate timing: 1,200 ps of uncertainty passed"; exit 1; \
 	fi; \
 	grep -q "fault(s) in func at SS" $(BUILD_DIR)/gate_timing_case.log \
 	  || { echo "FAIL gate timing: the run failed for another reason"; tail -20 $(BUILD_DIR)/gate_timing_case.log; exit 1; }; \
 	echo "PASS gate timing: 1,200 ps of uncertainty failed"
+	@gate='$(MACRO_GATE)'; test -n "$$gate" || { echo "FAIL gate timing: no macro gate in flow/settings.tcl"; exit 1; }; \
+	if GATE_LATE="$$gate" GATE_LATE_DELAY=1500 GATE_REPORT=$(BUILD_DIR)/gate_timing_late.txt GATE_STAGE=$(GATE_STAGE) GATE_MODE=func GATE_CORNER=SS \
+	     $(PLACE_ROUTE) scripts/gate_timing.tcl > $(BUILD_DIR)/gate_timing_late.log 2>&1; then \
+	  echo "FAIL gate timing: macro gate $$gate with its enable 1,500 ps late passed"; exit 1; \
+	fi; \
+	grep -q "fault(s) in func at SS" $(BUILD_DIR)/gate_timing_late.log \
+	  && grep -qF "gate timing: macro gate $$gate enable slack -" $(BUILD_DIR)/gate_timing_late.log \
+	  || { echo "FAIL gate timing: the run failed for another reason"; tail -20 $(BUILD_DIR)/gate_timing_late.log; exit 1; }; \
+	grep -F "gate timing: macro gate $$gate enable slack" $(BUILD_DIR)/gate_timing_late.log; \
+	echo "PASS gate timing: macro gate $$gate with its enable 1,500 ps late failed"
 
 # ----------------------------------------------------------------------------
 # Scan enable against the capture protocol's window
 # ----------------------------------------------------------------------------
 
-scan-enable: $(BUILD_DIR)/6_final.odb
-	@$(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/6_final.scan_enable.log 2>&1; \
-	 status=$$?; sed -n '/^6_final, shift/,$$p' $(BUILD_DIR)/6_final.scan_enable.log; \
-	 if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/6_final.scan_enable.log; fi; exit $$status
+SCAN_ENABLE_STAGE ?= 6_final
+
+scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
+	@SCAN_ENABLE_STAGE=$(SCAN_ENABLE_STAGE) $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).scan_enable.log 2>&1; \
+	 status=$$?; sed -n '/^$(SCAN_ENABLE_STAGE), shift/,$$p' $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).scan_enable.log; \
+	 if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).scan_enable.log; fi; exit $$status
 
 # A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little;
-# a register gate whose test enable is tied low is not reached
-test-scan-enable: $(BUILD_DIR)/6_final.odb
+# a register gate or a macro gate whose test enable is tied low is not reached
+test-scan-enable: export SCAN_ENABLE_STAGE := $(SCAN_ENABLE_STAGE)
+test-scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	@if SCAN_ENABLE_BUDGET=9000 SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_case.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_case.log 2>&1; then \
 	  echo "FAIL scan enable: a 1 ns window passed"; exit 1; \
 	fi; \
@@ -245,6 +266,14 @@ test-scan-enable: $(BUILD_DIR)/6_final.odb
 	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_untie.log; exit 1; }; \
 	grep "register clock gates" $(BUILD_DIR)/scan_enable_untie.log; \
 	echo "PASS scan enable: register gate $$gate with its test enable tied low failed"
+	@gate='$(MACRO_GATE)'; test -n "$$gate" || { echo "FAIL scan enable: no macro gate in flow/settings.tcl"; exit 1; }; \
+	if SCAN_ENABLE_UNTIE="$$gate" SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_macro.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_macro.log 2>&1; then \
+	  echo "FAIL scan enable: macro gate $$gate with its test enable tied low passed"; exit 1; \
+	fi; \
+	grep -qF "scan enable: macro clock gate $$gate test enable not reached" $(BUILD_DIR)/scan_enable_macro.log && grep -q "the window is not met" $(BUILD_DIR)/scan_enable_macro.log \
+	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_macro.log; exit 1; }; \
+	grep "macro clock gates" $(BUILD_DIR)/scan_enable_macro.log; \
+	echo "PASS scan enable: macro gate $$gate with its test enable tied low failed"
 
 # ----------------------------------------------------------------------------
 # Checks

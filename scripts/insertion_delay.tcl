@@ -89,12 +89,17 @@ if {$clock_gating} {
   close $list
 }
 
-# A sink is a macro pin, a register gate's clock pin, or a flop behind a
-# register gate (gated) or not (flop)
+# Macro clock gates by instance, without the database's escapes
+set macro_gates {}
+foreach name [concat $macro_gates_core $macro_gates_fabric] { dict set macro_gates $name 1 }
+
+# A sink is a macro pin, a macro gate's or a register gate's clock pin, or a
+# flop behind a register gate (gated) or not (flop)
 proc sink_kind {name} {
   set inst [[ord::get_db_block] findInst [file dirname $name]]
   if {$inst eq "NULL"} { return flop }
   if {[[$inst getMaster] isBlock]} { return macro }
+  if {[dict exists $::macro_gates [string map {\\ {}} [$inst getName]]]} { return macro_gate }
   if {[dict exists $::register_gates [$inst getName]]} { return gate }
   # Up the tree through buffers and inverters to a register gate or not
   set iterm [$inst findITerm [file tail $name]]
@@ -167,7 +172,7 @@ foreach {domain clock controller} $domain_table {
 
   # The limits hold at the flops and macros; a gate's own clock pin is an
   # inner node of the tree
-  set ends [lmap sink $sorted { if {[lindex $sink 2] ne "gate"} { set sink } else continue }]
+  set ends [lmap sink $sorted { if {[lindex $sink 2] ni {gate macro_gate}} { set sink } else continue }]
   set earliest [lindex $ends 0 1]
   set latest [lindex $ends end 1]
   set total 0.0
@@ -196,26 +201,38 @@ close $table
 # Ungated flops, flops behind register gates, the gates' own clock pins and
 # the macro clock pins, apart
 puts $fp ""
-puts $fp [format "%-8s %-7s %7s %8s %8s %8s %8s" domain kind sinks earliest mean latest spread]
+puts $fp [format "%-8s %-10s %7s %8s %8s %8s %8s" domain kind sinks earliest mean latest spread]
 foreach {domain sorted} $details {
-  foreach kind {flop gated gate macro} {
+  foreach kind {flop gated gate macro_gate macro} {
     set arrivals [lmap sink $sorted { if {[lindex $sink 2] eq $kind} { lindex $sink 1 } else continue }]
     if {![llength $arrivals]} continue
     set total 0.0
     foreach arrival $arrivals { set total [expr {$total + $arrival}] }
-    puts $fp [format "%-8s %-7s %7d %8.1f %8.1f %8.1f %8.1f" $domain $kind [llength $arrivals] \
+    puts $fp [format "%-8s %-10s %7d %8.1f %8.1f %8.1f %8.1f" $domain $kind [llength $arrivals] \
                 [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end] \
                 [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
 }
 
+# Each macro pin beside the clock pin of the gate that drives it
 foreach {domain sorted} $details {
   puts $fp ""
   puts $fp "$domain: macro clock pins"
+  puts $fp [format "  %-52s %8s %8s %8s" pin arrival gate_clk gate]
   foreach sink $sorted {
-    if {[lindex $sink 2] eq "macro"} {
-      puts $fp [format "  %-56s %8.1f" {*}[lrange $sink 0 1]]
+    if {[lindex $sink 2] ne "macro"} continue
+    lassign $sink name arrival
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    set gate NULL
+    foreach other [[[$inst findITerm [file tail $name]] getNet] getITerms] {
+      if {[$other isOutputSignal]} { set gate [$other getInst] }
     }
+    if {$gate eq "NULL" || ![string match $clock_gate_family [[$gate getMaster] getName]]} {
+      puts $fp [format "  %-52s %8.1f %8s %8s" $name $arrival - -]
+      continue
+    }
+    set gate_arrival [get_property [get_pins [$gate getName]/$clock_gate_clock_pin] $arrival_property]
+    puts $fp [format "  %-52s %8.1f %8.1f %8.1f" $name $arrival $gate_arrival [expr {$arrival - $gate_arrival}]]
   }
 }
 close $fp

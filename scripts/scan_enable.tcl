@@ -10,11 +10,14 @@
 # SCAN_ENABLE_BUDGET (ps) replaces the port budget for the check's bad input.
 # Every register clock gate (synthesis's gates and the tree builder's copies,
 # as the clock tree step listed them) takes scan_en on its test enable and is
-# counted apart. SCAN_ENABLE_UNTIE names a register gate whose test enable is
-# tied low in this session, for the check's other bad input, and
-# SCAN_ENABLE_REPORT keeps a bad input's report apart.
+# counted apart, and so is every macro clock gate, found by instance from the
+# settings' lists (macro_gates_core, macro_gates_fabric). SCAN_ENABLE_UNTIE
+# names a register or macro gate whose test enable is tied low in this
+# session, for the check's other bad inputs, and SCAN_ENABLE_REPORT keeps a
+# bad input's report apart.
 # Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack, an
-# unreached scan flop or an unreached register gate.
+# unreached scan flop, an unreached register gate, or a macro gate that is
+# missing from the database or whose test enable is not reached.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -47,7 +50,18 @@ if {$clock_gating} {
   close $list
 }
 
-# The bad input: one register gate's test enable tied low
+# Macro clock gates by instance, from the settings' lists
+set macro_gates {}
+foreach name [concat $macro_gates_core $macro_gates_fabric] {
+  set gate [[ord::get_db_block] findInst $name]
+  if {$gate eq "NULL"} {
+    puts "scan enable: macro clock gate $name is not in the database"
+    exit 1
+  }
+  dict set macro_gates $name 1
+}
+
+# The bad inputs: one register or macro gate's test enable tied low
 if {[info exists ::env(SCAN_ENABLE_UNTIE)]} {
   set gate [[ord::get_db_block] findInst $::env(SCAN_ENABLE_UNTIE)]
   set test_pin [$gate findITerm $clock_gate_test_pin]
@@ -94,6 +108,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
              -endpoint_path_count 1 -unique_paths_to_endpoint]
 set groups {}
+set macro_reached {}
 foreach path $paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
@@ -103,6 +118,9 @@ foreach path $paths {
   set inst_name [file dirname $name]
   if {[dict exists $register_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
     set group "register gate TE"
+  } elseif {[dict exists $macro_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
+    set group "macro gate TE"
+    dict set macro_reached $inst_name 1
   } elseif {[string match */SE $name]} {
     set group "scan flop SE"
   } elseif {[string match *u_scan_gate* $name]} {
@@ -128,9 +146,10 @@ puts $fp ""
 puts $fp [format "%-18s %8s %10s %10s  %s" sinks count latest worst_slack "latest sink"]
 
 set failures 0
-foreach group {"scan flop SE" "register gate TE" "scan gate enable" "other"} {
+foreach group {"scan flop SE" "register gate TE" "macro gate TE" "scan gate enable" "other"} {
   if {![dict exists $groups $group]} {
-    if {$group ne "other" && ($group ne "register gate TE" || [dict size $register_gates])} {
+    if {$group ne "other" && ($group ne "register gate TE" || [dict size $register_gates])
+        && ($group ne "macro gate TE" || [dict size $macro_gates])} {
       puts $fp [format "%-18s %8d  not reached" $group 0]
       incr failures
     }
@@ -150,8 +169,17 @@ if {$reached != $scan_flops} { incr failures }
 set gates_reached [expr {[dict exists $groups "register gate TE"] ? [llength [dict get $groups "register gate TE"]] : 0}]
 puts $fp "register clock gates [dict size $register_gates], test enables reached $gates_reached"
 if {$gates_reached != [dict size $register_gates]} { incr failures }
+puts $fp "macro clock gates [dict size $macro_gates], test enables reached [dict size $macro_reached]"
+set macro_faults {}
+foreach name [dict keys $macro_gates] {
+  if {![dict exists $macro_reached $name]} {
+    lappend macro_faults "scan enable: macro clock gate $name test enable not reached"
+  }
+}
+if {[llength $macro_faults]} { incr failures }
 close $fp
 puts [exec cat $report]
+foreach fault $macro_faults { puts $fault }
 
 if {$failures} {
   puts "scan enable: $failures fault(s), the window is not met"
