@@ -176,10 +176,12 @@ figure = "register_clock_power_mw"
 value  = "sequential_power_mw + clock_power_mw"
 max    = 15.7
 
-# Total power on the workload, below release 1.0's 113.88 mW
+# Total power on the workload with the macro clocks gated: release 1.2's
+# 106.39 mW less the estimated 30.3 mW at idle macro clock pins, with 3.9 mW
+# for the gates, their enables and any wider enable
 [[goal]]
 figure = "power_mw"
-max    = 113.8
+max    = 80.0
 
 # Cells at synthesis, not above release 1.0's count
 [[goal]]
