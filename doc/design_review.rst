@@ -379,6 +379,7 @@ listed below; the results stand in the run record of release 1.1.
      - ``make scan-enable`` and ``make test-scan-enable``; ``make
        equivalence``
 
+---------------------------------------------
 4 Review of Release 1.2 (Canvas Write Bursts)
 ---------------------------------------------
 
@@ -528,3 +529,59 @@ listed below; the results stand in the run record of release 1.2.
      - Both resets together, or one during the other's flush, act as section 5
        gives (section 14.5).
      - ``reset_all``
+
+--------------------------------------------
+5 Review of Release 1.3 (Macro Clock Gating)
+--------------------------------------------
+
+The plan's section on macro clock gating for release 1.3 was reviewed once
+with the kit's Liberty, and the review made four findings (M1 to M4). Each
+finding, and the test or run that covers it, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A gate balanced as a sink of the tree puts the macro pins past the
+       insertion limit. The latest macro pin of release 1.2 arrives at
+       326.0 ps (func, SS). With the fastest kit gate (``ICGx8DC``, about
+       29 ps at 25 fF) it would land near 355 ps, with an x5 gate near
+       371 ps, and near 360 ps in capture. At FF each pipe buffer's 128
+       write-data pins would need 17 to 26 ps more hold delay against the
+       kit's derated hold of 55 ps.
+     - high
+     - The macro pin stays the sink. The gate is a node of the tree in place
+       of the pin's last buffer, tapped earlier by its own delay
+       (specification, section 15.4).
+     - The macro-trial insertion report (4_cts) and the release layout's
+       insertion report
+   * - M2
+     - A test that asks for exactly one macro edge per access fails on a
+       correct superset enable. A pipe-buffer gate enabled by a pending
+       payload gives an edge on the second 64-bit beat of a 128-bit read.
+     - medium
+     - The test asks for an edge in every access cycle and none in a cycle in
+       which the gate's own enable is low. The specification names each
+       superset enable with its power cost (specification, section 15.5).
+     - ``make sram-clock`` and ``make test-sram-clock``
+   * - M3
+     - 106.39 mW less 30.3 mW plus 4 mW is 80.09 mW, above a goal of
+       80.0 mW.
+     - low
+     - The allowance for the gates, their enables and any superset enable is
+       3.9 mW, under a goal of 80.0 mW (specification, section 15.7).
+     - The release layout's power check, with the per-macro table
+   * - M4
+     - No macro is on a chain and shift writes the macros with random data,
+       so a fault on a gate's enable, or on the ``write | read`` term that
+       feeds only the gate and ``ce_in``, is not observed by scan.
+     - low
+     - No at-speed test of that logic is claimed, and the scan section lists
+       it (specification, section 11).
+     - The specification's scan section

@@ -15,10 +15,11 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and 58,771 standard cells at ``CONTEXT_DEPTH`` 2, the smallest depth
-allowed (synthesis of release 1.2 with register clock gating; 57,395 in
-release 1.1 and 71,655 in release 1.0). The requirements estimated about 50,000
-cells. A flat level keeps one clock tree from each pin to every
+SRAM macros and 59,135 standard cells at ``CONTEXT_DEPTH`` 2, the smallest
+depth allowed (synthesis of release 1.3, with the 20 macro clock gates of
+section 15). Synthesis gave 58,771 cells in release 1.2, 57,395 in release 1.1
+and 71,655 in release 1.0. The requirements estimated about
+50,000 cells. A flat level keeps one clock tree from each pin to every
 sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
 gather beat and one 128-bit canvas beat per core cycle. A gather beat is any
 beat that the core takes from the read-return FIFO, whether it carries payload,
@@ -200,7 +201,8 @@ rather than latency and may take stages as timing needs.
 ----------
 
 The macros are the kit's, at the sizes below. The wrapper instantiates the kit
-macro as ``u_macro``.
+macro as ``u_macro``, and from release 1.3 a ``tfe_clock_gate`` ahead of each
+of its clock pins (section 15).
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +240,8 @@ macro as ``u_macro``.
      - Pipe buffers
 
 The macros cover 13,764 um2. Sixteen macro clock pins are on the core tree and
-four on the fabric tree. Each macro FIFO places two 128x64 macros side by side
-for 128 entries of 128 bits.
+four on the fabric tree, each behind its own clock gate. Each macro FIFO places
+two 128x64 macros side by side for 128 entries of 128 bits.
 
 Read data is valid in the cycle after a read (enable high, write low), and the
 design captures it in that cycle. The project's own simulation models of the
@@ -988,11 +990,12 @@ fixed powers are listed below.
      - 1.5
      - 6
 
-With the Liberty power the 16 macros come to about 87 mW, an estimate that
-rests on typical-only macro views. Macro power alone is then about 1.8 W/mm2
-over the core area of run pass2-c. The drop is therefore run on the first
-placed database. Standard-cell power comes from the workload's activity at
-sign-off.
+With the Liberty power and ungated clock pins the 16 macros came to about
+87 mW, an estimate that rests on typical-only macro views. The macro clock
+gates of release 1.3 lower the Liberty part and leave the fixed part
+(section 15.7). Macro power alone was about 1.8 W/mm2 over the core area of
+run pass2-c. The drop is therefore run on the first placed database.
+Standard-cell power comes from the workload's activity at sign-off.
 
 --------------
 10 Clock Tree
@@ -1000,7 +1003,8 @@ sign-off.
 
 The core tree is a designed trunk from ``u_core_clock`` on M6 and M7, with
 branches into each channel, the link strip and the north band, and balanced
-leaves. The 16 core-side macro clock pins hang on the same tree as the flops.
+leaves. The 16 core-side macro clock pins hang on the same tree as the flops,
+each through its own clock gate from release 1.3 (section 15.4).
 The fabric tree serves the north centre, the AXI logic and the fabric sides of
 the two-clock macros. The controllers' clock cells and the tree buffers are
 SLVT, a few hundred cells, and the flops are LVT. A project script counts SLVT
@@ -1114,8 +1118,20 @@ the first shift cycles. The controller testbench covers them.
 the flow lists the stitched logic as inserted. ``scan_en`` drives the scan
 enable of all scan flops through a buffer tree that the flow builds after
 stitching. From release 1.1 the register clock gates that synthesis infers take
-``scan_en`` on their test enable (section 13.5). The controllers' gates do not,
-because their enables are the test clocks themselves.
+``scan_en`` on their test enable (section 13.5), and from release 1.3 so do the
+20 macro clock gates, wired in the RTL (section 15.3). The controllers' gates
+do not, because their enables are the test clocks themselves.
+
+No macro is on a chain. In shift every ``scan_clk`` edge reaches the macros
+while the shifting flops drive their enables, addresses and write data, so
+shift writes them with random data. Their contents are unknown in capture, and
+a fault whose effect goes only into a macro is not observed. The logic below is
+therefore not tested by scan, and no at-speed test of it is claimed.
+
+* The enable (``ENA``) of each of the 20 macro clock gates.
+* The pipe buffers' ``write | read`` term and address multiplexer.
+* The offset-table banks' ``c_write[m] | read`` terms and address multiplexer.
+* The address and write-data inputs of every macro.
 
 ----------------------
 12 Integration Notes
@@ -1168,13 +1184,11 @@ the netlist's function.
      - A synchronizer's first stage must sample every edge, and a reset
        synchronizer must run while the domain is held.
    * - The 20 macro clock pins
-     - no
-     - A gate would add a stage to the macros' insertion delay, which has the
-       least margin of the core's sinks. The power estimate takes each macro
-       clock pin's toggles from the workload, so a gate that closed while a
-       macro is idle would save that macro's clock-pin power in those cycles.
-       The release record of release 1.2 gives each macro's clock-pin power and
-       its share of accessed cycles as the figures for that later decision.
+     - from release 1.3
+     - They are not registers, and synthesis does not gate them. Release 1.3
+       gives each pin a gate of its own in its SRAM wrapper, which takes the
+       place of the pin's last tree buffer, so the macros' insertion delay
+       gains no stage (section 15).
 
 The trial synthesis gave 519 gates over 9,345 of the 17,297 register bits: the
 enables of 538 bits were late or untimed and 37 bits lay in sets below the
@@ -1567,3 +1581,380 @@ and the queue's full detection are exercised. Its reset runs apply each reset
 alone in the middle of a burst's W beats, between an AW and its W, while open
 bursts wait in every region, and in each cycle of the grant-to-write gap, then
 an access in the first cycle after it and a full viewport against the model.
+
+-----------------------
+15 Macro Clock Gating
+-----------------------
+
+Release 1.3 gates the 20 macro clock pins for power. It is a drop-in for
+release 1.2: the same outline, pins, ports, behaviour at the ports, macros,
+clocks, modes, constraints by mode and limits. The three SRAM wrappers gain the
+gates, and ``tfe_pipe_buffer``, ``tfe_offset_table``, ``tfe_macro_fifo`` and
+``tfe_canvas_buffer`` gain a ``test_enable`` input that the top connects to
+``scan_en``. The clock-tree step of the layout hangs the gates in the tree.
+The controllers' gates keep their release 1.0 connections.
+
+15.1 Gates
+~~~~~~~~~~
+
+Each SRAM wrapper places one ``tfe_clock_gate`` ahead of each clock pin of its
+macro. ``tfe_clock_gate`` holds the kit's latch-based integrated clock gate,
+instance ``u_icg``, as ``ICGx2_ASAP7_75t_SL`` in the RTL, and the layout swaps
+it for a faster cell (section 15.4). The macros' own enable pins stay
+connected as in release 1.2. The gates are listed below with their enables and
+the share of the workload's cycles in which each macro port was accessed in
+release 1.2 (run burst-c, run record of release 1.2, section 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 7 8 8 27 16
+
+   * - Gate instances
+     - Gates
+     - Macro pin
+     - Tree
+     - Enable (macro port)
+     - Accessed, release 1.2
+   * - ``pipe[0..7].u_buffer.u_sram.u_clock_gate.u_icg``
+     - 8
+     - ``clk``
+     - core
+     - ``write | read`` of ``tfe_pipe_buffer`` (``ce_in``)
+     - 17.2 to 17.9%
+   * - ``u_offset_table.g_bank[0..3].u_sram.u_clock_gate.u_icg``
+     - 4
+     - ``clk``
+     - core
+     - ``c_write[m] | read`` of bank m, where ``read`` is ``lookup`` with
+       ``entry_index[1:0]`` equal to m (``ce_in``)
+     - 1.5%
+   * - ``u_read_fifo.u_sram_{low,high}.u_read_gate.u_icg``
+     - 2
+     - ``rclk``
+     - core
+     - ``fetch`` (``ren_in``)
+     - 72.7%
+   * - ``u_canvas_buffer.u_sram_{low,high}.u_write_gate.u_icg``
+     - 2
+     - ``wclk``
+     - core
+     - ``taken`` (``wen_in``)
+     - 76.9%
+   * - ``u_read_fifo.u_sram_{low,high}.u_write_gate.u_icg``
+     - 2
+     - ``wclk``
+     - fabric
+     - ``write`` (``wen_in``)
+     - 61.8%
+   * - ``u_canvas_buffer.u_sram_{low,high}.u_read_gate.u_icg``
+     - 2
+     - ``rclk``
+     - fabric
+     - ``fetch`` (``ren_in``)
+     - 65.4%
+
+Each enable is the port enable that its macro receives in the same cycle, and
+it comes from the gate's own clock domain, so no crossing meets a gate. No
+gate takes a superset enable (section 15.5).
+
+15.2 Enables and timing at the gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate latches its enable while its clock is low and passes the next rising
+edge only if the latched value is high. Its enable is therefore that of the
+access cycle itself, the same value that the macro's enable pin samples at that
+edge, and need not be known a cycle ahead of the access. The run record of
+release 1.2, section 8, states that the enable would have to be known a cycle
+ahead. That holds for a plain AND gate, not for a latch-based gate.
+
+The enable must settle before the rising edge at the gate's own clock pin and
+meet the ICG's setup there, and its hold is checked at the same edge. That
+edge is earlier than the edge at the macro pin by the gate's delay and its
+stub (section 15.4), so the enable has that much less of the cycle than the
+macro's enable pin. The gate-timing check (``make gate-timing``) times the
+enables of the 20 macro gates beside those of the register gates, setup at SS
+and hold at FF, in func and capture. On the release layout (run macro-a) the
+worst enable slack of a macro gate is +317.1 ps for setup at SS and +82.3 ps
+for hold at FF, in func and capture alike, against +66.7 ps and +46.5 ps at
+the register gates.
+
+The payload read path of section 2.2 gains no stage. A pipe buffer's gate takes
+the net that already feeds ``ce_in``, so the read enable that the macro takes
+at edge 2 opens the gate for the same edge.
+
+15.3 Test enable
+~~~~~~~~~~~~~~~~
+
+Every macro gate takes the block's ``scan_en`` on its test enable. The macro
+clock pins see the clocks below in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Mode
+     - ``scan_en``
+     - Macro clock pins
+   * - func
+     - 0
+     - The pin's own clock in the cycles in which its enable is set
+   * - shift
+     - 1
+     - Every ``scan_clk`` edge, as in release 1.2
+   * - capture
+     - 0
+     - A pulse of the pair only where the functional enable is set in that
+       cycle
+
+The scan-enable check (``make scan-enable``) finds the macro gates by instance
+name and counts their test enables against the 6 ns window of section 4.3,
+beside the SE pins and the register gates. Scan does not test the macro gates'
+enables (section 11).
+
+15.4 Place in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate balanced as a sink of the tree would add its delay ahead of the macro
+pin and put the macro pins past the insertion limit (design review, finding
+M1). The clock-tree step therefore takes each macro gate's clock pin off the
+clock before the tree is built, so the tree builder neither balances the gate
+as a sink nor copies it, and swaps the gate to ``ICGx8DC_ASAP7_75t_SL``, the
+fastest ICG of the kit. After the tree is built the gate is hung where
+release 1.2 put the ``BUFx8_ASAP7_75t_SL`` that drove the macro pin. Its
+clock pin joins the input net of the nearest leaf buffer, as a sibling of that
+buffer, and the gate is placed at the macro pin and legalized beside it outside
+the 2.16 um halo. The gate is thus a node of the tree in place of the pin's
+last buffer, tapped earlier than the flops by its own delay, and the macro's
+clock pin stays the sink at which insertion delay is measured.
+
+Run macro-trial took the gated netlist on release 1.2's floorplan through
+clock-tree synthesis (stage 4_cts, wires estimated from placement), and its
+insertion report read release 1.2's database of the same stage for comparison.
+Its figures are given below in ps, in func unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run macro-trial, 4_cts)
+     - Release 1.2
+     - Release 1.3
+   * - Core sinks, SS
+     - 296.1 to 339.3
+     - 287.7 to 339.0
+   * - Core skew, SS
+     - 43.2
+     - 51.3
+   * - Core macro pins, SS
+     - 318.0 to 339.3
+     - 297.1 to 334.4
+   * - Core macro gates' clock pins, SS
+     - none
+     - 264.5 to 299.4
+   * - Last stage to a core macro pin, with its stub, SS
+     - ``BUFx8``, about 42
+     - ``ICGx8DC``, 32.1 to 35.8
+   * - Core latest sink, capture, SS
+     - 343.4
+     - 343.1
+   * - Core sinks, FF
+     - 166.7 to 201.9
+     - 159.7 to 197.7
+   * - Core skew, FF
+     - 35.2
+     - 38.0
+   * - Core macro pins, FF
+     - 179.4 to 199.7
+     - 166.0 to 191.5
+   * - Fabric sinks, SS
+     - 255.1 to 274.9
+     - 276.9 to 306.3
+   * - Fabric skew, SS
+     - 19.8
+     - 29.4
+   * - Fabric macro pins, SS
+     - 268.0 to 274.9
+     - 283.9 to 293.0
+
+At this stage every core macro pin arrives earlier than in release 1.2, and
+the core's latest sink keeps its arrival. The fabric sinks arrive later,
+because the tree builder gave the fabric tree one more buffer level for the new
+placement (1,182 tree buffers against 1,107). That costs about 25 ps of fabric
+insertion and stays within the limits. The release layout's insertion report, with extracted wires, is given below
+in ps beside release 1.2's (runs macro-a and burst-c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (6_final)
+     - Release 1.2, burst-c
+     - Release 1.3, macro-a
+   * - Core sinks, func, SS
+     - 282.4 to 326.6, skew 44.2
+     - 275.3 to 324.3, skew 49.0
+   * - Core sinks, capture, SS
+     - 286.6 to 330.9
+     - 279.4 to 328.4
+   * - Core macro pins, func, SS
+     - 308.5 to 326.0
+     - 287.7 to 318.9
+   * - Core macro gates' clock pins, func, SS
+     - none
+     - 253.8 to 284.4
+   * - Gate clock pin to macro pin, SS
+     - none
+     - 30.5 to 34.5
+   * - Core sinks, FF
+     - 160.5 to 191.2, skew 29.1
+     - 152.3 to 186.5, skew 32.9
+   * - Fabric sinks, func and capture, SS
+     - 244.6 to 268.1, skew 19.2
+     - 262.3 to 293.4, skew 28.5
+   * - Fabric macro pins, func, SS
+     - 257.9 to 263.7
+     - 269.0 to 278.1
+   * - Fabric sinks, FF
+     - 141.0 to 152.2, skew 9.7
+     - 153.3 to 172.2, skew 18.4
+
+The core's latest sink moves 2.5 ps further inside the 350 ps limit, and every
+core macro pin arrives 5.4 to 25.3 ps earlier than in release 1.2 (func, SS).
+The fabric tree keeps its extra level, so its latest sink is 25.3 ps later and
+its skew 9.3 ps wider, 56.6 ps and 51.5 ps inside the limits. Each fabric macro
+pin arrives with its domain, 5.3 to 20.2 ps later than in release 1.2.
+
+15.5 Superset enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate can take a superset of its macro's port enable to ease the timing of
+that enable. A pipe-buffer gate enabled while a payload is pending, for
+example, would also clock the macro on the second 64-bit beat of a 128-bit
+read, and every such edge costs the macro's clock-pin energy. Release 1.3 has
+no superset enable. Every gate takes its macro's port enable (section 15.1),
+so no gate costs power beyond its own. A superset enable added later will be
+named in this section with its power cost on the workload.
+
+15.6 Simulation hazard
+~~~~~~~~~~~~~~~~~~~~~~
+
+In RTL simulation the macro clock passes the gate's model. The model must give
+its output edge in the same time step as the flops' clock edge, with no
+nonblocking assignment in the clock path, or the macro samples values that the
+flops have already updated. The kit's ICG model (a latch and an AND gate with
+zero delay) and sign-off's cell models do so. A race would show as a data
+mismatch in the testbench and in sign-off's gate-level runs, and the wrapper
+test of section 15.8 checks that each macro edge falls in the same time step as
+its input edge.
+
+15.7 Power
+~~~~~~~~~~
+
+The sign-off power check of release 1.2 (run burst-c) gave 106.39 mW on the
+workload, of which 47.36 mW was drawn at the 20 macro clock pins. The kit's
+typical macro views charge 1.345 pJ on every clock edge, whether or not the
+macro is enabled. A gated pin is spared that charge in each cycle in which its
+port is idle, so the saving at a pin is its clock-pin power in release 1.2
+times its share of idle cycles, one less the access share of section 15.1. The
+estimate by macro group is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Macros
+     - Gated pins
+     - Saving (mW, estimate)
+   * - Pipe buffers
+     - 8
+     - 15.1
+   * - Offset table
+     - 4
+     - 9.0
+   * - Read-return FIFO
+     - 4
+     - 3.3
+   * - Canvas buffer
+     - 4
+     - 2.9
+   * - All
+     - 20
+     - 30.3
+
+The saving rests on the kit's typical-only macro views and is an estimate. A
+production memory that gates its own clock on its enable would return less.
+The fixed power that sign-off adds for each macro (section 9) does not change.
+
+The goal for power on the workload is at most 80.0 mW. It is release 1.2's
+figure less the saving, with 3.9 mW left for the gates (about 0.1 mW), their
+enables and any superset enable (design review, finding M3). The power check of
+the release layout (run macro-a) gave 76.08 mW on the workload, 30.31 mW
+below release 1.2. The 20 macro clock pins drew 17.06 mW (47.36 mW in release
+1.2), each pin's edges being exactly its port's share of accessed cycles, and
+the 20 gates drew 0.13 mW. Registers and clock network drew 15.23 mW.
+
+15.8 Verification
+~~~~~~~~~~~~~~~~~
+
+The testbench and the reference model are unchanged and locked for this
+release, and so are the project's macro simulation models. A gate that is only
+held open changes power, not function, so the testbench cannot see it. The
+gates are covered by a project test of the SRAM wrappers (``make sram-clock``,
+in CI) and by two checks of the layout.
+
+The wrapper test runs each wrapper alone under random enables, with the
+project's macro models and the kit's Verilog model of the ICG (the RVT model,
+which stands in for the SLVT cell). At each clock pin of the three wrappers it
+checks the items below.
+
+* In func and capture (``test_enable`` low, capture as full-rate pulse pairs
+  separated by idle gaps), an edge at the macro pin in every access cycle and
+  none in a cycle in which the gate's own enable is low. A cycle with the
+  enable high and no access may have one edge, so a correct superset enable
+  passes (design review, finding M2).
+* In shift (``test_enable`` high, 100 MHz), every input edge reaches the macro.
+* Every macro edge falls in the same time step as its input edge.
+* Reads return the written data.
+
+Its self-test (``make test-sram-clock``) applies two faults to a copy of the
+RTL and passes only if the test fails on each for the expected reason. The
+runs gave the results below, with 2,000 func, 600 capture and 300 shift cycles
+at each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - RTL
+     - Result
+   * - ``sram-clock``
+     - Release 1.3
+     - 21 of 21 checks pass
+   * - ``test-sram-clock``
+     - Gate enable tied high, gate held open
+     - 8 checks fail, each on a macro edge in a cycle with the enable low
+   * - ``test-sram-clock``
+     - Gate enable tied low, gate never open
+     - 16 checks fail, with no macro edge in the access cycles of func and
+       capture
+
+The two checks of the layout below cover the gates in the netlist, each with a
+bad input that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Covers
+     - Bad input
+   * - ``make gate-timing``
+     - Enables of the 20 macro gates beside the register gates, setup at SS
+       and hold at FF, in func and capture
+     - A macro gate's enable made 1,500 ps late (``make test-gate-timing``)
+   * - ``make scan-enable``
+     - Test enables of the 20 macro gates, found by instance name, in the
+       6 ns window
+     - A macro gate with its test enable tied low (``make
+       test-scan-enable``)
