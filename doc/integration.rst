@@ -8,13 +8,13 @@ tfe Tile Front End: Integration Notes
 
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
-that of release 1.2 (commit ``1f4bf7a``, tag ``v1.2``), which writes the canvas
-in bursts (the specification, section 14) and keeps release 1.1's register
-clock gating (section 13), at ``CONTEXT_DEPTH`` 2. Its figures below are those
-of run burst-c, the release layout. Release 1.2 is a drop-in for releases 1.1
-and 1.0: the outline, the pins, the ports, the macros, the clocks, the modes
-and the constraints by mode are unchanged, and the LEF and pin order of
-release 1.0 match it. The function and the derivations are given in the
+that of release 1.3 (commit ``d847c74``), which gates the macro clock pins
+(the specification, section 15), writes the canvas in bursts (section 14) and
+keeps release 1.1's register clock gating (section 13), at ``CONTEXT_DEPTH`` 2.
+Its figures below are those of run macro-a, the release layout. Release 1.3 is
+a drop-in for releases 1.2, 1.1 and 1.0: the outline, the pins, the ports, the
+macros, the clocks, the modes and the constraints by mode are unchanged, and
+the LEF and pin order of release 1.0 match it. The function and the derivations are given in the
 specification, and the ports, registers and link protocols in the interface
 description.
 
@@ -26,7 +26,14 @@ power (section 8) moved slightly. Release 1.1 had changed the power and the
 load on ``scan_en``, which also reaches the test enable of every register
 clock gate (section 9.2).
 
-The block presents itself to the chip as below (run burst-c).
+Release 1.3 gates the 20 macro clock pins for power (the specification,
+section 15). It is a drop-in for release 1.2 and changes nothing at the ports.
+For the chip it adds 20 clock gates to the hand-off netlist (section 2.3),
+clocks a macro in capture only where its enable is set (section 9.4) and
+lowers the power (section 8). Its fabric clock arrivals are later than
+release 1.2's (section 3.2).
+
+The block presents itself to the chip as below (run macro-a).
 
 ==================  ===========================================================
 Item                Value
@@ -102,6 +109,29 @@ configuration proves them equal to the views just built, so the committed
 copies are those of the layout that was signed off. The GDS, netlist, SPEF and
 Liberty views are built and not committed.
 
+2.3 Macro clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the netlist ``tfe.v`` holds a clock gate ahead of each macro
+clock pin, 20 instances of ``ICGx8DC_ASAP7_75t_SL`` with the names below. Each
+gate drives its macro pin alone and stands in the clock tree in place of the
+pin's last buffer, and the macro pin stays the sink that the insertion views
+report.
+
+=========================================================  ========  ============
+Instances                                                  Pin       Clock
+=========================================================  ========  ============
+``pipe[0..7].u_buffer.u_sram.u_clock_gate.u_icg``          ``clk``   ``core_clk``
+``u_offset_table.g_bank[0..3].u_sram.u_clock_gate.u_icg``  ``clk``   ``core_clk``
+``u_read_fifo.u_sram_{low,high}.u_read_gate.u_icg``        ``rclk``  ``core_clk``
+``u_canvas_buffer.u_sram_{low,high}.u_write_gate.u_icg``   ``wclk``  ``core_clk``
+``u_read_fifo.u_sram_{low,high}.u_write_gate.u_icg``       ``wclk``  ``fab_clk``
+``u_canvas_buffer.u_sram_{low,high}.u_read_gate.u_icg``    ``rclk``  ``fab_clk``
+=========================================================  ========  ============
+
+The gates and their enables lie inside the block, and the Liberty views stay
+timing models of functional mode, unchanged in kind.
+
 ---------
 3 Clocks
 ---------
@@ -138,14 +168,14 @@ each sink at SS and the earliest at FF.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      burst-c  306.1  44.2  282.4 to 326.6
-core     capture  SS      burst-c  310.3  44.2  286.6 to 330.9
-fabric   func     SS      burst-c  251.2  19.2  244.6 to 263.8
-fabric   capture  SS      burst-c  255.6  19.1  249.0 to 268.1
-core     func     FF      burst-c  175.0  29.1  160.5 to 189.7
-core     capture  FF      burst-c  176.6  29.1  162.1 to 191.2
-fabric   func     FF      burst-c  145.4   9.7  141.0 to 150.7
-fabric   capture  FF      burst-c  146.8   9.7  142.4 to 152.2
+core     func     SS      macro-a  300.6  49.0  275.3 to 324.3
+core     capture  SS      macro-a  304.7  49.0  279.4 to 328.4
+fabric   func     SS      macro-a  272.0  28.5  262.3 to 290.8
+fabric   capture  SS      macro-a  274.6  28.5  264.9 to 293.4
+core     func     FF      macro-a  169.4  32.9  152.3 to 185.1
+core     capture  FF      macro-a  170.8  32.9  153.6 to 186.5
+fabric   func     FF      macro-a  157.2  18.4  153.3 to 171.7
+fabric   capture  FF      macro-a  157.7  18.4  153.8 to 172.2
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
@@ -156,6 +186,13 @@ balances the pipes' link registers, and the NoC port's, against that arrival,
 with the latest arrivals at SS for setup and the earliest at FF for hold. A
 difference between the two arrivals comes out of the port's budget.
 ``tfe.insertion.tsv`` gives the arrival at each link flop of the block.
+
+Against release 1.2 (run burst-c), the fabric sinks of release 1.3 arrive
+about 20 ps later on average and the latest 25.3 ps later, because the tree
+builder gave the fabric tree one more level, and the core macro pins arrive
+5 to 25 ps earlier, behind their gates (the specification, section 15.4). The
+chip's clock owner must take the arrivals of release 1.3 from its own
+insertion views.
 
 --------------
 4 Constraints
@@ -188,9 +225,9 @@ built, it picks for each clock the register whose clock arrival lies nearest
 the mean, leaving out macros and clock cells, and the budgets count from that
 register's clock pin (``-reference_pin``). The flat SDC of each mode is
 written from the final database at SS with the extracted parasitics, so it
-names these pins, and they move with each new layout. In run burst-c the
+names these pins, and they move with each new layout. In run macro-a the
 functional budgets of ``core_clk`` count from
-``u_scoreboard.done_bits[400]$_SDFFE_PP0P_/CLK``, for example. The reset
+``u_reassembly.g_pipe[5].beat_entry[38]$_DFFE_PP_/CLK``, for example. The reset
 pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
 where that clock is off, so that their bound is timed.
 
@@ -400,14 +437,24 @@ rest on these powers and on the macros' typical-only views.
 ============================  ========  =====  ========
 Figure                        Value     Limit  Run
 ============================  ========  =====  ========
-Static IR drop, worst rail    2.12%     3%     burst-c
-Power on the workload, SS     106.4 mW         burst-c
-Registers and clock network   15.2 mW          burst-c
+Static IR drop, worst rail    1.64%     3%     macro-a
+Power on the workload, SS     76.1 mW          macro-a
+Registers and clock network   15.2 mW          macro-a
 ============================  ========  =====  ========
 
 The whole 3% limit is given to this block, because the bumps stand on its M9
 straps. If the chip's grid adds drop between the bumps and the block, the limit
 must be shared out between the two levels.
+
+Release 1.3 gates each macro clock pin in the cycles in which its macro port is
+idle. The kit's typical macro views charge 1.345 pJ at every clock edge whether
+or not the macro is enabled, and in run burst-c the 20 pins drew 47.36 mW of
+the 106.39 mW on the workload. At the access shares of that run the gates save
+about 30.3 mW, and the goal of release 1.3 is at most 80.0 mW on the workload
+(the specification, section 15.7). The saving rests on the typical-only macro
+views and is an estimate. A production memory that gates its own clock on its
+enable would return less. The power of release 1.3 on the workload is
+76.08 mW (run macro-a), of which the macro clock pins draw 17.06 mW.
 
 ---------
 9 Test
@@ -454,9 +501,10 @@ A capture cycle runs as follows (the specification, section 4.3).
 its port budget, and must reach each scan flop and both controllers' scan
 gates before the next rising edge. The scan-enable tree therefore has a window
 of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
-final layout. In run burst-c the latest of the 17,780 SE pins settled 1.91 ns
-after the port, the test enables of the 573 register clock gates 1.60 ns after
-it and the controllers' scan gates 0.42 ns after it, with 3.95 ns of slack.
+final layout. In run macro-a the latest of the 17,780 SE pins settled 1.36 ns
+after the port, the test enables of the 573 register clock gates 1.25 ns after
+it, those of the 20 macro clock gates 1.13 ns after it and the controllers'
+scan gates 0.35 ns after it, with 4.51 ns of slack.
 
 9.3 Scan chains
 ~~~~~~~~~~~~~~~
@@ -464,7 +512,7 @@ it and the controllers' scan gates 0.42 ns after it, with 3.95 ns of slack.
 All flops but those of the two clock controllers are scan flops, stitched into
 32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
 ``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
-of record hold the flops below (run burst-c), against a limit of 600 flops a
+of record hold the flops below (run macro-a), against a limit of 600 flops a
 chain.
 
 ========  ======  ===============  ============
@@ -483,6 +531,20 @@ the trigger toggle, the two flops of each of its two synchronizers, and three
 sequencer flops. They make the test clocks, and scanning them would let shift
 data change the clock that shifts it. Shift clears the toggle and holds the
 sequencer idle, so they reach a known state in the first shift cycles.
+
+9.4 Macro clocks in test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes nothing at the ports in test. In shift every ``scan_clk``
+edge reaches the macros, as before. In capture the functional enables decide,
+so a macro is clocked in a capture pulse only if its enable is set in that
+cycle. ``scan_en`` also reaches the test enables of the 20 macro clock gates,
+within the window of section 9.2.
+
+No macro is on a chain, and shift writes the macros with random data. The
+logic that feeds only the macros, the macro gates' enables among it, is
+therefore not tested by scan (the specification, section 11), and the chip's
+fault coverage cannot count it.
 
 ---------------
 10 Open Items

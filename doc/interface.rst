@@ -145,6 +145,12 @@ static within a mode.
      - Chain outputs, bit i from chain i. Tied low in the RTL and connected
        when the chains are stitched
 
+From release 1.3 each macro clock pin has its own clock gate, and nothing
+changes at the ports. In shift every ``scan_clk`` edge reaches the macros, as
+in release 1.2. In capture the functional enables decide, so a macro is
+clocked in a capture pulse only if its enable is set in that cycle (the
+Specification, section 15.3).
+
 2.3 Register ring
 ~~~~~~~~~~~~~~~~~
 
