@@ -92,7 +92,8 @@ constraints are read for it without driving cells, to avoid counting the
 chip's drivers twice. The models cover functional mode only, and they keep the
 clock-to-output arcs of ``scan_out`` (section 4.3). ``tfe.insertion.tsv``
 holds one sink a line, in the tab-separated columns ``mode``, ``corner``,
-``domain``, ``kind`` (flop or macro), ``pin`` and ``arrival_ps``.
+``domain``, ``kind`` (``flop`` for an ungated flop, ``gated`` for one behind a
+register gate, ``macro`` for a macro clock pin), ``pin`` and ``arrival_ps``.
 
 The kit's macro views are typical only (the specification, section 3). Timing
 takes them with a derate of 10%, so the macro paths inside the timing models

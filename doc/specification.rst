@@ -1007,7 +1007,7 @@ leaves. The 16 core-side macro clock pins hang on the same tree as the flops,
 each through its own clock gate from release 1.3 (section 15.4).
 The fabric tree serves the north centre, the AXI logic and the fabric sides of
 the two-clock macros. The controllers' clock cells and the tree buffers are
-SLVT, a few hundred cells, and the flops are LVT. A project script counts SLVT
+SLVT, about 1,200 cells in release 1.3, and the flops are LVT. A project script counts SLVT
 cells against the limit of 35% of the logic cells.
 
 Insertion delay is limited to 350 ps at SS from each fast clock's pin to every
