@@ -132,6 +132,24 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - macro-trial
+     - 2
+     - clock tree, placement-estimated wires
+     - +12.7 / +13.4 (flow constraints, after repair)
+     - 0
+     - +8.0 (core), +11.3 (fabric), FF, flow constraints
+     - not routed
+     - not routed
+     - 49,318 (280.58 x 175.77)
+   * - macro-a
+     - 2
+     - GDS, full sign-off with ``--record``
+     - +25.5, worst of both (sign-off, SS)
+     - 0
+     - +9.8 (func), +9.8 (capture), +6.4 (shift), FF
+     - 0
+     - 0
+     - 49,318 (280.58 x 175.77)
 
 Records:
 
@@ -155,7 +173,11 @@ Records:
   and burst-c, and the clean-clone run of release 1.2, the same layout as
   burst-c.
 
-``signoff.csv`` holds the main figures of the sign-off of burst-c, as the
-sign-off command wrote them with ``--record``; those of gate-b stand in the
-file at commit ``ef84c33`` and those of pass2-c, which release 1.0 matched,
-at commit ``86d500a``.
+* *Release 1.3: macro clock gating* (``release-1.3.rst``): the trial tree
+  macro-trial, macro-a, and the clean-clone run of release 1.3, the same
+  layout as macro-a.
+
+``signoff.csv`` holds the main figures of the sign-off of macro-a, as the
+sign-off command wrote them with ``--record``; those of burst-c stand in the
+file at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
+pass2-c, which release 1.0 matched, at commit ``86d500a``.

@@ -13,29 +13,34 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete, and
 configuration travels on a register ring. The core runs at 850 MHz, the
 fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
-![Layout without wires: macros, channels and placement density](runs/release-1.2-layout.png)
+![Layout without wires: macros, channels and placement density](runs/release-1.3-layout.png)
 
-Release 1.2 is commit `1f4bf7a` (tag `v1.2`). It writes the canvas in AXI4
-bursts of up to eight beats from eight per-pipe regions of the canvas macros,
-so a NoC write stall is absorbed in the block before the pipes stall, and it is
-a drop-in for release 1.1: the same outline, pins, ports, macros, clocks,
-modes and constraints by mode, and the same canvas contents. Only reassembly,
-the write master, the new canvas buffer and the top's wiring changed
-(specification, section 14). The testbench was changed from the
-specification for the burst rules at the port; the reference model is
-unchanged. From a clean clone of `1f4bf7a` with an empty build folder,
-`make signoff` rebuilt the block from the RTL to GDS and the hand-off views,
-and the sign-off command with the release bars gave `SIGNOFF PASS tfe`, with
-every project script passing (record [runs/release-1.2.rst](runs/release-1.2.rst)).
+Release 1.3 is commit `d847c74`. It gates each of the 20 macro clock pins in
+its SRAM wrapper on the port enable of that cycle, so an idle macro's clock pin
+sees no edge, and it is a drop-in for release 1.2: the same outline, pins,
+ports, behaviour at the ports, macros, clocks, modes, constraints by mode and
+limits. Only the SRAM wrappers, the units' test-enable wiring and the clock-tree
+step of the flow changed (specification, section 15). The testbench, the
+reference model and the macro simulation models are unchanged. The layout
+macro-a gave `SIGNOFF PASS tfe` with 76.08 mW on the workload, against
+106.39 mW in release 1.2, and from a clean clone of `d847c74` with an empty
+build folder `make signoff` rebuilt the block from the RTL to GDS and the
+hand-off views, and the sign-off command with the release bars gave
+`SIGNOFF PASS tfe`, with every project script passing (record
+[runs/release-1.3.rst](runs/release-1.3.rst)).
 
-Releases 1.1 (commit `ef84c33`, tag `v1.1`, record
-[runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit `86d500a`, tag
-`v1.0`, record [runs/release-1.0.rst](runs/release-1.0.rst)) stay buildable
-with one command each from this repository's root:
+Releases 1.2 (commit `1f4bf7a`, record
+[runs/release-1.2.rst](runs/release-1.2.rst)), 1.1 (commit `ef84c33`, record
+[runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit `86d500a`,
+record [runs/release-1.0.rst](runs/release-1.0.rst)) stay buildable with one
+command each from this repository's root, as does release 1.3. The commands
+check out the commit, because a clone carries no release tags:
 
 ```
-git clone --branch v1.1 . ../tfe-1.1 && make -C ../tfe-1.1 signoff
-git clone --branch v1.0 . ../tfe-1.0 && make -C ../tfe-1.0 signoff
+git clone . ../tfe-1.3 && git -C ../tfe-1.3 checkout -q d847c74 && make -C ../tfe-1.3 signoff
+git clone . ../tfe-1.2 && git -C ../tfe-1.2 checkout -q 1f4bf7a && make -C ../tfe-1.2 signoff
+git clone . ../tfe-1.1 && git -C ../tfe-1.1 checkout -q ef84c33 && make -C ../tfe-1.1 signoff
+git clone . ../tfe-1.0 && git -C ../tfe-1.0 checkout -q 86d500a && make -C ../tfe-1.0 signoff
 ```
 
 `tfe` is one flat level, so it has no partition and no flat-timing script
@@ -44,64 +49,69 @@ across a hierarchy.
 ## Targets and results
 
 Each figure names the run that made it (records in [runs/](runs/runs.rst)).
-Run burst-c is the release layout of 1.2; its sign-off figures come from
+Run macro-a is the release layout of 1.3; its sign-off figures come from
 `signoff run --record`, the others from the project's scripts on the same
 layout, and the bench figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and capture, extracted | WNS >= 0 ps | +46.1 ps | burst-c sign-off |
-| Hold at SS, TT and FF, every mode | >= 0 ps | +8.3 (func), +7.7 (capture), +5.6 ps (shift), at FF | burst-c sign-off |
-| Insertion delay, pin to every sink, core | <= 350 ps | 282.4 to 326.6 ps (func), 286.6 to 330.9 ps (capture) at SS | burst-c insertion report |
-| Insertion delay, fabric | <= 350 ps | 244.6 to 263.8 ps (func), 249.0 to 268.1 ps (capture) at SS | burst-c insertion report |
-| Clock skew, core and fabric | <= 80 ps | 44.2 ps, 19.2 ps (29.1 ps, 9.7 ps at FF) | burst-c insertion report |
+| Setup at SS, func and capture, extracted | WNS >= 0 ps | +25.5 ps | macro-a sign-off |
+| Hold at SS, TT and FF, every mode | >= 0 ps | +9.8 (func), +9.8 (capture), +6.4 ps (shift), at FF | macro-a sign-off |
+| Insertion delay, pin to every sink, core | <= 350 ps | 275.3 to 324.3 ps (func), 279.4 to 328.4 ps (capture) at SS | macro-a insertion report |
+| Insertion delay, core macro pins, behind their gates | <= 350 ps | 287.7 to 318.9 ps (func), at SS | macro-a insertion report |
+| Insertion delay, fabric | <= 350 ps | 262.3 to 290.8 ps (func), 264.9 to 293.4 ps (capture) at SS | macro-a insertion report |
+| Clock skew, core and fabric | <= 80 ps | 49.0 ps, 28.5 ps (32.9 ps, 18.4 ps at FF) | macro-a insertion report |
 | Canvas write-stall absorption, full bursts, worst start | >= 56 beats (goal) | 70 beats | tfe_tb stalls |
-| Register and clock-network power | <= 15.7 mW (goal) | 15.24 mW | burst-c sign-off |
-| Power on the workload | <= 113.8 mW (goal) | 106.39 mW (estimate) | burst-c sign-off |
-| Cells at synthesis | <= 71,655 (goal), about 50,000 | 58,771 (open, below) | burst-c sign-off |
-| Static IR drop | <= 3% | 2.12%, worst rail (estimate) | burst-c sign-off |
-| SLVT share of cells | <= 35% | 6.35% | burst-c floorplan check |
-| Register gate enables, SS setup and FF hold | >= 0 ps | +83.3 ps, +65.1 ps | burst-c gate timing |
-| scan_en at every SE pin and register gate | within the 6 ns window | 1.91 ns, 3.95 ns of slack | burst-c scan-enable check |
+| Register and clock-network power | <= 15.7 mW (goal) | 15.23 mW | macro-a sign-off |
+| Power on the workload | <= 80.0 mW (goal) | 76.08 mW (estimate) | macro-a sign-off |
+| Cells at synthesis | <= 71,655 (goal), about 50,000 | 59,135 (open, below) | macro-a sign-off |
+| Static IR drop | <= 3% | 1.64%, worst rail (estimate) | macro-a sign-off |
+| SLVT share of cells | <= 35% | 7.10% | macro-a floorplan check |
+| Register and macro gate enables, SS setup and FF hold | >= 0 ps | register gates +66.7 ps, +46.5 ps; macro gates +317.1 ps, +82.3 ps | macro-a gate timing |
+| scan_en at every SE pin, register gate and macro gate | within the 6 ns window | 1.36 ns, 4.51 ns of slack | macro-a scan-enable check |
+| Macro clock edges against accesses, func, capture, shift | an edge in every access cycle, none with the enable low, every edge in shift | 21 of 21 checks | sram-clock |
 | Gather and canvas beats per core cycle | >= 1.0 | 1.000 and 1.000 | tfe_tb workload |
 | Payload latency, ready to valid | <= 5 cycles | 3 cycles | tfe_tb workload |
 | Gather rate at the supported read latency | >= 0.98 | 0.994 | tfe_tb long_latency |
 | Capture pulses per trigger | exactly 2, none clipped | 774 checks pass | controller testbench |
-| Outline | frozen at release 1.0 | 280.58 x 175.77 um, LEF and pins unchanged | burst-c rebuilt check |
-| Utilization, start and end | 53% at start | 51.1%, 54.1% (open, below) | burst-c floorplan check |
-| Scan chain length | <= 600 flops | 573, shift passes on all 32 chains | burst-c scan-shift |
-| Line and branch coverage | >= 90% | 100%, 99.8% | burst-c sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 19 of 20 | burst-c sign-off |
+| Outline | frozen at release 1.0 | 280.58 x 175.77 um, LEF and pins unchanged | macro-a rebuilt check |
+| Utilization, start and end | 53% at start | 51.8%, 53.9% (open, below) | macro-a floorplan check |
+| Scan chain length | <= 600 flops | 573, shift passes on all 32 chains | macro-a scan-shift |
+| Line and branch coverage | >= 90% | 100%, 99.8% | macro-a sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 19 of 20 | macro-a sign-off |
 
-### Releases 1.1 and 1.2
+### Releases 1.2 and 1.3
 
-| Figure | Release 1.1 | Release 1.2 |
+| Figure | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Cells at synthesis | 57,395 | 58,771 |
-| Register clock gates | 519 | 573 |
-| Power, total | 106.44 mW | 106.39 mW |
-| Macros | 87.54 mW | 87.58 mW |
-| Sequential | 9.35 mW | 9.23 mW |
-| Clock network | 6.01 mW | 6.02 mW |
-| Combinational | 3.54 mW | 3.56 mW |
-| Canvas beats per AW, workload | 1.000 | 2.000 |
-| Stall absorption, full bursts, worst start | 13 beats | 70 beats |
-| Stall absorption, from an empty buffer | 31 beats | 143 beats |
-| Stall absorption, 16- and 32-byte rows | not reached | 14 beats |
-| Core insertion, func SS | 277.6 to 342.0 ps, skew 64.4 | 282.4 to 326.6 ps, skew 44.2 |
-| Core insertion, capture SS | 282.8 to 342.0 ps, skew 59.2 | 286.6 to 330.9 ps, skew 44.2 |
-| Core insertion, FF | 152.4 to 193.3 ps, skew 40.9 | 160.5 to 191.2 ps, skew 29.1 |
-| Fabric insertion, func / capture SS | 236.8 to 263.3 / 240.8 to 267.4 ps, skew 26.6 | 244.6 to 263.8 / 249.0 to 268.1 ps, skew 19.2 |
-| Fabric insertion, FF | 136.3 to 153.8 ps, skew 16.1 | 141.0 to 152.2 ps, skew 9.7 |
-| Setup at SS, func / capture / shift | +22.1 / +22.1 / +1,137 ps | +46.1 / +46.1 / +1,094 ps |
-| Hold at FF, func / capture / shift | +4.2 / +4.2 / +4.2 ps | +8.3 / +7.7 / +5.6 ps |
-| Utilization, floorplan / final | 50.66% / 53.44% | 51.13% / 54.09% |
+| Cells at synthesis | 58,771 | 59,135 |
+| Clock gates: register, macro | 573, none | 573, 20 |
+| Power, total | 106.39 mW | 76.08 mW |
+| Macros | 87.58 mW | 57.28 mW |
+| Macro clock pins (in the macros' figure) | 47.36 mW | 17.06 mW |
+| Sequential | 9.23 mW | 9.21 mW |
+| Clock network | 6.02 mW | 6.02 mW |
+| Combinational | 3.56 mW | 3.57 mW |
+| Core insertion, func SS | 282.4 to 326.6 ps, skew 44.2 | 275.3 to 324.3 ps, skew 49.0 |
+| Core insertion, capture SS | 286.6 to 330.9 ps, skew 44.2 | 279.4 to 328.4 ps, skew 49.0 |
+| Core macro pins, func SS | 308.5 to 326.0 ps | 287.7 to 318.9 ps |
+| Core insertion, FF | 160.5 to 191.2 ps, skew 29.1 | 152.3 to 186.5 ps, skew 32.9 |
+| Fabric insertion, func / capture SS | 244.6 to 263.8 / 249.0 to 268.1 ps, skew 19.2 | 262.3 to 290.8 / 264.9 to 293.4 ps, skew 28.5 |
+| Fabric macro pins, func SS | 257.9 to 263.7 ps | 269.0 to 278.1 ps |
+| Fabric insertion, FF | 141.0 to 152.2 ps, skew 9.7 | 153.3 to 172.2 ps, skew 18.4 |
+| Enable slack at the macro gates, SS setup / FF hold | no gates | +317.1 / +82.3 ps |
+| Setup at SS, func / capture / shift | +46.1 / +46.1 / +1,094 ps | +25.5 / +25.5 / +1,154 ps |
+| Hold at FF, func / capture / shift | +8.3 / +7.7 / +5.6 ps | +9.8 / +9.8 / +6.4 ps |
+| Utilization, placed / final | 51.13% / 54.09% | 51.80% / 53.94% |
 
-Release 1.1's figures are those of run gate-b, release 1.2's those of run
-burst-c; the stall figures of release 1.1 come from release 1.2's testbench
-run on release 1.1's RTL, which stops at its first miss, before the short
-bursts. Release 1.0's figures stand in its record and in the README at
-commit `86d500a`.
+Release 1.2's figures are those of run burst-c, release 1.3's those of run
+macro-a. The power figures are estimates on the macros' typical-only views.
+The core's latest sink moved 2.5 ps further inside the insertion limit. The
+fabric tree arrives 25.3 ps later at its latest sink, and its skew is 9.3 ps
+wider, because the tree builder gave it one more level for the changed
+placement. Setup lost 20.7 ps on the 40-bit address sums, which synthesis
+mapped differently for this netlist (record, section 6). Earlier releases'
+figures stand in their records and in the README at their commits.
 
 ## Open items
 
@@ -111,22 +121,25 @@ command reads them, and they do not block `SIGNOFF PASS`.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cell count | 58,771 against about 50,000 (18% over) | The flop FIFOs' per-entry writes, which synthesis does not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept; the canvas bursts added 499 flops |
-| Utilization | 51.13% at the floorplan, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,580 um2 |
+| Cell count | 59,135 against about 50,000 (18% over) | The flop FIFOs' per-entry writes, which synthesis does not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept; the canvas bursts of release 1.2 added 499 flops, and release 1.3 adds the 20 macro clock gates and 344 cells of different mapping |
+| Utilization | 51.80% at placement, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,580 um2 |
 
-The canvas absorption row of release 1.1 is closed: 70 beats at the worst
-start with full bursts, against the specification's target of at least 56
-(section 14.6). With 16- and 32-byte rows the 16 descriptors bind, and the
-block absorbs 14 beats, no more than release 1.1; no target is set for them.
+With 16- and 32-byte rows the 16 canvas descriptors bind, and the block
+absorbs 14 beats of write stall, no more than release 1.1; no target is set
+for them (specification, section 14.6).
 
 Weaknesses found and not closed: no testbench run delays B responses by 70 or
 90 ns, where full rate with 1-beat bursts needs them within 75 ns (design
 review, finding D9); a B response counted twice by the write master is caught
 only indirectly; the status-read check after a reset was not seen to fail on
-its own fault. Synthesis leaves the per-entry writes of the flop FIFOs, the
-descriptor queue and the W queue ungated. The 20 macro clock pins stay
-ungated; the release record gives each one's power and its share of accessed
-cycles for a later decision.
+its own fault; the scan shift simulation runs without cell delays. The
+testbench is locked for release 1.3, so these stay open. Synthesis leaves the
+per-entry writes of the flop FIFOs, the descriptor queue and the W queue
+ungated. Scan does not test the macro gates' enables and the other logic that
+feeds only the macros (specification, section 11). The wrapper test runs each
+wrapper alone on zero-delay models, so the gates' timing is left to the
+gate-timing check and the wiring of their test enables to the scan-enable
+check. The Liberty views are not committed.
 
 One mutant of the sign-off command survives the testbench, without a better
 test:
@@ -134,6 +147,11 @@ test:
 | Mutant | Cause |
 |---|---|
 | 105, `fab_hold` stuck at 0 | The hold is redundant with the read and write masters' own flush gating (neither pops a descriptor while the core flushes) and with their resets; it only changes what the idle FIFO outputs show. Release 1.1's mutant 106 was the same. |
+
+No mutant of the draw held a macro gate open. Such a mutant changes power and
+not function, so the testbench cannot see it; the wrapper test catches it
+(`make test-sram-clock`, case `sram_gate_open`). The draw's mutant of a macro
+gate's test enable was set aside by the sign-off command as a scan-mode change.
 
 ## Build and test
 
@@ -153,13 +171,14 @@ make timing             # setup per clock in func and capture after placement
 make check-place        # unconstrained endpoints, unmatched constraints, macros, supplies
 make check-floorplan    # utilization, halos, pin sides and order, macros, chains, SLVT
 make insertion-delay    # insertion delay to every sink per fast domain, SS and FF
-make scan-enable        # scan_en against the capture protocol's window, every register gate
-make gate-timing        # register gates' enables, setup at SS and hold at FF
+make scan-enable        # scan_en against the capture protocol's window, every register and macro gate
+make gate-timing        # register and macro gates' enables, setup at SS and hold at FF
 make scan-shift         # shift through every chain of a netlist
 make reset-x            # four-state reset simulation
 make equivalence        # stitched netlist against the RTL
 make early              # sign-off's constraint and tap checks on the placed DEF
 make test-clock         # controller testbench and its fault
+make sram-clock         # macro clock gates of the SRAM wrappers (test-sram-clock: its faults)
 make bench-depth6       # sign-off bench at CONTEXT_DEPTH 6 (not in CI)
 ```
 
@@ -172,12 +191,13 @@ sign-off command proves them equal to the ones just built. The
 [integration notes](doc/integration.rst) say how to use them.
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the controller testbench, the flow through placement, the placement
-and floorplan checks with their bad inputs, the equivalence of the placed
-netlist and the RTL, the scan shift and the four-state reset simulation, each
-with its bad input, and the early sign-off on the placed DEF. `.ci/run` on a
-clean clone of commit `e4844aa` passed in 20 minutes on this machine, beside
-the release run (`CPUS=11-14`).
+checks, the controller testbench, the SRAM wrapper test with its two faults,
+the flow through placement, the placement and floorplan checks with their bad
+inputs, the equivalence of the placed netlist and the RTL, the scan shift and
+the four-state reset simulation, each with its bad input, and the early
+sign-off on the placed DEF. `.ci/run` on a clean clone of commit `a185fbe`
+passed in 23 minutes on this machine, beside the clean-clone release run
+(`CPUS=11-14`, 4 threads).
 
 ## Documents
 
