@@ -215,6 +215,7 @@ module tfe #(
   logic         event_write_error;
 
   tfe_ring_node u_ring_node (
+    .test_enable        (scan_en),
     .ring_clk           (ring_gclk),
     .ring_rst           (ring_rst),
     .core_clk           (core_gclk),
@@ -467,6 +468,7 @@ module tfe #(
   );
 
   tfe_axi_read u_axi_read (
+    .test_enable       (scan_en),
     .clk               (fab_gclk),
     .rst               (fab_rst),
     .core_flush        (fab_peer_flush),
@@ -505,6 +507,7 @@ module tfe #(
   logic                 dispatch_busy;
 
   tfe_dispatch #(.CONTEXT_DEPTH(CONTEXT_DEPTH)) u_dispatch (
+    .test_enable        (scan_en),
     .clk                (core_gclk),
     .rst                (core_rst),
     .abort              (abort),
@@ -576,6 +579,7 @@ module tfe #(
   logic         reassembly_busy;
 
   tfe_reassembly #(.CONTEXT_DEPTH(CONTEXT_DEPTH)) u_reassembly (
+    .test_enable      (scan_en),
     .clk              (core_gclk),
     .rst              (core_rst),
     .abort            (abort),
@@ -640,6 +644,7 @@ module tfe #(
   logic       write_error_toggle;
 
   tfe_axi_write u_axi_write (
+    .test_enable        (scan_en),
     .clk                (fab_gclk),
     .rst                (fab_rst),
     .core_flush         (fab_peer_flush),
@@ -696,6 +701,7 @@ module tfe #(
   // --------------------------------------------------------------------------
 
   tfe_scoreboard u_scoreboard (
+    .test_enable       (scan_en),
     .clk               (core_gclk),
     .rst               (core_rst),
     .abort             (abort),

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module tfe_axi_read (
+  input  logic         test_enable,
   input  logic         clk,
   input  logic         rst,
   input  logic         core_flush,
@@ -62,11 +63,33 @@ module tfe_axi_read (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_free) begin
-      ar_beat <= spare_valid ? spare_beat : ar_addr[39:4];
-      ar_last <= spare_valid ? spare_last : ar_len;
+  // The presented descriptor loads on ar_free, its clock gated in two banks
+  logic [39:0] ar_next;
+
+  assign ar_next = spare_valid ? {spare_last, spare_beat} : {ar_len, ar_addr[39:4]};
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_ar
+    logic bank_clk;
+
+    tfe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (ar_free),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    if (bank == 0) begin : g_low
+      always_ff @(posedge bank_clk) begin
+        ar_beat[19:0] <= ar_next[19:0];
+      end
+    end else begin : g_high
+      always_ff @(posedge bank_clk) begin
+        {ar_last, ar_beat[35:20]} <= ar_next[39:20];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!spare_valid) begin
       spare_beat <= ar_addr[39:4];
       spare_last <= ar_len;

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module tfe_axi_write (
+  input  logic          test_enable,
   input  logic          clk,
   input  logic          rst,
   input  logic          core_flush,
@@ -86,14 +87,32 @@ module tfe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (address_pop & address_kept[0]) begin
-      address_entry[0] <= address_entry[1];
-    end else if (issue & !address_kept[0]) begin
-      address_entry[0] <= {burst_address, burst_length};
-    end
-    if (issue & address_kept[0]) begin
-      address_entry[1] <= {burst_address, burst_length};
+  // Each entry loads on one enable, its clock gated in two banks
+  logic [1:0]       address_load;
+  logic [1:0][38:0] address_next;
+
+  assign address_load[0] = (address_pop & address_kept[0]) | (issue & !address_kept[0]);
+  assign address_load[1] = issue & address_kept[0];
+  assign address_next[0] = address_kept[0] ? address_entry[1] : {burst_address, burst_length};
+  assign address_next[1] = {burst_address, burst_length};
+
+  for (genvar i = 0; i < 2; i++) begin : g_address
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      localparam int LOW  = bank * 20;
+      localparam int HIGH = (bank == 1) ? 39 : 20;
+
+      logic bank_clk;
+
+      tfe_clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (address_load[i]),
+        .test_enable (test_enable),
+        .gated_clk   (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        address_entry[i][HIGH-1:LOW] <= address_next[i][HIGH-1:LOW];
+      end
     end
   end
 
@@ -180,12 +199,30 @@ module tfe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (data_shift[i]) begin
-        data_entry[i] <= data_above[i];
-      end else if (data_fill[i]) begin
-        data_entry[i] <= fetch_data;
+  // Each entry loads on one enable, from the entry above or the fetched
+  // word, its clock gated in six banks
+  for (genvar i = 0; i < 3; i++) begin : g_data
+    logic         data_load;
+    logic [127:0] data_next;
+
+    assign data_load = data_shift[i] | data_fill[i];
+    assign data_next = data_shift[i] ? data_above[i] : fetch_data;
+
+    for (genvar bank = 0; bank < 6; bank++) begin : g_bank
+      localparam int LOW  = (bank < 2) ? bank * 22 : 44 + (bank - 2) * 21;
+      localparam int HIGH = (bank < 2) ? LOW + 22 : LOW + 21;
+
+      logic bank_clk;
+
+      tfe_clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (data_load),
+        .test_enable (test_enable),
+        .gated_clk   (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        data_entry[i][HIGH-1:LOW] <= data_next[HIGH-1:LOW];
       end
     end
   end
@@ -278,10 +315,23 @@ module tfe_axi_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue & burst_tile_last) begin
-      completion_slot[reserve_pointer] <= burst_slot;
+  // Each slot entry has its own clock gate
+  for (genvar i = 0; i < COMPLETIONS; i++) begin : g_completion
+    logic slot_clk;
+
+    tfe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (issue & burst_tile_last & (reserve_pointer == 3'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      completion_slot[i] <= burst_slot;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (response_last) begin
       completion_error[answer_pointer] <= response_error;
     end

@@ -5,6 +5,7 @@
 module tfe_dispatch #(
   parameter int CONTEXT_DEPTH = 4
 ) (
+  input  logic           test_enable,
   input  logic           clk,
   input  logic           rst,
   input  logic           abort,
@@ -457,32 +458,77 @@ module tfe_dispatch #(
     // ------------------------------------------------------------------------
 
     // Entry 0 is the link output register. New beats fill the lowest free
-    // entries, and the link's ready shifts the queue down.
+    // entries, and the link's ready shifts the queue down. Each entry loads
+    // on one enable, from its upstream neighbour or a new beat, and its clock
+    // is gated in banks of at most 24 bits so that idle entries hold without
+    // a multiplexer.
     logic [QUEUE_DEPTH-1:0][63:0] queue_data;
     logic [QUEUE_DEPTH-1:0][3:0]  queue_tag;
-    logic [QUEUE_DEPTH-1:0][63:0] queue_data_above;
-    logic [QUEUE_DEPTH-1:0][3:0]  queue_tag_above;
+    logic [QUEUE_DEPTH-1:0][67:0] queue_above;
+    logic [QUEUE_DEPTH-1:0][67:0] queue_next;
     logic [QUEUE_DEPTH-1:0]       queue_kept;
+    logic [QUEUE_DEPTH-1:0]       queue_shift;
+    logic [QUEUE_DEPTH-1:0]       queue_fill_first;
+    logic [QUEUE_DEPTH-1:0]       queue_fill_second;
+    logic [QUEUE_DEPTH-1:0]       queue_load;
     logic [QUEUE_DEPTH-1:0]       first_free;
     logic [QUEUE_DEPTH-1:0]       second_free;
     logic                         beat_pop;
 
-    assign beat_pop         = queue_valid[0] & pipe_pay_ready[p];
-    assign queue_kept       = beat_pop ? (queue_valid >> 1) : queue_valid;
-    assign first_free       = ~queue_kept & {queue_kept[QUEUE_DEPTH-2:0], 1'b1};
-    assign second_free      = ~{queue_kept[QUEUE_DEPTH-2:0], 1'b1} & {queue_kept[QUEUE_DEPTH-3:0], 2'b11};
-    assign queue_data_above = {64'd0, queue_data[QUEUE_DEPTH-1:1]};
-    assign queue_tag_above  = {4'd0, queue_tag[QUEUE_DEPTH-1:1]};
-    assign tile_finish      = beat_pop & queue_tag[0][3];
+    assign beat_pop          = queue_valid[0] & pipe_pay_ready[p];
+    assign queue_kept        = beat_pop ? (queue_valid >> 1) : queue_valid;
+    assign first_free        = ~queue_kept & {queue_kept[QUEUE_DEPTH-2:0], 1'b1};
+    assign second_free       = ~{queue_kept[QUEUE_DEPTH-2:0], 1'b1} & {queue_kept[QUEUE_DEPTH-3:0], 2'b11};
+    assign queue_shift       = beat_pop ? queue_kept : '0;
+    assign queue_fill_first  = push_first ? first_free : '0;
+    assign queue_fill_second = push_second ? second_free : '0;
+    assign queue_load        = queue_shift | queue_fill_first | queue_fill_second;
+    assign tile_finish       = beat_pop & queue_tag[0][3];
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (beat_pop & queue_kept[i]) begin
-          queue_data[i] <= queue_data_above[i];
-        end else if (push_first & first_free[i]) begin
-          queue_data[i] <= first_entry[63:0];
-        end else if (push_second & second_free[i]) begin
-          queue_data[i] <= second_entry[63:0];
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+      if (i < QUEUE_DEPTH - 1) begin : g_above
+        assign queue_above[i] = {queue_tag[i+1], queue_data[i+1]};
+      end else begin : g_top
+        assign queue_above[i] = '0;
+      end
+
+      assign queue_next[i] = queue_shift[i] ? queue_above[i]
+                           : queue_fill_first[i] ? first_entry : second_entry;
+
+      // data in three banks
+      for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+        localparam int LOW  = bank * 22;
+        localparam int HIGH = (bank == 2) ? 64 : LOW + 22;
+
+        logic bank_clk;
+
+        tfe_clock_gate u_load_gate (
+          .clk         (clk),
+          .enable      (queue_load[i]),
+          .test_enable (test_enable),
+          .gated_clk   (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+          queue_data[i][HIGH-1:LOW] <= queue_next[i][HIGH-1:LOW];
+        end
+      end
+
+      // tag, cleared by reset
+      logic tag_clk;
+
+      tfe_clock_gate u_load_gate (
+        .clk         (clk),
+        .enable      (rst | queue_load[i]),
+        .test_enable (test_enable),
+        .gated_clk   (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        if (rst) begin
+          queue_tag[i] <= '0;
+        end else begin
+          queue_tag[i] <= queue_next[i][67:64];
         end
       end
     end
@@ -490,18 +536,8 @@ module tfe_dispatch #(
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_valid <= '0;
-        queue_tag   <= '0;
       end else begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (beat_pop & queue_kept[i]) begin
-            queue_tag[i] <= queue_tag_above[i];
-          end else if (push_first & first_free[i]) begin
-            queue_tag[i] <= first_entry[67:64];
-          end else if (push_second & second_free[i]) begin
-            queue_tag[i] <= second_entry[67:64];
-          end
-        end
-        queue_valid <= queue_kept | (push_first ? first_free : '0) | (push_second ? second_free : '0);
+        queue_valid <= queue_kept | queue_fill_first | queue_fill_second;
       end
     end
 

@@ -5,6 +5,7 @@
 module tfe_reassembly #(
   parameter int CONTEXT_DEPTH = 4
 ) (
+  input  logic          test_enable,
   input  logic          clk,
   input  logic          rst,
   input  logic          abort,
@@ -91,14 +92,20 @@ module tfe_reassembly #(
 
     // Beats queue in three entries, and entries 0 and 1 form the canvas beat.
     // The third entry takes the beat that arrives while a pair waits, so the
-    // registered ready still allows one beat per cycle.
+    // registered ready still allows one beat per cycle. Each entry loads on
+    // one enable, from an entry above or the arriving beat, and its clock is
+    // gated in banks of at most 24 bits.
     logic [2:0]       beat_valid;
     logic [2:0][64:0] beat_entry;
     logic [2:0][64:0] beat_above_one;
     logic [2:0][64:0] beat_above_two;
+    logic [2:0][64:0] beat_next;
     logic [1:0]       beat_last;
     logic [2:0]       beat_kept;
-    logic [2:0]       beat_next;
+    logic [2:0]       beat_valid_next;
+    logic [2:0]       beat_shift_one;
+    logic [2:0]       beat_shift_two;
+    logic [2:0]       beat_load;
     logic [2:0]       arrive_slot;
     logic             intake_ready;
     logic             arrive;
@@ -123,29 +130,44 @@ module tfe_reassembly #(
     assign take_one      = discard ? beat_valid[0] : (grant[p] & single);
     assign take_two      = !discard & grant[p] & !single;
 
-    assign arrive      = pipe_pix_valid[p] & intake_ready;
-    assign beat_kept   = take_two ? {2'b00, beat_valid[2]} : (take_one ? {1'b0, beat_valid[2:1]} : beat_valid);
-    assign arrive_slot = arrive ? (~beat_kept & {beat_kept[1:0], 1'b1}) : 3'b000;
-    assign beat_next   = beat_kept | arrive_slot;
+    assign arrive          = pipe_pix_valid[p] & intake_ready;
+    assign beat_kept       = take_two ? {2'b00, beat_valid[2]} : (take_one ? {1'b0, beat_valid[2:1]} : beat_valid);
+    assign arrive_slot     = arrive ? (~beat_kept & {beat_kept[1:0], 1'b1}) : 3'b000;
+    assign beat_valid_next = beat_kept | arrive_slot;
+    assign beat_shift_two  = take_two ? beat_kept : 3'b000;
+    assign beat_shift_one  = (!take_two & take_one) ? beat_kept : 3'b000;
+    assign beat_load       = beat_shift_two | beat_shift_one | arrive_slot;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         beat_valid   <= '0;
         intake_ready <= 1'b0;
       end else begin
-        beat_valid   <= beat_next;
-        intake_ready <= !beat_next[2];
+        beat_valid   <= beat_valid_next;
+        intake_ready <= !beat_valid_next[2];
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 3; i++) begin
-        if (take_two & beat_kept[i]) begin
-          beat_entry[i] <= beat_above_two[i];
-        end else if (take_one & beat_kept[i]) begin
-          beat_entry[i] <= beat_above_one[i];
-        end else if (arrive_slot[i]) begin
-          beat_entry[i] <= {pipe_pix_last[p], pipe_pix_data[p*64 +: 64]};
+    for (genvar i = 0; i < 3; i++) begin : g_entry
+      assign beat_next[i] = beat_shift_two[i] ? beat_above_two[i]
+                          : beat_shift_one[i] ? beat_above_one[i]
+                          : {pipe_pix_last[p], pipe_pix_data[p*64 +: 64]};
+
+      for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+        localparam int LOW  = bank * 22;
+        localparam int HIGH = (bank == 2) ? 65 : LOW + 22;
+
+        logic bank_clk;
+
+        tfe_clock_gate u_load_gate (
+          .clk         (clk),
+          .enable      (beat_load[i]),
+          .test_enable (test_enable),
+          .gated_clk   (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+          beat_entry[i][HIGH-1:LOW] <= beat_next[i][HIGH-1:LOW];
         end
       end
     end

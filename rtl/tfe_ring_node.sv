@@ -5,6 +5,7 @@
 module tfe_ring_node #(
   parameter logic [7:0] RING_NODE = 8'h54
 ) (
+  input  logic        test_enable,
   input  logic        ring_clk,
   input  logic        ring_rst,
   input  logic        core_clk,
@@ -203,14 +204,56 @@ module tfe_ring_node #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (held_q == 2'd0 || advance && held_q == 2'd1) begin
-      head_q <= in_packet;
-    end else if (advance) begin
-      head_q <= tail_q;
+  // Head, tail and output packets each load on one enable, their clocks
+  // gated in three banks
+  logic    head_load;
+  logic    tail_load;
+  packet_t head_next;
+  packet_t out_next;
+
+  assign head_load = held_q == 2'd0 || advance;
+  assign tail_load = accept && held_q == 2'd1 && !advance;
+  assign head_next = (held_q == 2'd0 || held_q == 2'd1) ? in_packet : tail_q;
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_packet
+    localparam int LOW  = bank * 17;
+    localparam int HIGH = (bank == 2) ? 50 : LOW + 17;
+
+    logic head_clk;
+    logic tail_clk;
+    logic out_clk;
+
+    tfe_clock_gate u_head_gate (
+      .clk         (ring_clk),
+      .enable      (head_load),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    tfe_clock_gate u_tail_gate (
+      .clk         (ring_clk),
+      .enable      (tail_load),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk)
+    );
+
+    tfe_clock_gate u_out_gate (
+      .clk         (ring_clk),
+      .enable      (advance),
+      .test_enable (test_enable),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q[HIGH-1:LOW] <= head_next[HIGH-1:LOW];
     end
-    if (accept && held_q == 2'd1 && !advance) begin
-      tail_q <= in_packet;
+
+    always_ff @(posedge tail_clk) begin
+      tail_q[HIGH-1:LOW] <= in_packet[HIGH-1:LOW];
+    end
+
+    always_ff @(posedge out_clk) begin
+      out_q[HIGH-1:LOW] <= out_next[HIGH-1:LOW];
     end
   end
 
@@ -270,14 +313,12 @@ module tfe_ring_node #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (advance) begin
-      out_q <= head_q;
-      if (ours) begin
-        out_q.resp <= 1'b1;
-        if (!head_q.write) begin
-          out_q.data <= read_data;
-        end
+  always_comb begin
+    out_next = head_q;
+    if (ours) begin
+      out_next.resp = 1'b1;
+      if (!head_q.write) begin
+        out_next.data = read_data;
       end
     end
   end
@@ -293,43 +334,202 @@ module tfe_ring_node #(
   // Configuration registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge ring_clk) begin
+  // Each field loads on a write to its offset or on reset. Its clock is
+  // gated in banks of at most 16 bits, so that the other fields hold without
+  // a multiplexer.
+  localparam int CONFIG_BANKS = 20;
+
+  localparam logic [5:0] CONFIG_OFFSET [CONFIG_BANKS] = '{
+    REG_IRQ_ENABLE,
+    REG_LIST_ADDR_LO,
+    REG_LIST_ADDR_LO,
+    REG_LIST_ADDR_HI,
+    REG_TABLE_ADDR_LO,
+    REG_TABLE_ADDR_LO,
+    REG_TABLE_ADDR_HI,
+    REG_TABLE_FIRST,
+    REG_TABLE_COUNT,
+    REG_TABLE_OFFSET,
+    REG_TABLE_OFFSET,
+    REG_PAYLOAD_BASE_LO,
+    REG_PAYLOAD_BASE_LO,
+    REG_PAYLOAD_BASE_HI,
+    REG_CANVAS_BASE_LO,
+    REG_CANVAS_BASE_LO,
+    REG_CANVAS_BASE_HI,
+    REG_CANVAS_PITCH,
+    REG_TILE_SIZE,
+    REG_CANVAS_COLUMNS
+  };
+
+  logic [CONFIG_BANKS-1:0] config_clk;
+
+  for (genvar bank = 0; bank < CONFIG_BANKS; bank++) begin : g_config
+    tfe_clock_gate u_load_gate (
+      .clk         (ring_clk),
+      .enable      (ring_rst || node_write && offset == CONFIG_OFFSET[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (config_clk[bank])
+    );
+  end
+
+  always_ff @(posedge config_clk[0]) begin
     if (ring_rst) begin
-      irq_enable_q <= '0;
-      list_addr_q <= '0;
-      table_addr_q <= '0;
+      irq_enable_q[7:2] <= '0;
+    end else begin
+      irq_enable_q[7:2] <= head_q.data[7:2];
+    end
+  end
+
+  always_ff @(posedge config_clk[1]) begin
+    if (ring_rst) begin
+      list_addr_q[17:4] <= '0;
+    end else begin
+      list_addr_q[17:4] <= head_q.data[17:4];
+    end
+  end
+
+  always_ff @(posedge config_clk[2]) begin
+    if (ring_rst) begin
+      list_addr_q[31:18] <= '0;
+    end else begin
+      list_addr_q[31:18] <= head_q.data[31:18];
+    end
+  end
+
+  always_ff @(posedge config_clk[3]) begin
+    if (ring_rst) begin
+      list_addr_q[39:32] <= '0;
+    end else begin
+      list_addr_q[39:32] <= head_q.data[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[4]) begin
+    if (ring_rst) begin
+      table_addr_q[17:4] <= '0;
+    end else begin
+      table_addr_q[17:4] <= head_q.data[17:4];
+    end
+  end
+
+  always_ff @(posedge config_clk[5]) begin
+    if (ring_rst) begin
+      table_addr_q[31:18] <= '0;
+    end else begin
+      table_addr_q[31:18] <= head_q.data[31:18];
+    end
+  end
+
+  always_ff @(posedge config_clk[6]) begin
+    if (ring_rst) begin
+      table_addr_q[39:32] <= '0;
+    end else begin
+      table_addr_q[39:32] <= head_q.data[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[7]) begin
+    if (ring_rst) begin
       table_first_q <= '0;
+    end else begin
+      table_first_q <= head_q.data[9:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[8]) begin
+    if (ring_rst) begin
       table_count_q <= '0;
-      table_offset_q <= '0;
-      payload_base_q <= '0;
-      canvas_base_q <= '0;
+    end else begin
+      table_count_q <= head_q.data[10:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[9]) begin
+    if (ring_rst) begin
+      table_offset_q[15:0] <= '0;
+    end else begin
+      table_offset_q[15:0] <= head_q.data[15:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[10]) begin
+    if (ring_rst) begin
+      table_offset_q[31:16] <= '0;
+    end else begin
+      table_offset_q[31:16] <= head_q.data[31:16];
+    end
+  end
+
+  always_ff @(posedge config_clk[11]) begin
+    if (ring_rst) begin
+      payload_base_q[15:0] <= '0;
+    end else begin
+      payload_base_q[15:0] <= head_q.data[15:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[12]) begin
+    if (ring_rst) begin
+      payload_base_q[31:16] <= '0;
+    end else begin
+      payload_base_q[31:16] <= head_q.data[31:16];
+    end
+  end
+
+  always_ff @(posedge config_clk[13]) begin
+    if (ring_rst) begin
+      payload_base_q[39:32] <= '0;
+    end else begin
+      payload_base_q[39:32] <= head_q.data[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[14]) begin
+    if (ring_rst) begin
+      canvas_base_q[17:4] <= '0;
+    end else begin
+      canvas_base_q[17:4] <= head_q.data[17:4];
+    end
+  end
+
+  always_ff @(posedge config_clk[15]) begin
+    if (ring_rst) begin
+      canvas_base_q[31:18] <= '0;
+    end else begin
+      canvas_base_q[31:18] <= head_q.data[31:18];
+    end
+  end
+
+  always_ff @(posedge config_clk[16]) begin
+    if (ring_rst) begin
+      canvas_base_q[39:32] <= '0;
+    end else begin
+      canvas_base_q[39:32] <= head_q.data[7:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[17]) begin
+    if (ring_rst) begin
       canvas_pitch_q <= '0;
-      tile_width_q <= '0;
-      tile_height_q <= '0;
+    end else begin
+      canvas_pitch_q <= head_q.data[23:4];
+    end
+  end
+
+  always_ff @(posedge config_clk[18]) begin
+    if (ring_rst) begin
+      {tile_height_q, tile_width_q} <= 24'd0;
+    end else begin
+      {tile_height_q, tile_width_q} <= {head_q.data[27:16], head_q.data[15:4]};
+    end
+  end
+
+  always_ff @(posedge config_clk[19]) begin
+    if (ring_rst) begin
       canvas_columns_q <= '0;
-    end else if (node_write) begin
-      case (offset)
-        REG_IRQ_ENABLE:      irq_enable_q <= head_q.data[7:2];
-        REG_LIST_ADDR_LO:    list_addr_q[31:4] <= head_q.data[31:4];
-        REG_LIST_ADDR_HI:    list_addr_q[39:32] <= head_q.data[7:0];
-        REG_TABLE_ADDR_LO:   table_addr_q[31:4] <= head_q.data[31:4];
-        REG_TABLE_ADDR_HI:   table_addr_q[39:32] <= head_q.data[7:0];
-        REG_TABLE_FIRST:     table_first_q <= head_q.data[9:0];
-        REG_TABLE_COUNT:     table_count_q <= head_q.data[10:0];
-        REG_TABLE_OFFSET:    table_offset_q <= head_q.data;
-        REG_PAYLOAD_BASE_LO: payload_base_q[31:0] <= head_q.data;
-        REG_PAYLOAD_BASE_HI: payload_base_q[39:32] <= head_q.data[7:0];
-        REG_CANVAS_BASE_LO:  canvas_base_q[31:4] <= head_q.data[31:4];
-        REG_CANVAS_BASE_HI:  canvas_base_q[39:32] <= head_q.data[7:0];
-        REG_CANVAS_PITCH:    canvas_pitch_q <= head_q.data[23:4];
-        REG_TILE_SIZE: begin
-          tile_width_q <= head_q.data[15:4];
-          tile_height_q <= head_q.data[27:16];
-        end
-        REG_CANVAS_COLUMNS:  canvas_columns_q <= head_q.data[10:0];
-        default: begin
-        end
-      endcase
+    end else begin
+      canvas_columns_q <= head_q.data[10:0];
     end
   end
 

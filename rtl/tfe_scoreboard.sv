@@ -3,6 +3,7 @@
 // ============================================================================
 
 module tfe_scoreboard (
+  input  logic        test_enable,
   input  logic        clk,
   input  logic        rst,
   input  logic        abort,
@@ -60,11 +61,33 @@ module tfe_scoreboard (
 
   always_ff @(posedge clk) begin
     if (rst | start_viewport) begin
-      done_bits  <= '0;
       done_count <= '0;
     end else if (mark_new) begin
-      done_bits[mark_slot] <= 1'b1;
-      done_count           <= done_count + 11'd1;
+      done_count <= done_count + 11'd1;
+    end
+  end
+
+  // Done bits in groups of 16, each group's clock gated. The group opens on
+  // any mark in it, since setting a bit that is already set changes nothing.
+  for (genvar group = 0; group < 64; group++) begin : g_done
+    logic group_clk;
+    logic group_mark;
+
+    assign group_mark = mark_valid & (mark_slot[9:4] == 6'(group));
+
+    tfe_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (rst | start_viewport | group_mark),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst | start_viewport) begin
+        done_bits[group*16 +: 16] <= '0;
+      end else if (group_mark) begin
+        done_bits[group*16 +: 16] <= done_bits[group*16 +: 16] | (16'd1 << mark_slot[3:0]);
+      end
     end
   end
 
