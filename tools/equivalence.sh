@@ -178,6 +178,58 @@ quoted() {
 (cd "$work" && "${pinned[@]}" eqcheck --config job.yaml) > "$work/run.log" 2>&1
 status=$?
 grep -E "Verdict|NOT VERIFIED|VERIFIED|difference" "$work/run.log" | tail -n 6
+
+# ----------------------------------------------------------------------------
+# Differences and registers without a partner
+# ----------------------------------------------------------------------------
+
+# The report names a golden register by its $dff cell, so the cell's Q wire
+# in the reference gives the RTL name. Clock gates of the netlist have no
+# partner in an RTL without gates and are counted apart.
+if [ $status -ne 0 ] && [ -f "$work/report.json" ]; then
+  python3 - "$work/report.json" "$work/inputs/ref.v" <<'EOF'
+import collections
+import json
+import re
+import sys
+
+report = json.load(open(sys.argv[1]))
+
+for difference in report.get("comparison", {}).get("differences", []):
+    print(f"difference at {difference['golden']}, trace of {difference['frames']} frames in report.json")
+
+diagnosis = report.get("diagnosis") or {}
+unmatched = diagnosis.get("unmatched", [])
+if not unmatched:
+    sys.exit(0)
+
+wires = {}
+for cell, pins in re.findall(r"^\s*\)\s*(\S+)\s*\((.*?)\n\s*\);", open(sys.argv[2]).read(), re.M | re.S):
+    output = re.search(r"\.Q\(\s*(\\\S+|\w+)\s*(\[[^\]]*\])?\s*\)", pins)
+    if output:
+        wires[cell] = output.group(1).lstrip("\\")
+
+banks = collections.Counter()
+gates = 0
+for register in unmatched:
+    if register["cause"].startswith("gate"):
+        gates += 1
+        continue
+    name = register["register"].split("$")[0]
+    bank = re.sub(r"\[\d+\]$", "", name)
+    if register["design"] == "golden":
+        bank = wires.get(bank, bank)
+    banks[(register["design"], bank)] += 1
+
+total = next((note.split()[0] for note in diagnosis.get("notes", []) if note.endswith("have no partner")), "?")
+print(f"registers without a partner: {total}, {len(unmatched)} listed in report.json")
+for (design, bank), bits in sorted(banks.items()):
+    print(f"  {design:10} {bank:56} {bits:6} bits")
+if gates:
+    print(f"  {'candidate':10} {'clock gates':56} {gates:6}")
+EOF
+fi
+
 case $status in
   0|1|2) exit $status ;;
   *)     exit 3 ;;
