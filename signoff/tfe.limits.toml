@@ -106,10 +106,9 @@ min = 1.0
 figure = "bench_payload_latency_cycles"
 max = 5
 
-# outline at 53% starting utilization, 1.6:1, locked at RTL freeze
-# (die 280.58 x 175.77 um = 49,318 um2, within 1%)
+# outline at 53% starting utilization, 1.6:1, no larger than release
+# 1.0's die (280.58 x 175.77 um = 49,318 um2); each release derives its own
 
 [[goal]]
 figure = "die_area_um2"
-min = 48800
 max = 49800
