@@ -36,9 +36,8 @@ foreach inst [$block getInsts] {
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 
-# The outline is the one frozen at RTL freeze (settings), so that the block
-# stays a drop-in for the chip. The core is the die less the margin, in whole
-# rows and sites.
+# The outline is the one derived at RTL freeze (settings). The core is the
+# die less the margin, in whole rows and sites.
 lassign $frozen_die die_width die_height
 set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]

@@ -86,6 +86,12 @@ set clock_gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env
 set clock_gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 24}]
 set clock_gate_except   {u_core_clock.* u_fabric_clock.* u_core_reset.* u_fabric_reset.* u_ring_reset.* *_sync.*}
 
+# Register gates that the RTL instantiates for the flop queues, the W and AW
+# queues, the done bits and the ring node's packet and configuration banks,
+# by instance. Synthesis lists them with its own gates.
+set queue_gate_pattern  {*.u_load_gate.u_icg *.u_head_gate.u_icg *.u_tail_gate.u_icg *.u_out_gate.u_icg}
+set queue_gate_count    325
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -94,11 +100,11 @@ set core_utilization 0.53
 set core_aspect      1.6
 set core_margin      1.08
 
-# Die frozen at RTL freeze: derived from release 1.0's netlist at the
-# starting utilization and aspect above (10,313.6 um2 of cells, 1,261.0 of
-# scan growth, 281.2 of taps and 13,763.9 of macros give a core of
-# 278.424 x 173.610 um). Later netlists keep it and fill it to less.
-set frozen_die       {280.584 175.770}
+# Die derived at release 1.4's RTL freeze from its scan netlist at the
+# starting utilization and aspect above (9,037.3 um2 of cells, 1,297.3 of
+# scan growth, 255.6 of taps and 13,763.9 of macros give a core of
+# 271.782 x 169.020 um, 626 rows). Release 1.0 to 1.3 used 280.584 x 175.770.
+set frozen_die       {273.942 171.180}
 
 # West column for clocks, resets, scan and the ring entry, wide enough that
 # its rows keep their taps

@@ -2,7 +2,7 @@
 # floorplan_outline.tcl  Die widened by 2.16 um past the frozen outline
 # ============================================================================
 
-# Expect: outline: die 282.744 x 175.770 um, not the frozen 280.584 x 175.770
+# Expect: outline: die 276.102 x 171.180 um, not the frozen 273.942 x 171.180
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
