@@ -118,8 +118,8 @@ puts $fp "# Register clock gates after the clock tree: instance and the gate of 
 set copies 0
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_family [[$inst getMaster] getName]]} continue
-  set name [$inst getName]
-  if {[dict exists $gates_before $name]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $gates_before [$inst getName]]} {
     if {$name in $register_gates} { puts $fp "$name $name" }
     continue
   }
@@ -360,6 +360,7 @@ hook_net_layers [lmap net [lsort -unique $trunk_nets] { $net getName }] $cts_tru
 # ----------------------------------------------------------------------------
 
 write_slack_report "4_cts before repair" $report
+write_db $build_dir/4_1_cts.odb
 
 # Delay cells serve the many hold repairs into the macros, which need about
 # 50 ps at every corner, with fewer cells than buffers would

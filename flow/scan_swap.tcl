@@ -43,14 +43,17 @@ foreach name $flops {
 # Test enable of the register clock gates
 # ----------------------------------------------------------------------------
 
-# The register gates that synthesis inferred, as its list names them, pass
-# the clock in shift: their test enable moves from the constant to scan_en.
-# The controllers' own gates are not on the list and keep their connections.
+# The register gates on synthesis's list pass the clock in shift: their test
+# enable moves from the constant to scan_en. The list also names the gates
+# that the RTL instantiates for the flop queues, whose test enable is scan_en
+# already; they take the inferred gates' cell. The controllers' own gates are
+# not on the list and keep their connections.
 set gate_list $build_dir/1_synth.clock_gates.txt
 if {![file exists $gate_list]} {
   error "no list of register clock gates in $gate_list"
 }
 set register_gates 0
+set resized_gates 0
 set list [open $gate_list]
 while {[gets $list line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
@@ -61,6 +64,10 @@ while {[gets $list line] >= 0} {
   if {$test_pin eq "NULL"} { error "register clock gate $name has no pin $clock_gate_test_pin" }
   $test_pin disconnect
   $test_pin connect $scan_enable_net
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    incr resized_gates
+  }
   incr register_gates
 }
 close $list
@@ -68,6 +75,7 @@ close $list
 set fp [open $build_dir/2_floorplan.scan.txt w]
 puts $fp [format "%-28s %8d" "flops swapped" $swapped]
 puts $fp [format "%-28s %8d" "register gates on scan_en" $register_gates]
+puts $fp [format "%-28s %8d" "RTL gates to $clock_gate_cell" $resized_gates]
 puts $fp [format "%-28s %8d" "controller flops kept" [llength $kept]]
 foreach name [lsort $kept] { puts $fp "  $name" }
 close $fp
