@@ -72,6 +72,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 write_slack_report "5_1_grt after repair" $report
 
+# A trial layout ends at global route
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  write_db $build_dir/5_1_grt_repaired.odb
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
