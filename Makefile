@@ -12,7 +12,7 @@ RTL        := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.j
 FLOW       := flow/settings.tcl flow/read_design.tcl $(PLACE_ROUTE_HOOKS)
 SDC        := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place eco timing signoff-full signoff-release scan-enable test-scan-enable insertion-delay test-insertion-delay check-floorplan test-check-floorplan check-place test-check-place early power-sources clean-flow
+.PHONY: all synth floorplan place eco timing signoff-full signoff-release scan-enable test-scan-enable insertion-delay test-insertion-delay check-floorplan test-check-floorplan check-pin-order test-check-pin-order check-place test-check-place early power-sources clean-flow
 
 all: gds picture views
 
@@ -212,12 +212,13 @@ gate-timing: $(BUILD_DIR)/$(GATE_STAGE).odb scripts/gate_timing.tcl
 	  GATE_STAGE=$(GATE_STAGE) GATE_MODE=$${run%.*} GATE_CORNER=$${run#*.} $(PLACE_ROUTE) scripts/gate_timing.tcl \
 	    > $(GATE_BASE).$$run.log 2>&1 || status=1; \
 	  test -s $(GATE_BASE).$$run.txt || { echo "gate timing: no report for $$run"; status=1; }; \
-	  head -n 3 $(GATE_BASE).$$run.txt; sed -n '5,6p' $(GATE_BASE).$$run.txt; grep '^macro gates' $(GATE_BASE).$$run.txt; \
+	  head -n 3 $(GATE_BASE).$$run.txt; sed -n '5,9p' $(GATE_BASE).$$run.txt; grep '^macro gates' $(GATE_BASE).$$run.txt; \
 	  grep '^gate timing: macro' $(GATE_BASE).$$run.log; echo; \
 	done; exit $$status
 
 # A setup uncertainty of one core period must fail the check, and so must a
-# macro gate's enable made 1,500 ps late
+# macro gate's or a queue gate's enable made 1,500 ps late. The queue gate's
+# enable follows pipe_pay_ready[3].
 test-gate-timing: $(BUILD_DIR)/$(GATE_STAGE).odb
 	@if GATE_UNCERTAINTY=1200 GATE_REPORT=$(BUILD_DIR)/gate_timing_case.txt GATE_STAGE=$(GATE_STAGE) GATE_MODE=func GATE_CORNER=SS \
 	     $(PLACE_ROUTE) scripts/gate_timing.tcl > $(BUILD_DIR)/gate_timing_case.log 2>&1; then \
@@ -236,6 +237,16 @@ test-gate-timing: $(BUILD_DIR)/$(GATE_STAGE).odb
 	  || { echo "FAIL gate timing: the run failed for another reason"; tail -20 $(BUILD_DIR)/gate_timing_late.log; exit 1; }; \
 	grep -F "gate timing: macro gate $$gate enable slack" $(BUILD_DIR)/gate_timing_late.log; \
 	echo "PASS gate timing: macro gate $$gate with its enable 1,500 ps late failed"
+	@gate='u_dispatch.g_pipe[3].g_entry[0].g_bank[0].u_load_gate.u_icg'; \
+	if GATE_LATE="$$gate" GATE_LATE_DELAY=1500 GATE_REPORT=$(BUILD_DIR)/gate_timing_queue.txt GATE_STAGE=$(GATE_STAGE) GATE_MODE=func GATE_CORNER=SS \
+	     $(PLACE_ROUTE) scripts/gate_timing.tcl > $(BUILD_DIR)/gate_timing_queue.log 2>&1; then \
+	  echo "FAIL gate timing: queue gate $$gate with its enable 1,500 ps late passed"; exit 1; \
+	fi; \
+	grep -q "fault(s) in func at SS" $(BUILD_DIR)/gate_timing_queue.log \
+	  && grep -qF "gate timing: queue gate $$gate enable slack -" $(BUILD_DIR)/gate_timing_queue.log \
+	  || { echo "FAIL gate timing: the run failed for another reason"; tail -20 $(BUILD_DIR)/gate_timing_queue.log; exit 1; }; \
+	grep -F "gate timing: queue gate $$gate enable slack" $(BUILD_DIR)/gate_timing_queue.log; \
+	echo "PASS gate timing: queue gate $$gate with its enable 1,500 ps late failed"
 
 # ----------------------------------------------------------------------------
 # Scan enable against the capture protocol's window
@@ -248,8 +259,8 @@ scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	 status=$$?; sed -n '/^$(SCAN_ENABLE_STAGE), shift/,$$p' $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).scan_enable.log; \
 	 if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).scan_enable.log; fi; exit $$status
 
-# A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little;
-# a register gate or a macro gate whose test enable is tied low is not reached
+# A tester that moves scan_en 9 ns after the edge leaves 1 ns, too little.
+# A register, macro or queue gate whose test enable is tied low is not reached.
 test-scan-enable: export SCAN_ENABLE_STAGE := $(SCAN_ENABLE_STAGE)
 test-scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	@if SCAN_ENABLE_BUDGET=9000 SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_case.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_case.log 2>&1; then \
@@ -274,6 +285,14 @@ test-scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_macro.log; exit 1; }; \
 	grep "macro clock gates" $(BUILD_DIR)/scan_enable_macro.log; \
 	echo "PASS scan enable: macro gate $$gate with its test enable tied low failed"
+	@gate='u_dispatch.g_pipe[3].g_entry[0].g_bank[0].u_load_gate.u_icg'; \
+	if SCAN_ENABLE_UNTIE="$$gate" SCAN_ENABLE_REPORT=$(BUILD_DIR)/scan_enable_queue.txt $(PLACE_ROUTE) scripts/scan_enable.tcl > $(BUILD_DIR)/scan_enable_queue.log 2>&1; then \
+	  echo "FAIL scan enable: queue gate $$gate with its test enable tied low passed"; exit 1; \
+	fi; \
+	grep -qF "scan enable: queue clock gate $$gate test enable not reached" $(BUILD_DIR)/scan_enable_queue.log && grep -q "the window is not met" $(BUILD_DIR)/scan_enable_queue.log \
+	  || { echo "FAIL scan enable: the run failed for another reason"; tail -20 $(BUILD_DIR)/scan_enable_queue.log; exit 1; }; \
+	grep "queue clock gates" $(BUILD_DIR)/scan_enable_queue.log; \
+	echo "PASS scan enable: queue gate $$gate with its test enable tied low failed"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -293,6 +312,20 @@ test-check-floorplan: $(BUILD_DIR)/3_place.odb
 	    || { echo "FAIL $$case: the check failed for another reason"; cat $(BUILD_DIR)/check_case.log; exit 1; }; \
 	  echo "PASS $$case: the check found the fault"; \
 	done
+
+check-pin-order: $(BUILD_DIR)/3_place.odb
+	CHECK_DB=$(BUILD_DIR)/3_place.odb $(PLACE_ROUTE) flow/check_pin_order.tcl
+
+# Two neighbouring south pins swapped must fail the pin order check
+test-check-pin-order: $(BUILD_DIR)/3_place.odb
+	@case=tests/cases/pin_order_swapped.tcl; \
+	if CHECK_DB=$(BUILD_DIR)/3_place.odb CHECK_CASE=$$case $(PLACE_ROUTE) flow/check_pin_order.tcl \
+	     > $(BUILD_DIR)/check_pin_order_case.log 2>&1; then \
+	  echo "FAIL $$case: the check passed a swapped pair"; exit 1; \
+	fi; \
+	grep -q "$$(sed -n 's/^# Expect: //p' $$case)" $(BUILD_DIR)/check_pin_order_case.log \
+	  || { echo "FAIL $$case: the check failed for another reason"; cat $(BUILD_DIR)/check_pin_order_case.log; exit 1; }; \
+	echo "PASS $$case: the check found the fault"
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies, in every mode
@@ -379,6 +412,13 @@ CASE_DIR      := build/checks/cases
 equivalence:
 	tests/equivalence/run.sh $(CHECK_NETLIST)
 
+# The synthesized netlist against the RTL of release 1.3, or of the commit in
+# REFERENCE_COMMIT (not part of CI)
+.PHONY: equivalence-release
+
+equivalence-release:
+	tests/equivalence/release.sh $(BUILD_DIR)/1_synth.v
+
 # A copy with one inverted gate must be found to differ
 test-equivalence:
 	@mkdir -p $(CASE_DIR)
@@ -434,7 +474,7 @@ ci:
 	$(MAKE) test-clock
 	$(MAKE) sram-clock test-sram-clock
 	$(MAKE) place
-	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan
+	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan check-pin-order test-check-pin-order
 	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
 	$(MAKE) early
 
@@ -455,6 +495,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) scan-enable || status=1; \
 	$(MAKE) gate-timing || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(PLACE_ROUTE) flow/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(PLACE_ROUTE) flow/check_pin_order.tcl || status=1; \
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \

@@ -2,22 +2,14 @@
 # scan_enable.tcl  Scan enable arrival against the capture protocol's window
 # ============================================================================
 
-# Run by the layout tool on a stage database with SCAN_ENABLE_STAGE (default
-# 6_final). Every mode holds scan_en by case analysis, so this session reads
-# the shift constraints without it: scan_en is then data on scan_clk, launched
-# at the port's budget after a rising edge, and must reach every scan flop's
-# SE pin and both controllers' scan gates before the next rising edge.
-# SCAN_ENABLE_BUDGET (ps) replaces the port budget for the check's bad input.
-# Every register clock gate (synthesis's gates and the tree builder's copies,
-# as the clock tree step listed them) takes scan_en on its test enable and is
-# counted apart, and so is every macro clock gate, found by instance from the
-# settings' lists (macro_gates_core, macro_gates_fabric). SCAN_ENABLE_UNTIE
-# names a register or macro gate whose test enable is tied low in this
-# session, for the check's other bad inputs, and SCAN_ENABLE_REPORT keeps a
-# bad input's report apart.
-# Writes BUILD_DIR/STAGE.scan_enable.txt and fails on a negative slack, an
-# unreached scan flop, an unreached register gate, or a macro gate that is
-# missing from the database or whose test enable is not reached.
+# Run by the layout tool with SCAN_ENABLE_STAGE (default 6_final). Every mode
+# holds scan_en by case analysis, so this session reads the shift constraints
+# without it: scan_en is then data on scan_clk, launched at the port's budget
+# after a rising edge, and must settle at every sink before the next one.
+# The report goes to BUILD_DIR/STAGE.scan_enable.txt unless
+# SCAN_ENABLE_REPORT names another file. The bad inputs are
+# SCAN_ENABLE_BUDGET (ps, in place of the port budget) and SCAN_ENABLE_UNTIE,
+# a register, queue or macro gate whose test enable is tied low.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -29,7 +21,14 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/$stage.odb
 
-# Register clock gates by their origin, from the clock tree step's list
+proc queue_gate {name} {
+  foreach pattern $::queue_gate_pattern {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Register clock gates from the clock tree step's list, less the queue gates
 set register_gates {}
 if {$clock_gating} {
   set gate_list $build_dir/4_cts.clock_gates.txt
@@ -45,9 +44,16 @@ if {$clock_gating} {
       puts "scan enable: register clock gate [lindex $line 0] is not in the database"
       exit 1
     }
-    dict set register_gates [$gate getName] 1
+    if {![queue_gate [lindex $line 0]]} { dict set register_gates [lindex $line 0] 1 }
   }
   close $list
+}
+
+# Queue gates by name in the database
+set queue_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[queue_gate $name]} { dict set queue_gates $name 1 }
 }
 
 # Macro clock gates by instance, from the settings' lists
@@ -61,23 +67,39 @@ foreach name [concat $macro_gates_core $macro_gates_fabric] {
   dict set macro_gates $name 1
 }
 
-# The bad inputs: one register or macro gate's test enable tied low
+# One gate's test enable tied low
 if {[info exists ::env(SCAN_ENABLE_UNTIE)]} {
   set gate [[ord::get_db_block] findInst $::env(SCAN_ENABLE_UNTIE)]
+  if {$gate eq "NULL"} {
+    puts "scan enable: SCAN_ENABLE_UNTIE names $::env(SCAN_ENABLE_UNTIE), not an instance of the database"
+    exit 1
+  }
   set test_pin [$gate findITerm $clock_gate_test_pin]
   set tie [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] scan_enable_case_tie]
   set tie_net [odb::dbNet_create [ord::get_db_block] scan_enable_case_low]
   $test_pin disconnect
   $test_pin connect $tie_net
   [$tie findITerm L] connect $tie_net
-  puts "scan enable: test enable of [$gate getName] tied low for the check's bad input"
+  puts "scan enable: test enable of $::env(SCAN_ENABLE_UNTIE) tied low for the check's bad input"
 }
 set ::clock_tree_built 1
 read_sdc $design_root/constraints/tfe_shift.sdc
 unset_case_analysis [get_ports scan_en]
 source $rc_script
 set_wire_rc -clock -layer M5
-hook_extract $rcx_rules
+
+# Routed stages are extracted, earlier ones estimated
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  hook_extract $rcx_rules
+  set parasitics "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 
 # The scan interface's budget from the mode's interface table
 set port [get_ports scan_en]
@@ -108,6 +130,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
              -endpoint_path_count 1 -unique_paths_to_endpoint]
 set groups {}
+set queue_reached {}
 set macro_reached {}
 foreach path $paths {
   set pin [get_property $path endpoint]
@@ -118,6 +141,9 @@ foreach path $paths {
   set inst_name [file dirname $name]
   if {[dict exists $register_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
     set group "register gate TE"
+  } elseif {[dict exists $queue_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
+    set group "queue gate TE"
+    dict set queue_reached $inst_name 1
   } elseif {[dict exists $macro_gates $inst_name] && [file tail $name] eq $clock_gate_test_pin} {
     set group "macro gate TE"
     dict set macro_reached $inst_name 1
@@ -137,7 +163,7 @@ foreach path $paths {
 
 set report [expr {[info exists ::env(SCAN_ENABLE_REPORT)] ? $::env(SCAN_ENABLE_REPORT) : "$build_dir/$stage.scan_enable.txt"}]
 set fp [open $report w]
-puts $fp "$stage, shift constraints with scan_en as data, SS, extracted wires (ps)"
+puts $fp "$stage, shift constraints with scan_en as data, SS, $parasitics (ps)"
 puts $fp [format "scan_clk period %.0f, scan_en budget after the rising edge %.0f, window %.0f" \
             $period $budget [expr {$period - $budget}]]
 puts $fp ""
@@ -146,7 +172,7 @@ puts $fp ""
 puts $fp [format "%-18s %8s %10s %10s  %s" sinks count latest worst_slack "latest sink"]
 
 set failures 0
-foreach group {"scan flop SE" "register gate TE" "macro gate TE" "scan gate enable" "other"} {
+foreach group {"scan flop SE" "register gate TE" "queue gate TE" "macro gate TE" "scan gate enable" "other"} {
   if {![dict exists $groups $group]} {
     if {$group ne "other" && ($group ne "register gate TE" || [dict size $register_gates])
         && ($group ne "macro gate TE" || [dict size $macro_gates])} {
@@ -169,6 +195,14 @@ if {$reached != $scan_flops} { incr failures }
 set gates_reached [expr {[dict exists $groups "register gate TE"] ? [llength [dict get $groups "register gate TE"]] : 0}]
 puts $fp "register clock gates [dict size $register_gates], test enables reached $gates_reached"
 if {$gates_reached != [dict size $register_gates]} { incr failures }
+puts $fp "queue clock gates [dict size $queue_gates] (settings $queue_gate_count), test enables reached [dict size $queue_reached]"
+if {[dict size $queue_gates] != $queue_gate_count || [dict size $queue_reached] != $queue_gate_count} { incr failures }
+set queue_faults {}
+foreach name [lsort -dictionary [dict keys $queue_gates]] {
+  if {![dict exists $queue_reached $name]} {
+    lappend queue_faults "scan enable: queue clock gate $name test enable not reached"
+  }
+}
 puts $fp "macro clock gates [dict size $macro_gates], test enables reached [dict size $macro_reached]"
 set macro_faults {}
 foreach name [dict keys $macro_gates] {
@@ -179,7 +213,7 @@ foreach name [dict keys $macro_gates] {
 if {[llength $macro_faults]} { incr failures }
 close $fp
 puts [exec cat $report]
-foreach fault $macro_faults { puts $fault }
+foreach fault [concat $queue_faults $macro_faults] { puts $fault }
 
 if {$failures} {
   puts "scan enable: $failures fault(s), the window is not met"
