@@ -160,7 +160,7 @@ names  = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
 
 # ----------------------------------------------------------------------------
-# Goals of releases 1.1 (register clock gating) and 1.2 (canvas bursts)
+# Goals of releases 1.1 to 1.4
 # ----------------------------------------------------------------------------
 
 # Canvas beats taken after a write stall that starts at the worst cycle of a
@@ -183,10 +183,10 @@ max    = 15.7
 figure = "power_mw"
 max    = 80.0
 
-# Cells at synthesis, not above release 1.0's count
+# Cells at synthesis: release 1.4 gates the flop queues' per-entry writes
 [[goal]]
 figure = "synth_cells"
-max    = 71655
+max    = 55000
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views
