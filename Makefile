@@ -294,6 +294,27 @@ test-scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	grep "queue clock gates" $(BUILD_DIR)/scan_enable_queue.log; \
 	echo "PASS scan enable: queue gate $$gate with its test enable tied low failed"
 
+# Hold at FF between neighbouring queue entries, on the tree before and after
+# its repair
+.PHONY: entry-hold test-entry-hold
+
+entry-hold: $(BUILD_DIR)/4_cts.odb
+	for stage in 4_1_cts 4_cts; do \
+	  ENTRY_STAGE=$$stage $(PLACE_ROUTE) scripts/entry_hold.tcl > $(BUILD_DIR)/$$stage.entry_hold.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/$$stage.entry_hold.log; exit 1; }; \
+	  cat $(BUILD_DIR)/$$stage.entry_hold.txt; \
+	done
+
+# An entry bit cut from its select must fail the report
+test-entry-hold: $(BUILD_DIR)/4_cts.odb
+	@if ENTRY_STAGE=4_cts ENTRY_CASE=tests/cases/entry_hold_cut.tcl $(PLACE_ROUTE) scripts/entry_hold.tcl \
+	     > $(BUILD_DIR)/entry_hold_case.log 2>&1; then \
+	  echo "FAIL entry_hold_cut.tcl: the report passed a cut entry"; exit 1; \
+	fi
+	@grep -q "$$(sed -n 's/^# Expect: //p' tests/cases/entry_hold_cut.tcl)" $(BUILD_DIR)/entry_hold_case.log \
+	  || { echo "FAIL entry_hold_cut.tcl: the report failed for another reason"; tail -5 $(BUILD_DIR)/entry_hold_case.log; exit 1; }
+	@echo "PASS entry_hold_cut.tcl: the report found the fault"
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

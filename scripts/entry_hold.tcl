@@ -9,7 +9,8 @@
 # its worst hold path from the queue's own flops, the slack, and the delay
 # cells on it. Writes BUILD_DIR/STAGE.entry_hold.txt and fails on a queue
 # with no such endpoint or an endpoint without a timed path from the queue.
-# Slack is reported, not judged: sign-off judges it.
+# Slack is reported, not judged: sign-off judges it. ENTRY_CASE names a Tcl
+# file sourced after the database is read, for the check's bad input.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -20,6 +21,9 @@ foreach lib [concat [corner_libs FF] $macro_lib] {
   read_liberty $lib
 }
 read_db $build_dir/$stage.odb
+if {[info exists ::env(ENTRY_CASE)]} {
+  source $::env(ENTRY_CASE)
+}
 set ::clock_tree_built 1
 read_sdc $design_root/constraints/tfe_func.sdc
 source $rc_script
