@@ -38,6 +38,6 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
   gui::set_heatmap Routing GridX 4
   gui::set_heatmap Routing GridY 4
   gui::set_heatmap Routing rebuild
-  save_image -width 900 {*}$hidden -display_option {Nets/Clock false} \
+  save_image -width 600 {*}$hidden -display_option {Nets/Clock false} \
     -display_option {{Heat Maps/Routing Congestion} true} $build_dir/$stage.congestion.png
 }
