@@ -585,3 +585,59 @@ finding, and the test or run that covers it, is listed below.
      - No at-speed test of that logic is claimed, and the scan section lists
        it (specification, section 11).
      - The specification's scan section
+
+--------------------------------------------------------
+6 Review of Release 1.4 (Area Recovery and 53% Outline)
+--------------------------------------------------------
+
+The plan's section on area recovery and the 53% outline for release 1.4 was
+reviewed once, with the kit's Liberty and macro LEFs, and the review made three
+findings (A1 to A3). Each finding, and the test or run that covers it, is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - No 53% outline of this netlist fits a die-area band of 48,800 to
+       49,800 um2. Release 1.3's cell area is 0.518 x 48,336 - 13,764 =
+       11,274 um2, so 53% gives about 48,212 um2 with nothing recovered and
+       about 46,300 to 47,000 um2 with the hold forms gone. The requirements
+       also put the outline into the lock at RTL freeze.
+     - high
+     - The lock keeps only the ceiling of 49,800 um2. Release 1.4 derives its
+       outline at RTL freeze from a trial placement of the frozen scan
+       netlist, and the outline then governs the release layout
+       (specification, section 16.6).
+     - Run area-trial with the derivation table (specification, section 8.1):
+       273.942 x 171.180 um, 46,893 um2, 53.02% at the derivation and 53.74%
+       placed. ``signoff validate`` passes on the new lock.
+   * - A2
+     - A 32-bit word gate on the done bits drives 32 clock pins (14.8 fF),
+       over the 24-bit rule. The buffer level behind it costs 23 to 25 ps at
+       SS against 21.6 ps left at the latest core sink (328.4 ps in capture),
+       and its enable changes no register value.
+     - medium
+     - The done bits are gated in groups of 16, and a mutant that only holds
+       such a gate open is power-only (specification, section 16.2).
+     - Run area-trial's insertion report with gated flops apart, and the
+       mutant run of release 1.4
+   * - A3
+     - The plan's area counted every listed bit (6,180 x 0.161 = 991 um2),
+       though the done bits keep their set term and late enables stay
+       ungated, and the count was release 1.1's. Without the hold forms about
+       2,800 entry-to-entry paths come down to about 44 ps at FF against
+       14.4 ps required, so hold cells appear after synthesis where no cell
+       goal counts them.
+     - low
+     - The inventory comes from a synthesis of release 1.3's RTL. Cells are
+       reported at synthesis and in the final netlist, with the delay cells
+       apart (specification, sections 16.1, 16.4 and 16.5).
+     - The inventory table (6,062 bits), ``scripts/entry_hold.tcl`` on
+       area-trial before and after repair, and area-trial's delay-cell count

@@ -33,6 +33,16 @@ clocks a macro in capture only where its enable is set (section 9.4) and
 lowers the power (section 8). Its fabric clock arrivals are later than
 release 1.2's (section 3.2).
 
+Release 1.4 is in progress and not signed off. Its RTL is frozen, and it
+gates the flop queues' per-entry writes (the specification, section 16). It
+is not a drop-in: the die shrinks to 273.942 x 171.180 um (46,893 um2), derived
+at 53% starting utilization, so the chip takes a new LEF with that release.
+The pins keep their sides and their order along each side, and only their
+coordinates change. The ports, the behaviour at the ports, the macros, the
+clocks, the modes and the constraints by mode stay those of release 1.3. Until
+release 1.4 is signed off, the views below and in the repository are release
+1.3's.
+
 The block presents itself to the chip as below (run macro-a).
 
 ==================  ===========================================================

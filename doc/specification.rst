@@ -696,40 +696,52 @@ starts at 53% utilization with an aspect ratio of 1.6:1 (east-west). The
 plan's estimate of the cell area was first replaced by a trial synthesis at
 ``CONTEXT_DEPTH`` 2 before RTL freeze (run trial-d2, run record *Trial netlist
 and placement*). The floorplan repeats the derivation from the synthesis of the
-frozen RTL, and the outline so found was locked at RTL freeze. The derivation
-is given below for both runs, and run pass2-c holds the outline of record.
+frozen RTL, and the outline so found was locked at RTL freeze. Release 1.0's
+outline of record is that of run pass2-c, and releases 1.1 to 1.3 kept it.
+Release 1.4 derives its own from the synthesis of its frozen RTL (run
+area-trial, section 16.6). The derivation is given below for the three runs.
+The tap area is the floorplan's estimate for the core's rows and width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Quantity
      - trial-d2
-     - pass2-c
+     - pass2-c (release 1.0)
+     - area-trial (release 1.4)
    * - Macro area
+     - 13,764 um2
      - 13,764 um2
      - 13,764 um2
    * - Standard-cell area, plan estimate
      - 6,700 um2
      - 6,700 um2
+     - none; the plan estimates the die at 46,970 um2
    * - Standard-cell area, synthesis
      - 10,075 um2
      - 10,314 um2
+     - 9,037 um2
    * - Scan swap growth and taps
      - 1,231 um2 and 279 um2
      - 1,261 um2 and 281 um2
+     - 1,297 um2 and 256 um2
    * - Core area at 53%
      - (11,585 + 13,764) / 0.53 = 47,828 um2
      - (11,856 + 13,764) / 0.53 = 48,339 um2
+     - (10,590 + 13,764) / 0.53 = 45,951 um2
    * - Core outline at 1.6:1, on whole rows and sites
      - 277.18 x 172.53 um
      - 278.42 x 173.61 um
+     - 271.78 x 169.02 um
    * - Die outline (1.08 um margin)
      - 279.34 x 174.69 um
      - 280.58 x 175.77 um
+     - 273.94 x 171.18 um (46,893 um2)
    * - Standard-cell area of the placed scan netlist, at the floorplan
      - 11,501 um2
      - 11,771 um2
+     - 10,532 um2
 
 The trial synthesis gave the cell counts below for each ``CONTEXT_DEPTH``.
 Depth 2 comes nearest the planned 50,000 cells and is the default. The first
@@ -1173,8 +1185,13 @@ the netlist's function.
      - Each gate saves the bank's clock-pin power while the enable is low.
    * - Flops with no enable, and banks whose enable synthesis did not gate
      - no
-     - Nothing to gate, or the enable logic differs bit by bit (the flop FIFOs'
-       per-entry writes), so no gate is shared.
+     - Nothing to gate, or the enable logic differs bit by bit, so no gate is
+       shared.
+   * - The flop queues' per-entry writes, the done bits and the ring node's
+       banks
+     - from release 1.4
+     - Synthesis does not gate them in the flat build. Release 1.4 gates them
+       with 325 gates in the RTL, in banks of at most 24 bits (section 16).
    * - The clock controllers' own flops
      - no
      - They make the test clocks; a gate ahead of them would let their own
@@ -1326,7 +1343,8 @@ derived in section 8.1 at 53% starting utilization from release 1.0's netlist.
 It stays the target from RTL freeze on, and the pins stay as placed, so the
 committed LEF and pin order of release 1.0 still match. Release 1.1's netlist
 fills it to 50.66% at the floorplan; 53% would need a die of about 47,160 um2.
-The difference is an open item, since the chip keeps the block's outline.
+The difference was an open item until release 1.4, which gates the flop
+queues and derives a smaller outline at 53% (section 16.6).
 
 -----------------------------
 14 Canvas Buffer and Bursts
@@ -1958,3 +1976,309 @@ bad input that must fail.
        6 ns window
      - A macro gate with its test enable tied low (``make
        test-scan-enable``)
+
+-------------------------------------
+16 Area Recovery and the 53% Outline
+-------------------------------------
+
+Release 1.4 gates the per-entry writes of the flop queues and derives a new
+outline at the specification's 53% starting utilization from the smaller
+netlist. It keeps every port, the behaviour at the ports, every register's
+value in every cycle, the macros, clocks, modes, constraints by mode and
+limits, and the pin sides and pin order. It is not a drop-in: the die shrinks
+from 280.584 x 175.770 um to 273.942 x 171.180 um, so the chip takes a new
+LEF. Release 1.3 stays the drop-in for the old outline. The figures below come
+from the synthesis of the frozen RTL and from the trial layout named area-trial
+(run record *Release 1.4, inventory and trial layout*).
+
+16.1 Inventory of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synthesis of release 1.3's RTL with the current script left 6,062 register
+bits that are written under an enable without a clock gate. Each keeps a hold
+form in front of its flop and takes every clock edge. The banks are listed
+below with the gates that release 1.4 gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 9 28 8 16
+
+   * - Unit
+     - Register
+     - Bits
+     - Enable and its source
+     - Clock
+     - Release 1.4
+   * - Dispatcher
+     - ``queue_data``
+     - 2,048
+     - Link pop (``pipe_pay_ready``, a port) or a new beat from the pipe
+       buffer's read
+     - core
+     - 96 gates, 20 to 22 bits
+   * - Dispatcher
+     - ``queue_tag``
+     - 128
+     - As ``queue_data``, and the core reset
+     - core
+     - 32 gates, 4 bits
+   * - Reassembly
+     - ``beat_entry``
+     - 1,560
+     - A pair taken by the canvas arbiter, or a beat arriving
+       (``pipe_pix_valid``, a port)
+     - core
+     - 72 gates, 21 or 22 bits
+   * - Scoreboard
+     - ``done_bits``
+     - 1,024
+     - A completion in the bit's group (registered ``mark_valid`` and
+       ``mark_slot``), the start of a viewport and the core reset
+     - core
+     - 64 gates, 16 bits
+   * - Write master
+     - ``data_entry``
+     - 384
+     - W pop (``axi_wready``, a port) or a word read from the canvas buffer
+     - fabric
+     - 18 gates, 21 or 22 bits
+   * - Write master
+     - ``completion_slot``
+     - 80
+     - Issue of a tile's last burst, at the reserve pointer
+     - fabric
+     - 8 gates, 10 bits
+   * - Write master
+     - ``address_entry``
+     - 78
+     - AW pop (``axi_awready``, a port) or a burst issue
+     - fabric
+     - 4 gates, 19 or 20 bits
+   * - Read master
+     - ``ar_beat``, ``ar_last``
+     - 40
+     - AR slot free (``axi_arready``, a port)
+     - fabric
+     - 2 gates, 20 bits
+   * - Ring node
+     - ``head_q``, ``tail_q``, ``out_q``
+     - 150
+     - Ring advance (``ring_out_ready``, a port) or a packet taken
+     - ring
+     - 9 gates, 16 or 17 bits
+   * - Ring node
+     - 12 configuration registers
+     - 262
+     - A ring write to the register's offset, and the ring reset
+     - ring
+     - 20 gates, 6 to 16 bits
+   * - Write master
+     - ``last_marks``
+     - 64
+     - Burst issue, one bit at the write pointer
+     - fabric
+     - Not gated
+   * - Every unit
+     - Pointers, counts, states and flags
+     - 244
+     - Each its own
+     - all
+     - Not gated
+
+Synthesis gave each of these flops an enable in its register record, yet
+gated none of them and counted them neither as late nor as too narrow. The
+dispatcher synthesized alone was gated in full, ``queue_data`` and
+``queue_tag`` included, so the cause lies in the flat build. The flat build
+kept the hold forms in four further trials: a dispatcher queue rewritten with
+one named enable per entry and no hold in its data select, constraints without
+the crossing exceptions, port budgets cut to 100 ps, and the register policy
+relaxed. Release 1.4 therefore gates these banks with gates instantiated in the
+RTL.
+
+16.2 Gating rule
+~~~~~~~~~~~~~~~~
+
+Each entry of a flop queue is written by one named enable, the same for every
+bit of the entry. Its data select no longer holds the entry's own value: in a
+shifting queue the entry takes its upstream neighbour or the new word, and in
+a pointer FIFO the addressed entry takes the write data. The clock of each
+entry is gated in banks of at most 24 bits through ``tfe_clock_gate``, one
+gate for each bank, never one gate for a whole wide entry. A bank with a
+synchronous reset opens its gate on the reset too, and keeps the reset term in
+front of its flops. The gates follow release 1.1's rules (section 13.3) and are
+named ``u_load_gate``, ``u_head_gate``, ``u_tail_gate`` and ``u_out_gate``
+(instance ``u_icg`` inside each). The test enable of every gate is
+``scan_en``, wired in the RTL. The layout swaps each for ``ICGx4_ASAP7_75t_SL``
+at the scan swap, the cell of the inferred gates, and the tree treats them as
+it treats the inferred ones.
+
+The output entry of each queue stays the flop that drives its port or consumer
+(``pipe_pay_data``, ``axi_wdata``, ``axi_awaddr``, ``axi_araddr``,
+``ring_out_data``), and no stage is added on the payload path, whose latency
+stays 3 cycles (limit 5).
+
+The done bits keep a set term per bit. A group of 16 opens on a completion in
+that group, on the start of a viewport and on the core reset. Setting a bit
+that is already set changes nothing, so the group's enable needs no read of
+the done bit and is formed from flops. The gate saves clock-pin power only, and
+a mutant that holds it open is power-only.
+
+Two banks stay ungated. ``last_marks`` has 64 entries of one bit, below the
+4-bit minimum of a gate. The 244 bits of pointers, counts, states and flags
+lie in banks of one to three bits, or their enables differ bit by bit.
+
+16.3 Enables at the gate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must settle before the rising edge at the gate's clock pin,
+which comes earlier than at its flops by the gate's delay. The tightest
+enables come from ports: ``pipe_pay_ready`` (470 ps budget on core_clk),
+``pipe_pix_valid`` (470 ps), ``axi_wready``, ``axi_awready`` and
+``axi_arready`` (550 ps on fab_clk) and ``ring_out_ready`` (5 ns on
+ring_clk). The gate-timing check times every gate's enable at SS (setup) and
+FF (hold) in func and capture, the queue gates counted apart by instance name.
+
+16.4 Hold between entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the hold form, an entry that takes its upstream neighbour has one
+select between the two flops. ``scripts/entry_hold.tcl`` reports, for each
+queue, the worst hold path at FF in func into every entry bit that can take a
+neighbour, and the delay cells on it. In area-trial every such path met hold
+before repair, and repair added few delay cells, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Register
+     - Endpoints
+     - Worst before repair (ps)
+     - Worst after tree repair (ps)
+     - Worst after global-route repair (ps)
+     - Delay cells after global-route repair
+   * - ``queue_data``
+     - 1,536
+     - 5.5
+     - 11.9
+     - 12.3
+     - 28
+   * - ``queue_tag``
+     - 96
+     - 4.0
+     - 9.0
+     - 17.0
+     - 5
+   * - ``beat_entry``
+     - 1,040
+     - 12.3
+     - 11.4
+     - 16.2
+     - 130
+   * - ``data_entry``
+     - 256
+     - 21.9
+     - 20.5
+     - 19.1
+     - 0
+   * - ``address_entry``
+     - 39
+     - 29.5
+     - 28.8
+     - 28.8
+     - 0
+   * - ``head_q``, ``out_q``
+     - 100
+     - 19.6
+     - 23.2
+     - 24.5
+     - 8
+
+Hold repair as a whole grew more than on these paths: area-trial held 11,054
+delay cells after the tree and 13,857 after the repair at global route, where
+release 1.3's final layout held 11,973. Most of the growth lies on the ports'
+paths into the gated entries (``pipe_pix_data`` into ``beat_entry``: 1,393
+cells against 539) and into the done bits (655 against 358). Cells are
+therefore counted at synthesis and in the final netlist, with the delay cells
+apart.
+
+16.5 Cells
+~~~~~~~~~~
+
+The first synthesis of release 1.4's RTL gave the cells below, against release
+1.3's. Cells exclude the 16 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - AO32x1 (hold and select cells)
+     - 8,655
+     - 6,439
+     - -2,216
+   * - INVx1
+     - 12,392
+     - 11,976
+     - -416
+   * - Other logic
+     - 19,695
+     - 18,195
+     - -1,500
+   * - Flops
+     - 17,796
+     - 17,796
+     - 0
+   * - Register gates inferred by synthesis
+     - 573
+     - 572
+     - -1
+   * - Register gates in the RTL
+     - 0
+     - 325
+     - +325
+   * - Macro and controller gates
+     - 24
+     - 24
+     - 0
+   * - Cells at synthesis
+     - 59,135
+     - 55,327
+     - -3,808
+   * - Standard-cell area at synthesis
+     - 9,406.8 um2
+     - 9,037.3 um2
+     - -369.5 um2
+
+Release 1.4 gates 5,754 bits, and 311 bits written under an enable stay
+ungated. The recovered area is 369.5 um2, about half the plan's 650 um2,
+because the gated queues keep a data select of two or three inputs in front of
+each flop, and most flops keep the inverter that their QN output needs. The
+release's goal of 55,000 cells at synthesis is missed by 327 cells, an open
+item.
+
+16.6 Outline
+~~~~~~~~~~~~
+
+The outline repeats section 8.1's derivation from the frozen scan netlist
+(column area-trial of section 8.1's table): 53% starting utilization, 1.6:1
+east-west, whole rows and sites, and the 1.08 um die margin. The die is
+273.942 x 171.180 um (46,893.4 um2), with a core of 271.782 x 169.020 um
+(5,033 sites by 626 rows). The locked limits hold the die area only as a
+ceiling of 49,800 um2, and this outline enters the lock as the die-area goal
+before the release layout starts.
+
+Every value of the floorplan that was sized from the old die follows the new
+one, because the scripts compute it from the core: the pipe channels narrow
+from 28.296 to 26.622 um, and the band between the pipe buffers and the north
+macros from 28.740 to 24.150 um. The settings that were not sized from the die
+stay: the west column (14.04 um, sized for taps), the link strip (12.15 um),
+the fabric band (10.80 um), the north channel (15.12 um), the macro halo
+(2.16 um) and the pin pitch (0.192 um). The south edge carries 1,312
+pipe-link pins, 164 per pipe, which take 31.5 um of each pipe's 34.2 um eighth
+of the width. The pins keep their sides and their order, and
+``flow/check_pin_order.tcl`` compares them, side by side, with the committed
+pin order in CI.
