@@ -150,6 +150,15 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 0
      - 0
      - 49,318 (280.58 x 175.77)
+   * - area-trial
+     - 2
+     - global route and its repair, placement-estimated wires
+     - +59.8 / +61.5 (flow constraints, after repair)
+     - 0
+     - +10.8 (core), +9.8 (fabric), FF, flow constraints
+     - 14 tracks on 14 edges
+     - not routed
+     - 46,893 (273.94 x 171.18)
 
 Records:
 
@@ -176,6 +185,10 @@ Records:
 * *Release 1.3: macro clock gating* (``release-1.3.rst``): the trial tree
   macro-trial, macro-a, and the clean-clone run of release 1.3, the same
   layout as macro-a.
+
+* *Release 1.4, inventory and trial layout* (``release-1.4-trial.rst``): the
+  inventory synthesis of release 1.3's RTL, the first synthesis of release
+  1.4's frozen RTL, and the trial layout area-trial on the derived outline.
 
 ``signoff.csv`` holds the main figures of the sign-off of macro-a, as the
 sign-off command wrote them with ``--record``; those of burst-c stand in the
