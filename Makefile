@@ -407,6 +407,26 @@ sram-clock:
 test-sram-clock:
 	tests/sram/run.sh --self-test
 
+# The scoreboard alone, with slots reported twice, and the test's own fault
+# (a done bit that never sets)
+.PHONY: scoreboard test-scoreboard
+
+scoreboard:
+	tests/scoreboard/run.sh
+
+test-scoreboard:
+	tests/scoreboard/run.sh --self-test
+
+# The flush handshake of the three reset units wired as in the top, and the
+# test's own fault (an acknowledge dropped without its two-cycle wait)
+.PHONY: handshake test-handshake
+
+handshake:
+	tests/handshake/run.sh
+
+test-handshake:
+	tests/handshake/run.sh --self-test
+
 # The sign-off bench's workload, long_latency and sizes runs on a copy of the
 # top built at CONTEXT_DEPTH 6 (not part of CI)
 .PHONY: bench-depth6 test-bench-depth6
@@ -494,6 +514,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) test-clock
 	$(MAKE) sram-clock test-sram-clock
+	$(MAKE) scoreboard test-scoreboard handshake test-handshake
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan check-pin-order test-check-pin-order
 	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
@@ -522,4 +543,6 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) test-clock || status=1; \
 	$(MAKE) sram-clock || status=1; \
+	$(MAKE) scoreboard || status=1; \
+	$(MAKE) handshake || status=1; \
 	exit $$status
