@@ -2282,3 +2282,17 @@ pipe-link pins, 164 per pipe, which take 31.5 um of each pipe's 34.2 um eighth
 of the width. The pins keep their sides and their order, and
 ``flow/check_pin_order.tcl`` compares them, side by side, with the committed
 pin order in CI.
+
+16.7 Verification
+~~~~~~~~~~~~~~~~~
+
+The behaviour at the ports and every register's value in every cycle are
+unchanged, so the testbench, the reference model and its pending list stay
+locked. The equivalence checker proves release 1.4's synthesized netlist equal
+to release 1.4's RTL and, with registers paired by name, to release 1.3's RTL
+(``make equivalence-release``); every register of the netlist found its
+partner. Two unit tests cover what the top cannot show: ``make scoreboard``
+reports slots twice and checks that each is counted once (interface
+description, section 8), and ``make handshake`` checks the flush handshake
+of the three reset units against section 5.1. Each is seen to fail on its
+fault, applied as a patch to a copy of the RTL.

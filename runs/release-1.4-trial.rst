@@ -104,6 +104,17 @@ inverter. A first version without the ring node's gates gave 55,822 cells.
   figures are release 1.3's: 1.000 gather and canvas beats per cycle, 3 cycles
   of payload latency, 70 beats of stall absorption, 0.994 at the long latency,
   21,635 cycles of workload.
+* The mutants read 28 of 30 (all) and 18 of 20 (control). Survivor 24 (a
+  done bit that never sets for slots whose low bits are 3) and survivor 15
+  (the ring's flush acknowledge one cycle early) change nothing that the top
+  can show under legal use; each is caught by a new unit test,
+  ``make scoreboard`` and ``make handshake``, whose self-tests apply the
+  mutant and fail (``done_count 6 above the 5 distinct slots reported``;
+  ``ring acknowledge of core: fell 1 cycle after the synchronized request,
+  not 2``). Survivor 104 (``fab_hold`` stuck at 0) changes only
+  ``axi_awaddr`` and ``axi_awlen`` while ``axi_awvalid`` is low, in the reset
+  runs, and survivor 109 is an equivalent mutant of the offset table's load.
+  No drawn mutant held a queue gate open.
 * Seeds 101 to 103 of every bench test on the RTL, with the sign-off tool's
   own build: 36 of 36 passed.
 * The four-state reset simulation passed (3,753 samples, none unknown).

@@ -15,19 +15,34 @@ fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
 ![Layout without wires: macros, channels and placement density](runs/release-1.3-layout.png)
 
-Release 1.3 is commit `d847c74`. It gates each of the 20 macro clock pins in
-its SRAM wrapper on the port enable of that cycle, so an idle macro's clock pin
-sees no edge, and it is a drop-in for release 1.2: the same outline, pins,
-ports, behaviour at the ports, macros, clocks, modes, constraints by mode and
-limits. Only the SRAM wrappers, the units' test-enable wiring and the clock-tree
-step of the flow changed (specification, section 15). The testbench, the
-reference model and the macro simulation models are unchanged. The layout
-macro-a gave `SIGNOFF PASS tfe` with 76.08 mW on the workload, against
+Release 1.3 (commit `d847c74`) is the last signed-off release. It gates each
+of the 20 macro clock pins in its SRAM wrapper on the port enable of that
+cycle, so an idle macro's clock pin sees no edge, and it is a drop-in for
+release 1.2: the same outline, pins, ports, behaviour at the ports, macros,
+clocks, modes, constraints by mode and limits (specification, section 15). The
+layout macro-a gave `SIGNOFF PASS tfe` with 76.08 mW on the workload, against
 106.39 mW in release 1.2, and from a clean clone of `d847c74` with an empty
 build folder `make signoff` rebuilt the block from the RTL to GDS and the
 hand-off views, and the sign-off command with the release bars gave
 `SIGNOFF PASS tfe`, with every project script passing (record
-[runs/release-1.3.rst](runs/release-1.3.rst)).
+[runs/release-1.3.rst](runs/release-1.3.rst)). Every figure of the table
+below, the picture, the views in [views/](views/) and
+[runs/signoff.csv](runs/signoff.csv) come from that commit's layout macro-a,
+not from later commits. The records of the commits after `d847c74` up to
+`d0543fa` change only documents.
+
+Release 1.4 is in progress and not signed off. Its RTL is frozen at commit
+`b80de46`: it gates the flop queues' per-entry writes through 325 clock gates
+in the RTL, so that 5,754 bits lose their hold form, and gives 55,327 cells at
+synthesis against 59,135 (specification, section 16). Its outline is derived
+from the frozen scan netlist at 53% starting utilization: 273.942 x 171.180 um
+(46,893 um2), against release 1.3's 280.584 x 175.770 um. It is not a
+drop-in, since the chip takes a new LEF; the pins keep their sides and order.
+A later RTL change needs a reason from a report, a review or a failing test.
+`make` on this commit builds release 1.4 on the derived outline; its trial
+layout area-trial reached global route (record
+[runs/release-1.4-trial.rst](runs/release-1.4-trial.rst)), and the release
+layout and its sign-off are the next job.
 
 Releases 1.2 (commit `1f4bf7a`, record
 [runs/release-1.2.rst](runs/release-1.2.rst)), 1.1 (commit `ef84c33`, record
@@ -48,10 +63,11 @@ across a hierarchy.
 
 ## Targets and results
 
-Each figure names the run that made it (records in [runs/](runs/runs.rst)).
-Run macro-a is the release layout of 1.3; its sign-off figures come from
-`signoff run --record`, the others from the project's scripts on the same
-layout, and the bench figures from the sign-off bench.
+These are release 1.3's figures, of commit `d847c74`. Each figure names the
+run that made it (records in [runs/](runs/runs.rst)). Run macro-a is the
+release layout of 1.3; its sign-off figures come from `signoff run --record`,
+the others from the project's scripts on the same layout, and the bench
+figures from the sign-off bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -113,16 +129,44 @@ placement. Setup lost 20.7 ps on the 40-bit address sums, which synthesis
 mapped differently for this netlist (record, section 6). Earlier releases'
 figures stand in their records and in the README at their commits.
 
+### Release 1.4 so far
+
+The first synthesis of release 1.4's frozen RTL and its trial layout
+area-trial (global route, placement-estimated wires) give the figures below,
+against release 1.3. None of release 1.4's figures is signed off.
+
+| Figure | Release 1.3 (macro-a) | Release 1.4 (area-trial) |
+|---|---|---|
+| Cells at synthesis (goal 55,000) | 59,135 | 55,327 |
+| Standard-cell area at synthesis | 9,406.8 um2 | 9,037.3 um2 |
+| Register gates: synthesis, RTL, macro | 573, none, 20 | 572, 325, 20 |
+| Enable-written bits left ungated | 6,062 | 311 |
+| Die | 280.584 x 175.770 um, 49,318 um2 | 273.942 x 171.180 um, 46,893 um2 |
+| Utilization, derivation / placed | 51.80% placed | 53.02% / 53.74% |
+| Setup at SS, core / fabric | +25.5 ps (sign-off) | +59.8 / +61.5 ps (flow, after global-route repair) |
+| Hold at FF, core / fabric | +9.8 ps (sign-off) | +10.8 / +9.8 ps (flow) |
+| Core insertion, func / capture SS | 275.3 to 324.3 / 328.4 ps (extracted) | 294.6 to 354.3 / 358.9 ps (estimate, over 350) |
+| Core skew, SS / FF | 49.0 / 32.9 ps | 59.7 / 38.2 ps (estimate) |
+| Fabric insertion, func SS, skew | 262.3 to 290.8 ps, 28.5 ps | 259.3 to 293.9 ps, 34.6 ps (estimate) |
+| Queue-gate enables, SS setup / FF hold | no queue gates | +12.5 / +14.6 ps |
+| Hold delay cells | 11,973 (final) | 13,857 (after global route) |
+| Global-route overflow | 16 tracks on 15 edges | 14 tracks on 14 edges |
+
+The trial's core tree arrives about 15 ps later than release 1.3's tree read
+at the same stage (339.0 ps), so the release layout must win back insertion
+delay at the latest core sinks (record, section 5).
+
 ## Open items
 
-Two differences from the requirements stand in
-[signoff/pending](signoff/pending) as the project's own rows. The sign-off
-command reads them, and they do not block `SIGNOFF PASS`.
+Differences from the requirements and the goals stand in
+[signoff/pending](signoff/pending). The sign-off command reads them, and they
+do not block `SIGNOFF PASS`.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Cell count | 59,135 against about 50,000 (18% over) | The flop FIFOs' per-entry writes, which synthesis does not gate, and registers that do not depend on `CONTEXT_DEPTH` hold most of the area, at the smallest depth that the requirements accept; the canvas bursts of release 1.2 added 499 flops, and release 1.3 adds the 20 macro clock gates and 344 cells of different mapping |
-| Utilization | 51.80% at placement, against 53% | The outline frozen at release 1.0 is kept so that the block stays a drop-in; 53% would need about 47,580 um2 |
+| Cell count | 55,327 at synthesis in release 1.4 against its goal of 55,000, and about 50,000 in the requirements; 59,135 in release 1.3 | The gated queues keep their data selects, the done bits keep their set term, and every flop of the kit has QN alone, so most flops keep an inverter |
+| Utilization of release 1.3 | 51.80% at placement, against 53% | Release 1.3 keeps release 1.0's outline so that it stays a drop-in; release 1.4 derives a 53% outline (53.74% placed in area-trial) |
+| Release 1.4 | not signed off | The release layout on the derived outline is the next job; the trial's latest core sink is over the insertion limit by the estimate |
 
 With 16- and 32-byte rows the 16 canvas descriptors bind, and the block
 absorbs 14 beats of write stall, no more than release 1.1; no target is set
@@ -133,25 +177,27 @@ Weaknesses found and not closed: no testbench run delays B responses by 70 or
 review, finding D9); a B response counted twice by the write master is caught
 only indirectly; the status-read check after a reset was not seen to fail on
 its own fault; the scan shift simulation runs without cell delays. The
-testbench is locked for release 1.3, so these stay open. Synthesis leaves the
-per-entry writes of the flop FIFOs, the descriptor queue and the W queue
-ungated. Scan does not test the macro gates' enables and the other logic that
-feeds only the macros (specification, section 11). The wrapper test runs each
-wrapper alone on zero-delay models, so the gates' timing is left to the
-gate-timing check and the wiring of their test enables to the scan-enable
-check. The Liberty views are not committed.
+testbench is locked, so these stay open. Scan does not test the macro gates'
+enables and the other logic that feeds only the macros (specification,
+section 11). The wrapper test runs each wrapper alone on zero-delay models,
+so the gates' timing is left to the gate-timing check and the wiring of their
+test enables to the scan-enable check. The Liberty views are not committed.
 
-One mutant of the sign-off command survives the testbench, without a better
-test:
+The mutant run of release 1.4's frozen RTL caught 28 of 30 and 18 of 20
+(sign-off run on commit `b80de46`). Two survivors are caught by unit tests of
+the project, and two change nothing that legal use can see at the ports:
 
-| Mutant | Cause |
-|---|---|
-| 105, `fab_hold` stuck at 0 | The hold is redundant with the read and write masters' own flush gating (neither pops a descriptor while the core flushes) and with their resets; it only changes what the idle FIFO outputs show. Release 1.1's mutant 106 was the same. |
+| Mutant | Cause | Test |
+|---|---|---|
+| 24, bit 3 of the scoreboard's one-hot mark stuck at 0 | A slot whose low four bits are 3 never sets its done bit, so a second report of it would count twice. The parser numbers the slots, so the top never reports a slot twice in a viewport, and the testbench cannot see it | `make scoreboard` (`test-scoreboard` applies the mutant and fails on `done_count` and `canvas_complete`) |
+| 15, `u_ring_reset.pin_n` inverted in the settle test | The ring's acknowledge of a core flush drops one ring cycle early, so the core leaves reset about one ring cycle sooner, inside the specification's bounds; the ring shares no FIFO pointers with the core | `make handshake` (`test-handshake` fails on the two-cycle wait of specification, section 5.1) |
+| 104, `fab_hold` stuck at 0 | Without the hold, the write master pops descriptors during a fabric reset and loads their addresses into the AW skid entry while `axi_awvalid` is low, so only `axi_awaddr` and `axi_awlen` differ, with no meaning while valid is low (release 1.3's mutant 105 was the same) | none |
+| 109, the offset table's `start` stuck at 0 in the beat count's load | `start` needs `!loading` and the load needs `loading`, so the two never meet: an equivalent mutant | none |
 
-No mutant of the draw held a macro gate open. Such a mutant changes power and
-not function, so the testbench cannot see it; the wrapper test catches it
-(`make test-sram-clock`, case `sram_gate_open`). The draw's mutant of a macro
-gate's test enable was set aside by the sign-off command as a scan-mode change.
+No drawn mutant held a queue gate open. A queue gate held open changes the
+entry's value, since the data select no longer holds it, so it is a
+functional mutant; a done-bit group's gate held open changes power only,
+because each done bit keeps its set term.
 
 ## Build and test
 
@@ -169,16 +215,21 @@ make views              # hand-off views (also built by make)
 make signoff            # every stage, the views, the sign-off command (release bars) and the project scripts
 make timing             # setup per clock in func and capture after placement
 make check-place        # unconstrained endpoints, unmatched constraints, macros, supplies
-make check-floorplan    # utilization, halos, pin sides and order, macros, chains, SLVT
+make check-floorplan    # utilization, halos, pin sides, macros, chains, SLVT
+make check-pin-order    # pin order on each side against the committed views
 make insertion-delay    # insertion delay to every sink per fast domain, SS and FF
 make scan-enable        # scan_en against the capture protocol's window, every register and macro gate
-make gate-timing        # register and macro gates' enables, setup at SS and hold at FF
+make gate-timing        # register, queue and macro gates' enables, setup at SS and hold at FF
+make entry-hold         # hold at FF between neighbouring queue entries, before and after tree repair
 make scan-shift         # shift through every chain of a netlist
 make reset-x            # four-state reset simulation
 make equivalence        # stitched netlist against the RTL
+make equivalence-release # synthesized netlist against release 1.3's RTL (not in CI)
 make early              # sign-off's constraint and tap checks on the placed DEF
 make test-clock         # controller testbench and its fault
 make sram-clock         # macro clock gates of the SRAM wrappers (test-sram-clock: its faults)
+make scoreboard         # scoreboard with slots reported twice (test-scoreboard: its fault)
+make handshake          # flush handshake of the reset units (test-handshake: its fault)
 make bench-depth6       # sign-off bench at CONTEXT_DEPTH 6 (not in CI)
 ```
 
@@ -192,8 +243,9 @@ sign-off command proves them equal to the ones just built. The
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the controller testbench, the SRAM wrapper test with its two faults,
-the flow through placement, the placement and floorplan checks with their bad
-inputs, the equivalence of the placed netlist and the RTL, the scan shift and
+the scoreboard and handshake unit tests with their faults,
+the flow through placement, the placement, floorplan and pin-order checks
+with their bad inputs, the equivalence of the placed netlist and the RTL, the scan shift and
 the four-state reset simulation, each with its bad input, and the early
 sign-off on the placed DEF. `.ci/run` on a clean clone of commit `a185fbe`
 passed in 23 minutes on this machine, beside the clean-clone release run
