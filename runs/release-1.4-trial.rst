@@ -245,9 +245,12 @@ its clock wire 40.8 mm against 34.5 mm. The latest sinks lie behind synthesis
 gates whose banks spread across the die (``clockgate$_221``, 21 flops over
 252 um of the dispatcher's pipe 6 context registers, three buffer levels
 behind the gate). Gates with tree buffers behind them rose from 155 to 283
-(76 of them the RTL's). Two trial trees did not help: a cluster span of 40 or
-50 um in place of 30 um gave 366.4 and 357.2 ps, and letting the tree builder
-copy gates gave 363.3 ps with 1,011 copies. The release layout has to win
+(76 of them the RTL's). Four trial trees from the same placement did not
+help: a cluster span of 40 or 50 um in place of 30 um gave 366.4 and 357.2 ps,
+letting the tree builder copy gates gave 363.3 ps with 1,011 copies, a skew
+bound of 60 ps in place of 40 ps gave the same tree, and a slew aim of 60 ps
+in place of 50 ps a latest latency of 359.0 ps by the tree builder's own
+figure (356.6 ps with 50 ps). The release layout has to win
 back about 10 ps at the latest core sink; the limit may then hold by only a
 few ps.
 
