@@ -115,8 +115,14 @@ inverter. A first version without the ring node's gates gave 55,822 cells.
   ``axi_awaddr`` and ``axi_awlen`` while ``axi_awvalid`` is low, in the reset
   runs, and survivor 109 is an equivalent mutant of the offset table's load.
   No drawn mutant held a queue gate open.
-* Seeds 101 to 103 of every bench test on the RTL, with the sign-off tool's
-  own build: 36 of 36 passed.
+* Seeds 101 to 103 of every bench test, with the sign-off tool's own builds:
+  36 of 36 passed on the RTL and 36 of 36 on the synthesized netlist (cells
+  from Liberty, no delays, random power-up state).
+* The sign-off tool's gate-level check (``--only gatesim``) passed 24 of 24
+  on the synthesized netlist and on area-trial's placed scan netlist, each
+  test from three random starts and from all ones.
+* The scan shift passed on the placed netlist of area-trial: 32 of 32
+  chains, 17,780 flops, the longest chain 573.
 * The four-state reset simulation passed (3,753 samples, none unknown).
 * The equivalence checker proved the synthesized netlist equal to release
   1.4's RTL (34 s) and to release 1.3's RTL, commit ``d847c74`` (34 s,
