@@ -247,9 +247,9 @@ the scoreboard and handshake unit tests with their faults,
 the flow through placement, the placement, floorplan and pin-order checks
 with their bad inputs, the equivalence of the placed netlist and the RTL, the scan shift and
 the four-state reset simulation, each with its bad input, and the early
-sign-off on the placed DEF. `.ci/run` on a clean clone of commit `a185fbe`
-passed in 23 minutes on this machine, beside the clean-clone release run
-(`CPUS=11-14`, 4 threads).
+sign-off on the placed DEF. `.ci/run` on a clean clone of commit `f0dd669`
+(release 1.4's frozen RTL on the derived outline) passed in 16 minutes on this
+machine (`CPUS=0-7`, `CHECK_CPUS=8-11`).
 
 ## Documents
 
