@@ -256,9 +256,13 @@ help: a cluster span of 40 or 50 um in place of 30 um gave 366.4 and 357.2 ps,
 letting the tree builder copy gates gave 363.3 ps with 1,011 copies, a skew
 bound of 60 ps in place of 40 ps gave the same tree, and a slew aim of 60 ps
 in place of 50 ps a latest latency of 359.0 ps by the tree builder's own
-figure (356.6 ps with 50 ps). The release layout has to win
-back about 10 ps at the latest core sink; the limit may then hold by only a
-few ps.
+figure (356.6 ps with 50 ps). Read with global-route
+parasitics after the repair at global route, the latest core sink in func is
+357.8 ps; release 1.3's tree read the same way at its global route gave
+341.0 ps and 324.3 ps once routed and extracted, 16.7 ps less. The same drop
+would put release 1.4 near 341 ps in func and 346 ps in capture, inside the
+limit by about 4 ps. The release layout therefore has to win back insertion
+delay at the latest core sinks, or the limit may hold by only a few ps.
 
 Enable slack at the register gates (gate-timing check, ps):
 
