@@ -42,7 +42,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 `make` on this commit builds release 1.4 on the derived outline; its trial
 layout area-trial reached global route (record
 [runs/release-1.4-trial.rst](runs/release-1.4-trial.rst)), and the release
-layout and its sign-off are the next job.
+layout and its sign-off follow once the outline is locked.
 
 Releases 1.2 (commit `1f4bf7a`, record
 [runs/release-1.2.rst](runs/release-1.2.rst)), 1.1 (commit `ef84c33`, record
