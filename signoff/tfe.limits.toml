@@ -106,9 +106,10 @@ min = 1.0
 figure = "bench_payload_latency_cycles"
 max = 5
 
-# outline at 53% starting utilization, 1.6:1, no larger than release
-# 1.0's die (280.58 x 175.77 um = 49,318 um2); each release derives its own
+# outline at 53% starting utilization, 1.6:1, derived from release 1.4's
+# frozen scan netlist: 273.942 x 171.180 um = 46,893.4 um2, within 1%
 
 [[goal]]
 figure = "die_area_um2"
-max = 49800
+min = 46424
+max = 47362

@@ -169,19 +169,21 @@ reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
 figure = "bench_canvas_stall_beats"
 min    = 56
 
-# Register and clock-network power on the workload, 30% below release 1.0's
-# 22.48 mW (16.15 sequential and 6.33 clock network)
+# Register and clock-network power on the workload: release 1.4 gates the
+# flop queues' per-entry writes (release 1.3 read 15.23 mW; release 1.0's
+# 22.48 mW was 16.15 sequential and 6.33 clock network)
 [[goal]]
 figure = "register_clock_power_mw"
 value  = "sequential_power_mw + clock_power_mw"
-max    = 15.7
+max    = 12.5
 
-# Total power on the workload with the macro clocks gated: release 1.2's
-# 106.39 mW less the estimated 30.3 mW at idle macro clock pins, with 3.9 mW
-# for the gates, their enables and any wider enable
+# Total power on the workload with the macro clocks and the flop queues
+# gated (release 1.3 read 76.08 mW; release 1.3's goal of 80.0 mW was
+# release 1.2's 106.39 mW less 30.3 mW at idle macro clock pins, with 3.9 mW
+# for the gates and their enables)
 [[goal]]
 figure = "power_mw"
-max    = 80.0
+max    = 73.5
 
 # Cells at synthesis: release 1.4 gates the flop queues' per-entry writes
 [[goal]]
