@@ -60,7 +60,8 @@ proc queue_gate {name} {
 }
 
 # Register gates from the clock tree step's list. A gate listed under
-# another gate's name is a copy that the tree builder made.
+# another gate's name is a copy of it (split by placed cluster before the
+# tree, or made by the tree builder), counted by its origin's kind.
 set gate_list $build_dir/4_cts.clock_gates.txt
 if {![file exists $gate_list]} {
   puts "gate timing: no list of register clock gates in $gate_list"
@@ -78,7 +79,7 @@ while {[gets $list line] >= 0} {
     exit 1
   }
   if {$name ne $source} {
-    dict set origin $name copy
+    dict set origin $name [expr {[queue_gate $source] ? "queue_copy" : "copy"}]
   } elseif {[queue_gate $name]} {
     dict set origin $name queue
   } else {
@@ -184,8 +185,9 @@ set timed [worst_paths $enables]
 #                 group      label         title
 set group_table {
                   synthesis  synthesis     "Synthesis gates"
-                  copy       "tree copy"   "Tree copies"
+                  copy       "synth copy"  "Copies of synthesis gates"
                   queue      "queue, RTL"  "Queue gates"
+                  queue_copy "queue copy"  "Copies of queue gates"
 }
 set group_rows {}
 foreach {group label title} $group_table {

@@ -30,6 +30,7 @@ proc queue_gate {name} {
 
 # Register clock gates from the clock tree step's list, less the queue gates
 set register_gates {}
+set gate_copies {synthesis 0 queue 0}
 if {$clock_gating} {
   set gate_list $build_dir/4_cts.clock_gates.txt
   if {![file exists $gate_list]} {
@@ -45,6 +46,10 @@ if {$clock_gating} {
       exit 1
     }
     if {![queue_gate [lindex $line 0]]} { dict set register_gates [lindex $line 0] 1 }
+    # Copies, split by placed cluster or made by the tree builder, by origin
+    if {[lindex $line 0] ne [lindex $line 1]} {
+      dict incr gate_copies [expr {[queue_gate [lindex $line 1]] ? "queue" : "synthesis"}]
+    }
   }
   close $list
 }
@@ -193,7 +198,8 @@ puts $fp ""
 puts $fp "scan flops $scan_flops, SE pins reached $reached"
 if {$reached != $scan_flops} { incr failures }
 set gates_reached [expr {[dict exists $groups "register gate TE"] ? [llength [dict get $groups "register gate TE"]] : 0}]
-puts $fp "register clock gates [dict size $register_gates], test enables reached $gates_reached"
+puts $fp [format "register clock gates %d (copies of synthesis gates %d, of queue gates %d), test enables reached %d" \
+            [dict size $register_gates] [dict get $gate_copies synthesis] [dict get $gate_copies queue] $gates_reached]
 if {$gates_reached != [dict size $register_gates]} { incr failures }
 puts $fp "queue clock gates [dict size $queue_gates] (settings $queue_gate_count), test enables reached [dict size $queue_reached]"
 if {[dict size $queue_gates] != $queue_gate_count || [dict size $queue_reached] != $queue_gate_count} { incr failures }
