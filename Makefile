@@ -541,6 +541,8 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) equivalence-release || status=1; \
+	$(MAKE) entry-hold || status=1; \
 	$(MAKE) test-clock || status=1; \
 	$(MAKE) sram-clock || status=1; \
 	$(MAKE) scoreboard || status=1; \

@@ -356,6 +356,165 @@ estimate_parasitics -placement
 hook_net_layers [lmap net [lsort -unique $trunk_nets] { $net getName }] $cts_trunk_layers
 
 # ----------------------------------------------------------------------------
+# Latest branches
+# ----------------------------------------------------------------------------
+
+# The tree builder balances every branch against its latest one by its own
+# estimate, and pads the others with its weakest buffers. Branches behind
+# the gates of widely spread banks (up to three levels of the smallest
+# buffer over 250 um) come out latest once the wires are routed. The tree is
+# therefore routed globally here and timed from those routes, as in capture
+# at SS, and while the latest sink of the fast trees is over the aim, the
+# branch that drives it is made earlier: of the tree buffers above the
+# latest sink, the one whose next larger size makes that sink earliest,
+# without a later sink anywhere else, is resized. Resizing keeps every
+# route, so the timing stays that of routed wires. A step that gains less
+# than 0.3 ps ends the moves.
+set tune_sinks {}
+foreach clock {core_clk fab_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match $clock_gate_family [[$inst getMaster] getName]]} continue
+    lappend tune_sinks $pin
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend tune_sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
+proc latest_sink {} {
+  set latest -inf
+  set latest_pin {}
+  dict for {pin arrival} $::tune_arrival {
+    if {$arrival > $latest} { set latest $arrival; set latest_pin $pin }
+  }
+  list $latest $latest_pin
+}
+
+# Sinks below a net, through buffers and register gates
+proc sinks_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]] || [string match $::clock_gate_family [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      } else {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $::tune_arrival $pin]} { lappend pins $pin }
+      }
+    }
+  }
+  return $pins
+}
+
+proc update_arrivals {pins} {
+  foreach pin $pins { dict set ::tune_arrival $pin [get_property $pin arrival_max_rise] }
+}
+
+proc is_tree_buffer {inst} {
+  expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] && [string match clkbuf* [$inst getName]]}
+}
+
+proc input_iterm {inst} {
+  if {[string match $::clock_gate_family [[$inst getMaster] getName]]} { return [$inst findITerm $::clock_gate_clock_pin] }
+  return [$inst findITerm A]
+}
+
+proc driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} { return NULL }
+  return [$driver getInst]
+}
+
+# Next larger tree buffer, or none
+proc larger_buffer {master} {
+  set index [lsearch -exact $::cts_buffers $master]
+  if {$index < 0 || $index == [llength $::cts_buffers] - 1} { return {} }
+  lindex $::cts_buffers [expr {$index + 1}]
+}
+
+# Sinks are timed as in capture, where the fast clocks come latest: scan
+# mode on and scan enable off, so that scan_clk, free in the flow's
+# constraints, reaches no sink
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route
+estimate_parasitics -global_routing
+set tune_arrival {}
+foreach pin $tune_sinks { dict set tune_arrival $pin [get_property $pin arrival_max_rise] }
+set tune_moves 0
+lassign [latest_sink] latest latest_pin
+if {$latest > 1000.0} { error "latest clock arrival $latest ps is not the fast clocks'" }
+puts [format "latest sink before the moves: %.1f ps at %s" $latest [get_full_name $latest_pin]]
+while {$latest > $cts_latest_aim && $tune_moves < $cts_tune_moves} {
+  # Tree buffers above the latest sink, nearest first
+  set chain {}
+  set iterm [sta::sta_to_db_pin $latest_pin]
+  for {set depth 0} {$depth < $cts_tune_levels} {incr depth} {
+    set inst [driver_inst $iterm]
+    if {$inst eq "NULL"} break
+    set master [[$inst getMaster] getName]
+    if {![is_tree_buffer $inst] && ![string match $clock_gate_family $master]} break
+    if {[is_tree_buffer $inst]} { lappend chain $inst }
+    set iterm [input_iterm $inst]
+  }
+  if {![llength $chain]} break
+  # A resize changes arrivals only below the net that drives the top of the
+  # chain
+  set scope_net [[input_iterm [lindex $chain end]] getNet]
+  set scope [sinks_below $scope_net]
+  set saved {}
+  foreach pin $scope { dict set saved $pin [dict get $tune_arrival $pin] }
+  set before $latest
+  set best {}
+  set best_latest [expr {$before - 0.3}]
+  foreach inst $chain {
+    set master [[$inst getMaster] getName]
+    set larger [larger_buffer $master]
+    if {$larger eq ""} continue
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    estimate_parasitics -global_routing
+    update_arrivals $scope
+    set trial [dict get $tune_arrival $latest_pin]
+    set overall [lindex [latest_sink] 0]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set tune_arrival [dict merge $tune_arrival $saved]
+    if {$trial < $best_latest && $overall <= $latest + 0.05} {
+      set best [list $inst $larger $latest_pin]
+      set best_latest $trial
+    }
+  }
+  if {![llength $best]} break
+  lassign $best inst larger
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  estimate_parasitics -global_routing
+  update_arrivals $scope
+  incr tune_moves
+  lassign [latest_sink] latest latest_pin
+  puts [format "move %3d: %s to %s, %s %.1f -> %.1f ps, latest %.1f ps" \
+          $tune_moves [$inst getName] $larger [get_full_name [lindex $best 2]] $before $best_latest $latest]
+}
+puts [format "latest sink after %d moves: %.1f ps at %s (aim %.1f)" $tune_moves $latest [get_full_name $latest_pin] $cts_latest_aim]
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

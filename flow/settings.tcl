@@ -81,6 +81,7 @@ set clock_gate_cell     ICGx4_ASAP7_75t_SL
 set clock_gate_test_pin SE
 set clock_gate_clock_pin CLK
 set clock_gate_enable_pin ENA
+set clock_gate_output_pin GCLK
 set clock_gate_family   ICG*
 set clock_gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 4}]
 set clock_gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 24}]
@@ -248,6 +249,14 @@ set macro_gates_fabric {
   u_canvas_buffer.u_sram_low.u_read_gate.u_icg
   u_canvas_buffer.u_sram_high.u_read_gate.u_icg
 }
+
+# Latest sink of the fast trees as timed in capture at SS from a global
+# route, before repair, that the step after the tree aims at by resizing
+# tree buffers, the most moves, and the tree levels above a sink that a
+# move may resize (the aim after repair at global route is 345 ps).
+set cts_latest_aim   318
+set cts_tune_moves   300
+set cts_tune_levels  6
 
 # Repair after the tree, at both corners
 set cts_setup_margin 10
