@@ -81,7 +81,6 @@ set clock_gate_cell     ICGx4_ASAP7_75t_SL
 set clock_gate_test_pin SE
 set clock_gate_clock_pin CLK
 set clock_gate_enable_pin ENA
-set clock_gate_output_pin GCLK
 set clock_gate_family   ICG*
 set clock_gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 4}]
 set clock_gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 24}]
