@@ -305,6 +305,24 @@ entry-hold: $(BUILD_DIR)/4_cts.odb
 	  cat $(BUILD_DIR)/$$stage.entry_hold.txt; \
 	done
 
+# Reports without a limit: the latest sinks of the core tree with the gate,
+# bank and levels behind each (capture at SS, by the extraction rules'
+# estimate at a stage before routing, extracted after), and the hold cells
+# by the class of path they serve
+SINKS_STAGE ?= 6_final
+HOLD_STAGE  ?= 6_final
+.PHONY: clock-sinks hold-cells
+
+clock-sinks: $(BUILD_DIR)/$(SINKS_STAGE).odb
+	SINKS_STAGE=$(SINKS_STAGE) SINKS_MODE=capture SINKS_RULES=extraction $(PLACE_ROUTE) scripts/clock_sinks.tcl \
+	  > $(BUILD_DIR)/$(SINKS_STAGE).sinks.log 2>&1 || { tail -5 $(BUILD_DIR)/$(SINKS_STAGE).sinks.log; exit 1; }
+	head -20 $(BUILD_DIR)/$(SINKS_STAGE).sinks.capture.txt
+
+hold-cells: $(BUILD_DIR)/$(HOLD_STAGE).odb
+	HOLD_STAGE=$(HOLD_STAGE) $(PLACE_ROUTE) scripts/hold_cells.tcl > $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.log; exit 1; }
+	cat $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.txt
+
 # An entry bit cut from its select must fail the report
 test-entry-hold: $(BUILD_DIR)/4_cts.odb
 	@if ENTRY_STAGE=4_cts ENTRY_CASE=tests/cases/entry_hold_cut.tcl $(PLACE_ROUTE) scripts/entry_hold.tcl \
