@@ -72,7 +72,10 @@ module tfe_axi_write (
   // AW skid
   // ==========================================================================
 
-  logic [38:0] address_entry [2];
+  // Packed, as each entry is written on its own gated clock: an unpacked
+  // array written from several clocks is read as a memory that the RTL
+  // check's synthesis cannot map
+  logic [1:0][38:0] address_entry;
   logic        address_pop;
   logic [1:0]  address_kept;
 
@@ -282,7 +285,7 @@ module tfe_axi_write (
   // An entry is reserved when a tile's last burst is issued, filled by its
   // response and pushed when the completion FIFO has room, so that no
   // response ever waits. While the core is flushing, completions are dropped.
-  logic [9:0] completion_slot  [COMPLETIONS];
+  logic [COMPLETIONS-1:0][9:0] completion_slot;  // packed, as address_entry
   logic       completion_error [COMPLETIONS];
   logic [2:0] reserve_pointer;
   logic [2:0] answer_pointer;

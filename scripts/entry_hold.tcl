@@ -52,7 +52,7 @@ set queues {
               dispatch       {u_dispatch.g_pipe*.queue_*}          queue_tag      4      {0 1 2}
               reassembly     {u_reassembly.g_pipe*.beat_entry*}    beat_entry     65     {0 1}
               w_queue        {u_axi_write.data_entry*}             data_entry     128    {0 1}
-              aw_skid        {u_axi_write.address_entry*}          address_entry  1      {0}
+              aw_skid        {u_axi_write.address_entry*}          address_entry  39     {0}
               ring_packet    {u_ring_node.head_q* u_ring_node.tail_q* u_ring_node.out_q*} head_q         50     {0}
               ring_packet    {u_ring_node.head_q* u_ring_node.tail_q* u_ring_node.out_q*} out_q          50     {0}
 }
