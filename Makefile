@@ -435,6 +435,16 @@ scoreboard:
 test-scoreboard:
 	tests/scoreboard/run.sh --self-test
 
+# The dispatcher alone: busy while a pipe fetches, offers a token or reads
+# its buffer, and the test's own fault (the busy flag stuck low)
+.PHONY: dispatch test-dispatch
+
+dispatch:
+	tests/dispatch/run.sh
+
+test-dispatch:
+	tests/dispatch/run.sh --self-test
+
 # The flush handshake of the three reset units wired as in the top, and the
 # test's own fault (an acknowledge dropped without its two-cycle wait)
 .PHONY: handshake test-handshake
@@ -532,7 +542,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) test-clock
 	$(MAKE) sram-clock test-sram-clock
-	$(MAKE) scoreboard test-scoreboard handshake test-handshake
+	$(MAKE) scoreboard test-scoreboard dispatch test-dispatch handshake test-handshake
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan check-pin-order test-check-pin-order
 	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
@@ -564,5 +574,6 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) test-clock || status=1; \
 	$(MAKE) sram-clock || status=1; \
 	$(MAKE) scoreboard || status=1; \
+	$(MAKE) dispatch || status=1; \
 	$(MAKE) handshake || status=1; \
 	exit $$status
