@@ -617,7 +617,10 @@ listed below.
        (specification, section 16.6).
      - Run area-trial with the derivation table (specification, section 8.1):
        273.942 x 171.180 um, 46,893 um2, 53.02% at the derivation and 53.74%
-       placed. ``signoff validate`` passes on the new lock.
+       placed. ``signoff validate`` passes on the new lock. The release
+       layout rel-b on the locked outline (die-area goal 46,424 to 47,362
+       um2): 53.73% placed, 56.39% final, sign-off passed (record *Release
+       1.4*)
    * - A2
      - A 32-bit word gate on the done bits drives 32 clock pins (14.8 fF),
        over the 24-bit rule. The buffer level behind it costs 23 to 25 ps at
@@ -627,7 +630,9 @@ listed below.
      - The done bits are gated in groups of 16, and a mutant that only holds
        such a gate open is power-only (specification, section 16.2).
      - Run area-trial's insertion report with gated flops apart, and the
-       mutant run of release 1.4
+       mutant run of release 1.4. On rel-b, extracted, the gated core flops
+       end at 327.5 ps in capture at SS and every core sink within 328.1 ps;
+       no drawn mutant held a done-bit gate open
    * - A3
      - The plan's area counted every listed bit (6,180 x 0.161 = 991 um2),
        though the done bits keep their set term and late enables stay
@@ -640,4 +645,6 @@ listed below.
        reported at synthesis and in the final netlist, with the delay cells
        apart (specification, sections 16.1, 16.4 and 16.5).
      - The inventory table (6,062 bits), ``scripts/entry_hold.tcl`` on
-       area-trial before and after repair, and area-trial's delay-cell count
+       area-trial before and after repair, and area-trial's delay-cell count.
+       On rel-b: 15,388 hold cells against release 1.3's 12,268, by class of
+       path in the record *Release 1.4*, section 7

@@ -7,16 +7,20 @@ tfe Tile Front End: Integration Notes
 --------
 
 The tile front end is delivered to the chip as one flat hard block with top
-module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The layout of record is
-that of release 1.3 (commit ``d847c74``), which gates the macro clock pins
-(the specification, section 15), writes the canvas in bursts (section 14) and
-keeps release 1.1's register clock gating (section 13), at ``CONTEXT_DEPTH`` 2.
-Its figures below are those of run macro-a, the release layout. Release 1.3 is
-a drop-in for releases 1.2, 1.1 and 1.0: the outline, the pins, the ports, the
-macros, the clocks, the modes and the constraints by mode are unchanged, and
-the LEF and pin order of release 1.0 match it. The function and the derivations are given in the
-specification, and the ports, registers and link protocols in the interface
-description.
+module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The views in the
+repository and the figures below are those of release 1.4, run rel-b. Release
+1.4 is not signed off: every check of the sign-off passed except its goal on
+the cell count at synthesis, so the verdict is open. The last signed-off
+views are release 1.3's, at commit ``d847c74``. Release 1.4 gates the flop queues' per-entry writes
+(the specification, section 16), gates the macro clock pins (section 15),
+writes the canvas in bursts (section 14) and keeps release 1.1's register
+clock gating (section 13), at ``CONTEXT_DEPTH`` 2. Its figures below are those
+of run rel-b unless a row names another run. Release 1.4 is not a drop-in for
+release 1.3: the outline shrinks, so the chip takes the new LEF (below).
+The ports, the behaviour at the ports, the macros, the clocks, the modes and
+the constraints by mode are release 1.3's. The function and the derivations
+are given in the specification, and the ports, registers and link protocols
+in the interface description.
 
 For the chip, release 1.2 changes what the NoC sees on the write port: INCR
 bursts of up to eight beats in place of single beats, W beats that can lead
@@ -33,22 +37,28 @@ clocks a macro in capture only where its enable is set (section 9.4) and
 lowers the power (section 8). Its fabric clock arrivals are later than
 release 1.2's (section 3.2).
 
-Release 1.4 is in progress and not signed off. Its RTL is frozen, and it
-gates the flop queues' per-entry writes (the specification, section 16). It
-is not a drop-in: the die shrinks to 273.942 x 171.180 um (46,893 um2), derived
-at 53% starting utilization, so the chip takes a new LEF with that release.
-The pins keep their sides and their order along each side, and only their
-coordinates change. The ports, the behaviour at the ports, the macros, the
-clocks, the modes and the constraints by mode stay those of release 1.3. Until
-release 1.4 is signed off, the views below and in the repository are release
-1.3's.
+Release 1.4 gates the flop queues' per-entry writes through 325 clock gates
+in the RTL, so that 5,754 bits lose their hold form, and takes a die derived
+at 53% starting utilization: 273.942 x 171.180 um (46,893 um2), against
+release 1.3's 280.584 x 175.770 um. For the chip it changes the following:
 
-The block presents itself to the chip as below (run macro-a).
+* The LEF and the pin positions. Every pin keeps its side, layer and place in
+  the order along its side (``flow/check_pin_order.tcl`` passes against
+  release 1.3's committed order); only the coordinates move with the edges.
+* The clock arrivals inside the block (section 3.2) and therefore the
+  reference pins of the port budgets (section 4.1). The budgets themselves
+  are unchanged.
+* 325 more clock gates in the hand-off netlist (section 2.3), whose test
+  enables take ``scan_en`` like the others (section 9.2).
+* The power (section 8), and the scan chains' contents (section 9.3), whose
+  count and longest length are unchanged.
+
+The block presents itself to the chip as below (run rel-b).
 
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Outline             280.584 x 175.77 um
+Outline             273.942 x 171.180 um
 Signal pins         368 north and 1,312 south on M5, 178 west on M4, none east
 Routing blockage    The whole outline on M1 to M9
 Supply pins         ``VDD`` and ``VSS``, as M9 straps across the outline
@@ -143,6 +153,15 @@ Instances                                                  Pin       Clock
 The gates and their enables lie inside the block, and the Liberty views stay
 timing models of functional mode, unchanged in kind.
 
+From release 1.4 the netlist also holds the 325 gates of the flop queues,
+``ICGx4_ASAP7_75t_SL`` instances named ``*.u_load_gate.u_icg``,
+``*.u_head_gate.u_icg``, ``*.u_tail_gate.u_icg`` and ``*.u_out_gate.u_icg``
+in the dispatcher, the reassembly, the AXI4 read and write masters, the ring
+node and the scoreboard (the specification, section 16.1), beside the 572
+gates that synthesis inferred. None of them is copied or split. Their test
+enables take ``scan_en`` and their enables lie inside the block, so the chip
+sees them only in the netlist.
+
 ---------
 3 Clocks
 ---------
@@ -179,14 +198,14 @@ each sink at SS and the earliest at FF.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      macro-a  300.6  49.0  275.3 to 324.3
-core     capture  SS      macro-a  304.7  49.0  279.4 to 328.4
-fabric   func     SS      macro-a  272.0  28.5  262.3 to 290.8
-fabric   capture  SS      macro-a  274.6  28.5  264.9 to 293.4
-core     func     FF      macro-a  169.4  32.9  152.3 to 185.1
-core     capture  FF      macro-a  170.8  32.9  153.6 to 186.5
-fabric   func     FF      macro-a  157.2  18.4  153.3 to 171.7
-fabric   capture  FF      macro-a  157.7  18.4  153.8 to 172.2
+core     func     SS      rel-b    307.7  43.9  280.3 to 324.2
+core     capture  SS      rel-b    311.6  43.9  284.2 to 328.1
+fabric   func     SS      rel-b    274.6  36.3  252.9 to 289.2
+fabric   capture  SS      rel-b    278.9  33.3  257.3 to 290.6
+core     func     FF      rel-b    170.4  23.0  157.7 to 180.7
+core     capture  FF      rel-b    171.8  23.0  159.1 to 182.1
+fabric   func     FF      rel-b    156.4  18.5  143.2 to 161.7
+fabric   capture  FF      rel-b    158.0  18.5  144.9 to 163.3
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
@@ -198,12 +217,13 @@ with the latest arrivals at SS for setup and the earliest at FF for hold. A
 difference between the two arrivals comes out of the port's budget.
 ``tfe.insertion.tsv`` gives the arrival at each link flop of the block.
 
-Against release 1.2 (run burst-c), the fabric sinks of release 1.3 arrive
-about 20 ps later on average and the latest 25.3 ps later, because the tree
-builder gave the fabric tree one more level, and the core macro pins arrive
-5 to 25 ps earlier, behind their gates (the specification, section 15.4). The
-chip's clock owner must take the arrivals of release 1.3 from its own
-insertion views.
+Against release 1.3 (run macro-a: core 275.3 to 324.3 ps in func at SS,
+fabric 262.3 to 290.8 ps), the core's latest sink arrives 0.1 ps earlier and
+its earliest 5.0 ps later, and the fabric's span widens to 36.3 ps. After the
+tree is built, the flow resizes tree buffers above the latest sinks
+(the specification, section 16.8), which is why the core's spread is
+narrower than release 1.3's. The chip's clock owner must take the arrivals
+of release 1.4 from its own insertion views.
 
 --------------
 4 Constraints
@@ -236,9 +256,11 @@ built, it picks for each clock the register whose clock arrival lies nearest
 the mean, leaving out macros and clock cells, and the budgets count from that
 register's clock pin (``-reference_pin``). The flat SDC of each mode is
 written from the final database at SS with the extracted parasitics, so it
-names these pins, and they move with each new layout. In run macro-a the
+names these pins, and they move with each new layout. In run rel-b the
 functional budgets of ``core_clk`` count from
-``u_reassembly.g_pipe[5].beat_entry[38]$_DFFE_PP_/CLK``, for example. The reset
+``u_dispatch.g_pipe[7].context_origin[0][9]$_DFFE_PP_/CLK`` and those of
+``fab_clk`` from ``u_axi_write.reserve_pointer[0]$_DFFE_PP_/CLK``, for
+example. The reset
 pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
 where that clock is off, so that their bound is timed.
 
@@ -436,7 +458,7 @@ given below, and the sign-off configuration lists each feed point.
 ======  ==============================  ==========  ===========
 Rail    Bump centres (um)               Bumps       Feed points
 ======  ==============================  ==========  ===========
-VDD     x = 25 + 50i, y = 25 + 50j      24 (6 x 4)  204
+VDD     x = 25 + 50i, y = 25 + 50j      24 (6 x 4)  176
 VSS     x = 50 + 50i, y = 50 + 50j      15 (5 x 3)  150
 ======  ==============================  ==========  ===========
 
@@ -448,9 +470,9 @@ rest on these powers and on the macros' typical-only views.
 ============================  ========  =====  ========
 Figure                        Value     Limit  Run
 ============================  ========  =====  ========
-Static IR drop, worst rail    1.64%     3%     macro-a
-Power on the workload, SS     76.1 mW          macro-a
-Registers and clock network   15.2 mW          macro-a
+Static IR drop, worst rail    1.44%     3%     rel-b
+Power on the workload, SS     70.9 mW          rel-b
+Registers and clock network   10.3 mW          rel-b
 ============================  ========  =====  ========
 
 The whole 3% limit is given to this block, because the bumps stand on its M9
@@ -466,6 +488,12 @@ about 30.3 mW, and the goal of release 1.3 is at most 80.0 mW on the workload
 views and is an estimate. A production memory that gates its own clock on its
 enable would return less. The power of release 1.3 on the workload is
 76.08 mW (run macro-a), of which the macro clock pins draw 17.06 mW.
+
+Release 1.4 gates the flop queues' per-entry writes. On the workload its
+layout rel-b draws 70.93 mW: macros 57.28 mW, sequential 5.19 mW, clock
+network 5.09 mW and combinational 3.36 mW (leakage 3.33 mW of the total),
+against 57.28, 9.21, 6.02 and 3.57 mW in release 1.3. Registers and clock
+network draw 10.29 mW against 15.23 mW.
 
 ---------
 9 Test
@@ -512,10 +540,11 @@ A capture cycle runs as follows (the specification, section 4.3).
 its port budget, and must reach each scan flop and both controllers' scan
 gates before the next rising edge. The scan-enable tree therefore has a window
 of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
-final layout. In run macro-a the latest of the 17,780 SE pins settled 1.36 ns
-after the port, the test enables of the 573 register clock gates 1.25 ns after
-it, those of the 20 macro clock gates 1.13 ns after it and the controllers'
-scan gates 0.35 ns after it, with 4.51 ns of slack.
+final layout. In run rel-b the latest of the 17,780 SE pins settled 1.69 ns
+after the port, the test enables of the 572 register clock gates that
+synthesis inferred 1.51 ns after it, those of the 325 queue gates 1.51 ns
+after it, those of the 20 macro clock gates 1.08 ns after it and the
+controllers' scan gates 0.50 ns after it, with 4.17 ns of slack.
 
 9.3 Scan chains
 ~~~~~~~~~~~~~~~
@@ -523,8 +552,8 @@ scan gates 0.35 ns after it, with 4.51 ns of slack.
 All flops but those of the two clock controllers are scan flops, stitched into
 32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
 ``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
-of record hold the flops below (run macro-a), against a limit of 600 flops a
-chain.
+of record hold the flops below (run rel-b, as in release 1.3), against a limit
+of 600 flops a chain. Their order follows the new placement.
 
 ========  ======  ===============  ============
 Chains    Domain  Flops per chain  Flops in all

@@ -2295,4 +2295,47 @@ partner. Two unit tests cover what the top cannot show: ``make scoreboard``
 reports slots twice and checks that each is counted once (interface
 description, section 8), and ``make handshake`` checks the flush handshake
 of the three reset units against section 5.1. Each is seen to fail on its
-fault, applied as a patch to a copy of the RTL.
+fault, applied as a patch to a copy of the RTL. ``make dispatch`` runs the
+dispatcher alone under random traffic and aborts and checks that it reports
+itself busy whenever a pipe requests a fetch, offers a token or reads its
+buffer, since the scoreboard ends an abort only once every unit is idle; its
+fault is the busy flag stuck low, a mutant that the top's testbench did not
+catch.
+
+After the freeze, the AW skid entries and the completion slots of the write
+master became packed arrays: written one entry a clock gate, the unpacked
+arrays were read by the sign-off's RTL check as memories that its synthesis
+could not map. The function and every register are unchanged, and 158
+registers take flattened names (``address_entry[39 i + b]``).
+
+16.8 Latest branches of the core tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the branch behind each register gate against the
+rest of the tree, and pads the earlier branches with its weakest buffer up to
+the latest one. The latest branch is therefore the one that sets the
+latency of every core sink. On the trial layout it was the branch behind the
+synthesis gates of the dispatcher's context entries: each gate serves up to
+21 bits of one entry under one enable (the top bit of the tile address, the
+16 bits of the size and the 4 bits of the row), and those bits feed logic in
+up to four places, the parser in the west, the size logic that the pipes
+share at the die's centre, the pipe's own column, and the pipe's link strip
+on the south edge. Placement pulls each bit to its loads, so such a bank
+spans up to 155 x 96 um and its gate has three buffer levels behind it.
+Placing the bits in their pipe's eighth of the width would move them away
+from those loads, and splitting the gates by placed cluster made the tree
+later, since the builder hangs each copy at the leaf level with its own delay
+on top (record *Release 1.4*, section 3).
+
+The clock-tree step therefore tunes the latest branches after the tree is
+built. It routes the tree globally, times the sinks from those routes as in
+capture at SS, and while the latest sink of the fast trees is later than the
+aim in the flow settings (``cts_latest_aim``, 318 ps), it resizes, of the
+tree buffers up to six levels above that sink, the one whose next larger
+size makes the sink earliest without making any other sink later than the
+latest. It stops when no resize gains 0.3 ps, or after 300 resizes. Resizing
+keeps each route, so the moves are judged on routed wires, and no cell,
+net or gate is added. The estimate from the extraction rules at global route
+read release 1.3's tree within 0.4 ps of its extracted figure, which is why
+the aim is set in it. The insertion report on the extracted layout is the
+check: 350 ps at SS to every flop and macro pin, skew 80 ps (section 10).

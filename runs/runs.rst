@@ -159,6 +159,33 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 14 tracks on 14 edges
      - not routed
      - 46,893 (273.94 x 171.18)
+   * - t10
+     - 2
+     - global route, tree trial
+     - +50.5 / +47.9 (flow, after global-route repair)
+     - 0
+     - +10.4 (core), +9.3 (fabric), FF, flow constraints
+     - 18 tracks on 17 edges
+     - not routed
+     - 46,893 (273.94 x 171.18)
+   * - rel-a
+     - 2
+     - GDS, sign-off stopped at the RTL check
+     - +56.5 / +48.2 (flow, extracted)
+     - 0
+     - +9.7 (core), +10.4 (fabric), FF, flow constraints
+     - 21 tracks on 20 edges
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - rel-b
+     - 2
+     - GDS, full sign-off
+     - +58.5, worst of both (sign-off, SS)
+     - 0
+     - +10.0 (func and capture), +7.1 (shift), FF
+     - 64 tracks on 64 edges
+     - 0
+     - 46,893 (273.94 x 171.18)
 
 Records:
 
@@ -190,7 +217,12 @@ Records:
   inventory synthesis of release 1.3's RTL, the first synthesis of release
   1.4's frozen RTL, and the trial layout area-trial on the derived outline.
 
-``signoff.csv`` holds the main figures of the sign-off of macro-a, as the
-sign-off command wrote them with ``--record``; those of burst-c stand in the
-file at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
+* *Release 1.4: the release layout on the locked outline*
+  (``release-1.4.rst``): the reading of area-trial's core tree, the trial
+  trees t1 to t10, rel-a, rel-b, and the clean-clone run of release 1.4, the
+  same layout as rel-b.
+
+``signoff.csv`` holds the main figures of the sign-off of rel-b, as the
+sign-off command wrote them with ``--record``; those of macro-a stand in the
+file at commit ``d847c74``, those of burst-c at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
 pass2-c, which release 1.0 matched, at commit ``86d500a``.
