@@ -513,3 +513,31 @@ Read from the picture and the worst paths above before the clean-clone run:
   areas in the channels' mouths and in the west column, as in release 1.3;
   global routing ended with 64 tracks over the adjusted capacity on 64 edges,
   all with free tracks, and detailed routing with no violation.
+
+9 Clean run of commit a44ce01
+=============================
+
+Commit ``a44ce01`` (rel-b's flow inputs and views, with its sign-off record)
+was cloned into an empty folder on this machine and ``make signoff`` was run
+there with an empty build folder and an empty ``HOME`` (``CPUS=0-7``, 8
+threads), from 17:58 to 19:50. It synthesized the RTL, ran the flow to GDS,
+built the views, ran ``signoff run signoff/tfe.toml --release -j 8`` and then
+the project's scripts. The final DEF and the six committed views were equal,
+byte for byte, to those of rel-b. The sign-off with the release bars ended::
+
+    PASS  clocks       27 of 27 items passed, 5522 s
+    PASS  sdc          35 of 35 items passed, 5525 s
+    FAIL  goals        8 of 9 items passed, 0 s
+    SIGNOFF FAIL tfe (not signed off): 29 passed; failed: goals; not
+    applicable: frozen, antenna, levels, faults
+
+The release bars fail the open item, the cell goal, and nothing else; every
+other check passed. The project's scripts all passed: insertion delay (core
+280.3 to 324.2 ps func, 328.1 ps capture at SS, as rel-b), gate timing, scan
+enable, the floorplan and pin-order checks, the scan shift (32 of 32 chains),
+the four-state reset run, equivalence of the final netlist with the RTL and
+of the synthesized netlist with release 1.3's RTL, entry hold, the controller
+testbench, the wrapper, scoreboard, dispatcher and handshake tests. ``make
+signoff`` exited 2 for the sign-off's failure alone. Release 1.4 is therefore
+not signed off, no tag ``v1.4`` was made, and release 1.3 stays the release
+of record.

@@ -29,8 +29,10 @@ drop-in for release 1.3: the chip takes the new LEF, and the pins keep their
 sides and their order along each side. Every figure of the tables below, the
 picture, the views in [views/](views/) and [runs/signoff.csv](runs/signoff.csv)
 come from layout rel-b, built at commit `6250a48`; the commits after it up to
-`a44ce01` change only tests, reports and records, and the clean-clone run of
-`a44ce01` (record, section 9) rebuilt the same layout.
+`a44ce01` change only tests, reports and records. From a clean clone of
+`a44ce01` with an empty build folder, `make signoff` rebuilt the same layout
+byte for byte, every project script passed, and the sign-off with the
+release bars failed on the cell goal alone (record, section 9).
 
 Releases 1.3 (commit `d847c74`, record
 [runs/release-1.3.rst](runs/release-1.3.rst)), 1.2 (commit `1f4bf7a`, record
