@@ -10,10 +10,20 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 read_liberty -dont_use $dont_use_cells $slow_libs
 read_lef [concat $tech_lef $cell_lef $macro_lef]
 
-# Registers keep their names and stay apart for the layout-to-RTL check
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Registers keep their names and stay apart for the layout-to-RTL check.
+# REGISTER_POLICY=free is a report-only run (make synth-free): its register
+# record names the registers that synthesis would drop or join; its netlist
+# is never laid out.
+set register_policy [expr {[info exists ::env(REGISTER_POLICY)] ? $::env(REGISTER_POLICY) : "keep"}]
+if {$register_policy eq "keep"} {
+  set_register_policy keep
+  set_keep_registers
+  set_design_rules -same_polarity
+} elseif {$register_policy eq "free"} {
+  set_register_policy free
+} else {
+  error "synth.tcl: REGISTER_POLICY must be keep or free, not $register_policy"
+}
 
 # Clock gates from the RTL's enables, SLVT, with hints for the equivalence
 # check. Only the gate cell is freed from the cells barred above.
