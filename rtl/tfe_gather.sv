@@ -317,14 +317,17 @@ module tfe_gather (
   end
 
   // One data register per channel pair so that each copy sits beside its
-  // two buffers. They are equal by design and must stay separate.
+  // two buffers. They are equal by design and must stay separate. Every flop
+  // is a scan flop and the kit's scan flops drive QN alone, so each copy
+  // stores the complement and its flops drive the buffers' data pins
+  // without an inverter.
   for (genvar c = 0; c < PIPES / 2; c++) begin : g_pair
-    logic [127:0] data;
+    logic [127:0] data_n;
     always_ff @(posedge clk) begin
-      data <= rr_data;
+      data_n <= ~rr_data;
     end
-    assign buf_wdata[c*256 +: 128]       = data;
-    assign buf_wdata[c*256 + 128 +: 128] = data;
+    assign buf_wdata[c*256 +: 128]       = ~data_n;
+    assign buf_wdata[c*256 + 128 +: 128] = ~data_n;
   end
 
   always_ff @(posedge clk) begin
