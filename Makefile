@@ -294,8 +294,8 @@ test-scan-enable: $(BUILD_DIR)/$(SCAN_ENABLE_STAGE).odb
 	grep "queue clock gates" $(BUILD_DIR)/scan_enable_queue.log; \
 	echo "PASS scan enable: queue gate $$gate with its test enable tied low failed"
 
-# Hold at FF between neighbouring queue entries, on the tree before and after
-# its repair
+# Hold at FF from each launching to each capturing queue entry, on the tree
+# before and after its repair
 .PHONY: entry-hold test-entry-hold
 
 entry-hold: $(BUILD_DIR)/4_cts.odb
@@ -307,21 +307,46 @@ entry-hold: $(BUILD_DIR)/4_cts.odb
 
 # Reports without a limit: the latest sinks of the core tree with the gate,
 # bank and levels behind each (capture at SS, by the extraction rules'
-# estimate at a stage before routing, extracted after), and the hold cells
-# by the class of path they serve
+# estimate at a stage before routing, extracted after), the hold cells by
+# the class of path they serve, and a stage's cells by class
 SINKS_STAGE ?= 6_final
 HOLD_STAGE  ?= 6_final
-.PHONY: clock-sinks hold-cells
+CELLS_STAGE ?= 6_final
+.PHONY: clock-sinks hold-cells cell-classes
 
 clock-sinks: $(BUILD_DIR)/$(SINKS_STAGE).odb
 	SINKS_STAGE=$(SINKS_STAGE) SINKS_MODE=capture SINKS_RULES=extraction $(PLACE_ROUTE) scripts/clock_sinks.tcl \
 	  > $(BUILD_DIR)/$(SINKS_STAGE).sinks.log 2>&1 || { tail -5 $(BUILD_DIR)/$(SINKS_STAGE).sinks.log; exit 1; }
 	head -20 $(BUILD_DIR)/$(SINKS_STAGE).sinks.capture.txt
 
+cell-classes: $(BUILD_DIR)/$(CELLS_STAGE).odb
+	CELLS_STAGE=$(CELLS_STAGE) $(PLACE_ROUTE) scripts/cell_classes.tcl > $(BUILD_DIR)/$(CELLS_STAGE).cells.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/$(CELLS_STAGE).cells.log; exit 1; }
+	cat $(BUILD_DIR)/$(CELLS_STAGE).cells.txt
+
 hold-cells: $(BUILD_DIR)/$(HOLD_STAGE).odb
 	HOLD_STAGE=$(HOLD_STAGE) $(PLACE_ROUTE) scripts/hold_cells.tcl > $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.log; exit 1; }
 	cat $(BUILD_DIR)/$(HOLD_STAGE).hold_cells.txt
+
+# Cell table of the synthesized netlist: the inverters behind flops by what
+# they drive, and the cells in front of the flops' data pins, by register
+.PHONY: cell-table test-cell-table
+
+cell-table: $(BUILD_DIR)/1_synth.v
+	python3 scripts/cell_table.py $(BUILD_DIR)/1_synth.v --tsv $(BUILD_DIR)/1_synth.cell_table.tsv \
+	  > $(BUILD_DIR)/1_synth.cell_table.txt
+	cat $(BUILD_DIR)/1_synth.cell_table.txt
+
+# A netlist with a pin line that the table cannot read must fail it
+test-cell-table: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(CASE_DIR)
+	sed '0,/^ *\.QN(/s/^\( *\)\.QN(/\1QN(/' $(BUILD_DIR)/1_synth.v > $(CASE_DIR)/cell_table_garbled.v
+	@if python3 scripts/cell_table.py $(CASE_DIR)/cell_table_garbled.v > $(CASE_DIR)/cell_table.log 2>&1; then \
+	  echo "FAIL cell table: a garbled pin line passed"; exit 1; fi
+	@grep -q "unparsed pin line" $(CASE_DIR)/cell_table.log \
+	  || { echo "FAIL cell table: failed for another reason"; cat $(CASE_DIR)/cell_table.log; exit 1; }
+	@echo "PASS cell table: the garbled pin line was refused"
 
 # An entry bit cut from its select must fail the report
 test-entry-hold: $(BUILD_DIR)/4_cts.odb
@@ -329,7 +354,7 @@ test-entry-hold: $(BUILD_DIR)/4_cts.odb
 	     > $(BUILD_DIR)/entry_hold_case.log 2>&1; then \
 	  echo "FAIL entry_hold_cut.tcl: the report passed a cut entry"; exit 1; \
 	fi
-	@grep -q "$$(sed -n 's/^# Expect: //p' tests/cases/entry_hold_cut.tcl)" $(BUILD_DIR)/entry_hold_case.log \
+	@grep -qF "$$(sed -n 's/^# Expect: //p' tests/cases/entry_hold_cut.tcl)" $(BUILD_DIR)/entry_hold_case.log \
 	  || { echo "FAIL entry_hold_cut.tcl: the report failed for another reason"; tail -5 $(BUILD_DIR)/entry_hold_case.log; exit 1; }
 	@echo "PASS entry_hold_cut.tcl: the report found the fault"
 
@@ -545,6 +570,7 @@ ci:
 	$(MAKE) scoreboard test-scoreboard dispatch test-dispatch handshake test-handshake
 	$(MAKE) place
 	$(MAKE) check-place test-check-place check-floorplan test-check-floorplan check-pin-order test-check-pin-order
+	$(MAKE) cell-table test-cell-table
 	$(MAKE) equivalence test-equivalence scan-shift test-scan-shift reset-x test-reset-x
 	$(MAKE) early
 
