@@ -81,6 +81,41 @@ if [ -z "$design" ] || [ -z "$settings" ]; then
 fi
 
 # ----------------------------------------------------------------------------
+# Stored complements
+# ----------------------------------------------------------------------------
+
+# A register that stores its complement is named with the suffix _n (the
+# specification, section 16.5.1). In a copy of the netlist its flops take
+# the release's register name, so that the checker's search, with registers
+# free, pairs each with its complement; a name changes no function. The
+# registers so renamed are listed here.
+complements=$root/build/checks/release_rtl/netlist_complements.v
+if ! python3 - "$netlist" "$complements" <<'EOF'
+import collections
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+renamed = collections.Counter()
+
+
+def strip(match):
+    renamed[match.group(1)[1:]] += 1
+    return match.group(1) + match.group(2)
+
+
+text = re.sub(r"(\\[^\s]*?)_n(\[\d+\]\$_[A-Za-z0-9_]*\s)", strip, text)
+open(sys.argv[2], "w").write(text)
+for register, bits in sorted(renamed.items()):
+    print(f"stored complement {register}_n renamed {register} to pair by complement, {bits} bits")
+print(f"stored complements: {len(renamed)} registers, {sum(renamed.values())} bits")
+EOF
+then
+  echo "RELEASE EQUIVALENCE FAIL: the netlist copy with the stored complements renamed could not be written"
+  exit 3
+fi
+
+# ----------------------------------------------------------------------------
 # Proof
 # ----------------------------------------------------------------------------
 
@@ -89,7 +124,7 @@ fi
 # doubled the run. Registers are then paired by name, so a renamed bank ends
 # without an answer and is listed.
 echo "equivalence of $netlist and the RTL of $commit"
-$checker --work "$work" --netlist "$netlist" \
+$checker --work "$work" --netlist "$complements" \
   --const scan_en=0 --const scan_mode=0 --remove-output scan_out \
   $settings $design
 status=$?
