@@ -2260,6 +2260,113 @@ each flop, and most flops keep the inverter that their QN output needs. The
 release's goal of 55,000 cells at synthesis is missed by 327 cells, an open
 item.
 
+16.5.1 Cells at their cause
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cell table (``make cell-table``, ``scripts/cell_table.py``) reads the
+synthesized netlist of the frozen RTL (release 1.4's RTL before part 3, the
+netlist of layout rel-b) and lists, by unit and register, every INVx1 that a
+flop's QN pin drives and what the inverter drives, and the cell in front of
+every flop's D pin. Every flop is a scan flop, and the kit's scan flops drive
+QN alone, so a register that synthesis keeps in its own polarity gives its
+readers the complement, and a reader that needs the true value gets an
+inverter.
+
+.. list-table:: INVx1 on a flop's QN, by what the inverter drives (frozen RTL)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Load
+     - Inverters
+   * - The data select of another register
+     - 5,188
+   * - Other logic
+     - 1,770
+   * - Another flop's D pin
+     - 1,306
+   * - An output port
+     - 1,034
+   * - A macro pin
+     - 928
+   * - A clock gate's enable
+     - 2
+   * - INVx1 on a flop's QN (an inverter may count in two classes)
+     - 9,333 of 11,976
+
+In front of the D pins stand 3,525 AO32x1, 1,682 AO332x1, 1,070 OAI22x1 and
+501 AO222x2, the data selects of the shifting queues, the scoreboard's done
+bits and the FIFOs' entries; 6,537 D pins take an INVx1 that copies another
+register, one inverter often serving several copies. By unit, flops, QN
+inverters and AND-OR selects at D: dispatcher 5,499, 2,894, 2,610;
+reassembly 3,561, 1,345, 2,669; gather 1,909, 1,098, 380; scoreboard 1,060,
+1,052, 1,041; offset table 843, 642, 396; ring node 763, 590, 96; write
+master 658, 567, 390; read master 356, 345, 174.
+
+Fixes, in the order of section 17 of the plan:
+
+1. Redundant registers. A synthesis with the register policy free, as a
+   report only, came to 55,010 cells against 55,343 (both with the 16
+   macros). Its register record joins the four read-return copies
+   ``u_gather.g_pair[c].data`` (512 bits) with ``u_gather.table_data``, and
+   drops two constant bits (``u_gather.rr_mask[0]``, always 0, and
+   ``u_offset_table.a_enable[0]``, always 1); of the registers that it keeps,
+   it stores only the two clock controllers' ``trigger_seen_q`` in the
+   complement, so a free polarity alone removes almost no inverter. The four copies are the
+   floorplan's read-return fan-out registers, one per channel pair beside its
+   two buffers (section 8.3), and are kept; the two constant bits are left,
+   one flop each. No register is removed by this step.
+2. Stored complement. A register whose readers are all ports or macro pins
+   and whose D pin comes from a cell that gives the complement at no cost
+   stores the complement under a name with the suffix ``_n``:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 36 8 24 32
+
+      * - Register
+        - Bits
+        - Readers
+        - D pin in the frozen netlist
+      * - ``u_gather.g_pair[c].data_n``
+        - 512
+        - pipe buffers' write data
+        - the inverter of ``u_read_fifo.head_q``'s QN
+      * - ``u_reassembly.out_data_n``
+        - 128
+        - canvas buffer's write data
+        - OAI21x1 (112), NAND2x1 (16)
+      * - ``u_dispatch.g_pipe[p].token_anchor_n``, ``token_row_n``,
+          ``token_col_n``
+        - 192
+        - ``pipe_tok_anchor``, ``pipe_tok_row``, ``pipe_tok_col``
+        - OAI22x1
+
+   The estimate was 832 inverters. Synthesis removed 811 INVx1 and, with
+   the selects turned to their non-inverting forms, ended 600 cells lower:
+   54,727 cells at synthesis (layout rel-c). The payload queues' output
+   entries (512 bits into ``pipe_pay_data``) were tried in the same form in
+   a trial synthesis: their D pin is an AO32x1, and the kit's allowed cells
+   have no AOI32 of that drive, so the complement costs a select of its own;
+   the trial saved 36 cells more and was not taken. The W queue's output
+   entry, the read master's ``rr_data``, ``ar_beat`` and the AW skid's
+   output entry have the same AO32 form and were not changed.
+3. Shifting queues written in place. Not built in this release. The table
+   gives the estimate of section 17 and its review: about 776 of the 2,832
+   queue selects could go, while writing the beat queue's slots in place
+   would put ``pipe_pix_data`` straight onto 1,040 slot D pins, where rel-b
+   already holds 645 hold cells on those port paths behind one AO32x1
+   each, and every slot still reaches its output entry through one select
+   behind another gate. The stored complements brought the cells under the
+   goal with a final-cell count that falls too, so the rebuild, which needs
+   its own trial layout and unit test, was left for a later release.
+
+Effect at layout (rel-c against rel-b, both final, ``make cell-classes``
+and ``make hold-cells``): other logic 41,520 to 41,963 (+443, repair
+buffers on the wires that the removed inverters had driven), hold cells
+15,388 to 14,909 (-479), tree buffers 1,153 to 1,094, and cells without
+taps, fill and macros 77,042 to 76,947 (-95). Placed utilization on the
+locked outline stays above 53% (section 16.6).
+
 16.6 Outline
 ~~~~~~~~~~~~
 
