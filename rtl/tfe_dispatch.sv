@@ -192,12 +192,9 @@ module tfe_dispatch #(
     logic        tile_finish;
     logic        token_valid;
     logic        token_cdf;
-    // Every flop is a scan flop and the kit's scan flops drive QN alone, so
-    // the token's fields store their complements and drive the link's ports
-    // without an inverter.
-    logic [7:0]  token_anchor_n;
-    logic [7:0]  token_row_n;
-    logic [7:0]  token_col_n;
+    logic [7:0]  token_anchor;
+    logic [7:0]  token_row;
+    logic [7:0]  token_col;
     logic [3:0]  send_offset;
     logic [15:0] send_size;
     logic [12:0] send_words;
@@ -251,17 +248,17 @@ module tfe_dispatch #(
     always_ff @(posedge clk) begin
       if (token_load) begin
         token_cdf    <= context_cdf[send_pointer];
-        token_anchor_n <= ~context_anchor[send_pointer];
-        token_row_n    <= ~context_row[send_pointer];
-        token_col_n    <= ~context_col[send_pointer];
+        token_anchor <= context_anchor[send_pointer];
+        token_row    <= context_row[send_pointer];
+        token_col    <= context_col[send_pointer];
       end
     end
 
     assign pipe_tok_valid[p]         = token_valid;
     assign pipe_tok_cdf_reset[p]     = token_cdf;
-    assign pipe_tok_anchor[p*8 +: 8] = ~token_anchor_n;
-    assign pipe_tok_row[p*8 +: 8]    = ~token_row_n;
-    assign pipe_tok_col[p*8 +: 8]    = ~token_col_n;
+    assign pipe_tok_anchor[p*8 +: 8] = token_anchor;
+    assign pipe_tok_row[p*8 +: 8]    = token_row;
+    assign pipe_tok_col[p*8 +: 8]    = token_col;
 
     // The reassembly entry goes in with the token, which is never withdrawn.
     // Canvas origins are 16-byte aligned.
