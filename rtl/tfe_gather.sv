@@ -316,18 +316,12 @@ module tfe_gather (
     end
   end
 
-  // One data register per channel pair so that each copy sits beside its
-  // two buffers. They are equal by design and must stay separate. Every flop
-  // is a scan flop and the kit's scan flops drive QN alone, so each copy
-  // stores the complement and its flops drive the buffers' data pins
-  // without an inverter.
-  for (genvar c = 0; c < PIPES / 2; c++) begin : g_pair
-    logic [127:0] data_n;
-    always_ff @(posedge clk) begin
-      data_n <= ~rr_data;
-    end
-    assign buf_wdata[c*256 +: 128]       = ~data_n;
-    assign buf_wdata[c*256 + 128 +: 128] = ~data_n;
+  // The eight buffers take their write data from the table register. Four
+  // copies of it, one per channel pair, stood here up to release 1.4's
+  // first layout; synthesis found them equal from reset on, and as one
+  // register with its fan-out buffered at layout they cost fewer cells.
+  for (genvar p = 0; p < PIPES; p++) begin : g_wdata
+    assign buf_wdata[p*128 +: 128] = table_data;
   end
 
   always_ff @(posedge clk) begin

@@ -303,10 +303,7 @@ module tfe_reassembly #(
   // Canvas beat arbitration
   // ==========================================================================
 
-  // Every flop is a scan flop and the kit's scan flops drive QN alone, so the
-  // beat register stores the complement and drives the canvas buffer's data
-  // pins without an inverter.
-  logic [127:0]     out_data_n;
+  logic [127:0]     out_data;
   logic [35:0]      out_burst_address;
   logic [2:0]       out_burst_length;
   logic             out_last;
@@ -374,7 +371,7 @@ module tfe_reassembly #(
 
   always_ff @(posedge clk) begin
     if (candidate != '0) begin
-      out_data_n        <= ~pick_data;
+      out_data          <= pick_data;
       out_pipe          <= grant_index;
       out_burst_address <= pick_burst_address;
       out_burst_length  <= pick_burst_length;
@@ -388,7 +385,7 @@ module tfe_reassembly #(
   // descriptor never reaches the fabric ahead of its data.
   assign canvas_write     = out_valid & !abort;
   assign canvas_pipe      = out_pipe;
-  assign canvas_data      = ~out_data_n;
+  assign canvas_data      = out_data;
   assign burst_push       = out_valid & out_close & !abort;
   assign burst_descriptor = {out_burst_address, out_burst_length, out_pipe, out_last, out_slot};
 
