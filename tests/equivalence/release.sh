@@ -81,37 +81,73 @@ if [ -z "$design" ] || [ -z "$settings" ]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Stored complements
+# Read-return copies
 # ----------------------------------------------------------------------------
 
-# A register that stores its complement is named with the suffix _n (the
-# specification, section 16.5.1). In a copy of the netlist its flops take
-# the release's register name, so that the checker's search, with registers
-# free, pairs each with its complement; a name changes no function. The
-# registers so renamed are listed here.
-complements=$root/build/checks/release_rtl/netlist_complements.v
-if ! python3 - "$netlist" "$complements" <<'EOF'
-import collections
+# Up to release 1.4's first layout the pipe buffers took their write data
+# from four copies of the table register, one per pair of pipes
+# (u_gather.g_pair[c].data), equal to u_gather.table_data from reset on;
+# release 1.4 feeds every buffer from the table register (the specification,
+# section 16.5.1). Where the netlist has the table register and no copies,
+# the copy of the netlist gets them back: each copy bit is a flop with the
+# table register bit's clock and D net, whose inverted output drives that
+# bit's data pin of the pair's two buffers. A flop with the same clock and
+# D as another holds the same value in every cycle, so this changes no
+# function, and the checker can pair each copy with release 1.3's.
+copy=$root/build/checks/release_rtl/netlist_copies.v
+if ! python3 - "$netlist" "$copy" <<'EOF'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-renamed = collections.Counter()
-
-
-def strip(match):
-    renamed[match.group(1)[1:]] += 1
-    return match.group(1) + match.group(2)
-
-
-text = re.sub(r"(\\[^\s]*?)_n(\[\d+\]\$_[A-Za-z0-9_]*\s)", strip, text)
-open(sys.argv[2], "w").write(text)
-for register, bits in sorted(renamed.items()):
-    print(f"stored complement {register}_n renamed {register} to pair by complement, {bits} bits")
-print(f"stored complements: {len(renamed)} registers, {sum(renamed.values())} bits")
+path = sys.argv[2]
+if re.search(r"\\u_gather\.g_pair\[\d+\]\.data", text):
+    open(path, "w").write(text)
+    print("read-return copies: in the netlist already")
+    sys.exit(0)
+table = {}
+for match in re.finditer(r"\\u_gather\.table_data\[(\d+)\]\$_DFF_P_\s*\(\s*\.QN\(([^)]*)\),\s*\.CLK\(([^)]*)\),\s*\.D\(([^)]*)\)\s*\);", text):
+    table[int(match.group(1))] = (match.group(3).strip(), match.group(4).strip())
+if len(table) != 128:
+    sys.exit(f"read-return copies: {len(table)} table register bits found, 128 expected")
+added = []
+for pipe in range(8):
+    name = f"\\pipe[{pipe}].u_buffer.u_sram.u_macro "
+    start = text.find(name)
+    if start < 0:
+        sys.exit(f"read-return copies: no buffer {name.strip()}")
+    pin = re.compile(r"\.wd_in\(\{([^}]*)\}\)", re.S).search(text, start)
+    if not pin or pin.start() > text.find(");", start):
+        sys.exit(f"read-return copies: no data pin on {name.strip()}")
+    nets = [net.strip() for net in pin.group(1).split(",")]
+    if len(nets) != 128:
+        sys.exit(f"read-return copies: {len(nets)} data bits on {name.strip()}")
+    pair = pipe // 2
+    for position in range(128):
+        bit = 127 - position
+        nets[position] = f"copy_data_{pair}_{bit}"
+    text = text[:pin.start(1)] + " " + ", ".join(nets) + " " + text[pin.end(1):]
+for pair in range(4):
+    for bit in range(128):
+        clock, data = table[bit]
+        added.append(f"  wire copy_qn_{pair}_{bit};\n  wire copy_data_{pair}_{bit};\n"
+                     f"  DFFHQNx1_ASAP7_75t_L \\u_gather.g_pair[{pair}].data[{bit}]$_DFF_P_  (\n"
+                     f"    .QN(copy_qn_{pair}_{bit}),\n    .CLK({clock}),\n    .D({data})\n  );\n"
+                     f"  INVx1_ASAP7_75t_R copy_inv_{pair}_{bit} (\n"
+                     f"    .Y(copy_data_{pair}_{bit}),\n    .A(copy_qn_{pair}_{bit})\n  );\n")
+# Declarations and cells go after the last wire of the top module and
+# ahead of its first cell, so that every net is declared before its use
+top = text.index("module tfe")
+last = [match.end() for match in re.finditer(r"^\s*wire\s[^;]*;\n", text[top:], re.M)]
+if not last:
+    sys.exit("read-return copies: no wire declarations in the top module")
+first = top + last[-1]
+text = text[:first] + "".join(added) + text[first:]
+open(path, "w").write(text)
+print(f"read-return copies: 4 copies of u_gather.table_data, 512 flops, re-created for the comparison")
 EOF
 then
-  echo "RELEASE EQUIVALENCE FAIL: the netlist copy with the stored complements renamed could not be written"
+  echo "RELEASE EQUIVALENCE FAIL: the read-return copies could not be re-created in the netlist copy"
   exit 3
 fi
 
@@ -124,7 +160,7 @@ fi
 # doubled the run. Registers are then paired by name, so a renamed bank ends
 # without an answer and is listed.
 echo "equivalence of $netlist and the RTL of $commit"
-$checker --work "$work" --netlist "$complements" \
+$checker --work "$work" --netlist "$copy" \
   --const scan_en=0 --const scan_mode=0 --remove-output scan_out \
   $settings $design
 status=$?
