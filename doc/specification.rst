@@ -813,7 +813,9 @@ offers about 2,010 um2.
 Each channel holds, for its two pipes, the buffer read control, the lane-select
 register and the carried lane, and for the pair one copy of the read-return
 fan-out register. That is about 550 flops, or 275 um2 (14% of the channel), at
-every ``CONTEXT_DEPTH``. Each buffer's read data therefore reaches its
+every ``CONTEXT_DEPTH``. From release 1.4 the pair's copy is gone (section
+16.5.1): the buffers take their write data from the one table register
+through buffers that the layout places, and a channel holds about 420 flops. Each buffer's read data therefore reaches its
 lane-select flops within about 20 um. The context queues are placed north of the
 buffers. In the channels they would bring about 1,070 flops at depth 2 (27%) and
 about 2,120 at depth 6 (53%, or 66% with the channel's own flops), which is
@@ -2302,70 +2304,87 @@ reassembly 3,561, 1,345, 2,669; gather 1,909, 1,098, 380; scoreboard 1,060,
 1,052, 1,041; offset table 843, 642, 396; ring node 763, 590, 96; write
 master 658, 567, 390; read master 356, 345, 174.
 
-Fixes, in the order of section 17 of the plan:
+Fixes, in the order of section 17 of the plan, each judged at synthesis and
+in the final netlist with the hold cells apart:
 
 1. Redundant registers. A synthesis with the register policy free, as a
    report only, came to 55,010 cells against 55,343 (both with the 16
    macros). Its register record joins the four read-return copies
-   ``u_gather.g_pair[c].data`` (512 bits) with ``u_gather.table_data``, and
-   drops two constant bits (``u_gather.rr_mask[0]``, always 0, and
-   ``u_offset_table.a_enable[0]``, always 1); of the registers that it keeps,
-   it stores only the two clock controllers' ``trigger_seen_q`` in the
-   complement, so a free polarity alone removes almost no inverter. The four copies are the
-   floorplan's read-return fan-out registers, one per channel pair beside its
-   two buffers (section 8.3), and are kept; the two constant bits are left,
-   one flop each. No register is removed by this step.
+   ``u_gather.g_pair[c].data`` (512 bits, one per channel pair) with
+   ``u_gather.table_data``, equal from reset on, and drops two constant bits
+   (``u_gather.rr_mask[0]``, always 0, and ``u_offset_table.a_enable[0]``,
+   always 1); of the registers that it keeps, it stores only the two clock
+   controllers' ``trigger_seen_q`` in the complement, so a free polarity
+   alone removes almost no inverter. The RTL now drives the eight pipe
+   buffers' write data from ``table_data`` and the four copies are gone.
+   At synthesis this gave 54,320 cells (-1,007 against rel-b's 55,327). On
+   the final netlist of layout rel-c the read-return write data takes 128
+   flops and 521 buffers, inverters and hold cells to the 1,024 data pins,
+   where rel-b took 640 flops and 1,980 such cells (the copies' 1,790 and
+   the table register's 190), so the layout gives back none of what
+   synthesis saved. The two constant bits were left, one flop each.
 2. Stored complement. A register whose readers are all ports or macro pins
    and whose D pin comes from a cell that gives the complement at no cost
-   stores the complement under a name with the suffix ``_n``:
+   was to store the complement under a name with the suffix ``_n``. It was
+   tried on two layouts and is not taken:
 
    .. list-table::
       :header-rows: 1
-      :widths: 36 8 24 32
+      :widths: 30 8 20 42
 
       * - Register
         - Bits
         - Readers
-        - D pin in the frozen netlist
+        - Result
       * - ``u_gather.g_pair[c].data_n``
         - 512
         - pipe buffers' write data
-        - the inverter of ``u_read_fifo.head_q``'s QN
+        - With the inverters gone the flops drove the macro pins; the
+          layout added repair inverters and hold cells, 2,123 cells behind
+          the copies against rel-b's 1,790 (512 saved at synthesis, 843
+          added at layout, layout rel-c2). Replaced by fix 1.
       * - ``u_reassembly.out_data_n``
         - 128
         - canvas buffer's write data
-        - OAI21x1 (112), NAND2x1 (16)
+        - 128 saved at synthesis; behind it 337 cells against rel-b's 156
+          added at layout (rel-c2), 252 on rel-c1: the layout adds more
+          than synthesis saves on one of the two layouts; not taken.
       * - ``u_dispatch.g_pipe[p].token_anchor_n``, ``token_row_n``,
           ``token_col_n``
         - 192
-        - ``pipe_tok_anchor``, ``pipe_tok_row``, ``pipe_tok_col``
-        - OAI22x1
+        - ``pipe_tok_*`` ports
+        - 73 saved at synthesis; the flops then drove 158 link ports with
+          no cell between, which the sign-off's port-buffer rule refuses
+          (rel-c1), and a port buffer would take each inverter's place.
+      * - The payload queues' output entries
+        - 512
+        - ``pipe_pay_data``
+        - A trial synthesis saved 36 cells (the AO32x1 select has no
+          inverting form among the allowed cells), and the flops would
+          drive the ports directly; not taken.
 
-   The estimate was 832 inverters. Synthesis removed 811 INVx1 and, with
-   the selects turned to their non-inverting forms, ended 600 cells lower:
-   54,727 cells at synthesis (layout rel-c). The payload queues' output
-   entries (512 bits into ``pipe_pay_data``) were tried in the same form in
-   a trial synthesis: their D pin is an AO32x1, and the kit's allowed cells
-   have no AOI32 of that drive, so the complement costs a select of its own;
-   the trial saved 36 cells more and was not taken. The W queue's output
-   entry, the read master's ``rr_data``, ``ar_beat`` and the AW skid's
-   output entry have the same AO32 form and were not changed.
+   Together the first three had given 54,727 cells at synthesis (rel-c1)
+   and 54,800 without the tokens (rel-c2). The W queue's output entry, the
+   read master's ``rr_data``, ``ar_beat`` and the AW skid's output entry
+   have the AO32 form of the payload queue and were not changed. Every
+   flop keeps its own polarity, so no register of the release stores its
+   complement.
 3. Shifting queues written in place. Not built in this release. The table
    gives the estimate of section 17 and its review: about 776 of the 2,832
    queue selects could go, while writing the beat queue's slots in place
    would put ``pipe_pix_data`` straight onto 1,040 slot D pins, where rel-b
    already holds 645 hold cells on those port paths behind one AO32x1
    each, and every slot still reaches its output entry through one select
-   behind another gate. The stored complements brought the cells under the
-   goal with a final-cell count that falls too, so the rebuild, which needs
-   its own trial layout and unit test, was left for a later release.
+   behind another gate. Fix 1 brought the cells under the goal with fewer
+   final cells, so the rebuild, which needs its own trial layout and unit
+   test, was left for a later release.
 
 Effect at layout (rel-c against rel-b, both final, ``make cell-classes``
-and ``make hold-cells``): other logic 41,520 to 41,963 (+443, repair
-buffers on the wires that the removed inverters had driven), hold cells
-15,388 to 14,909 (-479), tree buffers 1,153 to 1,094, and cells without
-taps, fill and macros 77,042 to 76,947 (-95). Placed utilization on the
-locked outline stays above 53% (section 16.6).
+and ``make hold-cells``): flops 17,796 to 17,284, other logic 41,520 to
+40,486, hold cells 15,388 to 13,040, tree buffers 1,153 to 1,203, and cells
+without taps, fill and macros 77,042 to 73,198 (-3,844). Placed
+utilization on the locked outline is 53.27%, above the specification's 53%
+(section 16.6).
 
 16.6 Outline
 ~~~~~~~~~~~~
@@ -2414,6 +2433,18 @@ master became packed arrays: written one entry a clock gate, the unpacked
 arrays were read by the sign-off's RTL check as memories that its synthesis
 could not map. The function and every register are unchanged, and 158
 registers take flattened names (``address_entry[39 i + b]``).
+
+Part 3 removes the four read-return copies (section 16.5.1); the function
+at the ports and every other register are unchanged. The final netlist is
+proved equal to the changed RTL (``make equivalence``). The comparison of
+the synthesized netlist with release 1.3's RTL (``make
+equivalence-release``) re-creates the four copies in a copy of the netlist,
+each bit a flop with the table register bit's clock and data net driving
+the pair's two buffers through an inverter, as release 1.3's netlist had
+them; a flop with the same clock and data as another holds its value in
+every cycle, so this changes no function, and the checker then pairs every
+register and proves the two equal. No queue was rebuilt, so no queue is cut
+at its interface, and no register stores its complement.
 
 16.8 Latest branches of the core tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
