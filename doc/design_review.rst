@@ -619,8 +619,9 @@ listed below.
        273.942 x 171.180 um, 46,893 um2, 53.02% at the derivation and 53.74%
        placed. ``signoff validate`` passes on the new lock. The release
        layout rel-b on the locked outline (die-area goal 46,424 to 47,362
-       um2): 53.73% placed, 56.39% final, sign-off passed (record *Release
-       1.4*)
+       um2): 53.73% placed, 56.39% final, every sign-off check passed but the
+       cell goal (record *Release 1.4*); rel-c: 53.27% placed, 55.57% final
+       (record *Release 1.4, part 3*)
    * - A2
      - A 32-bit word gate on the done bits drives 32 clock pins (14.8 fF),
        over the 24-bit rule. The buffer level behind it costs 23 to 25 ps at
@@ -648,3 +649,73 @@ listed below.
        area-trial before and after repair, and area-trial's delay-cell count.
        On rel-b: 15,388 hold cells against release 1.3's 12,268, by class of
        path in the record *Release 1.4*, section 7
+
+---------------------------------------------------------
+7 Review of Release 1.4, Part 3 (Cells at Their Cause)
+---------------------------------------------------------
+
+The plan's section 17 was reviewed once from the requirements and the whole
+plan, with the kit's Liberty, and the review made five findings (P1 to P5).
+Each finding, and the test or run that covers it, is listed below. The
+record is *Release 1.4, part 3: cells at their cause*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The rebuilt-queue form did not fit the queues that move two words a
+       cycle: the payload queue's slots keep a two-input select, placing
+       words by the pop would put ``pipe_pay_ready`` on about 192 select
+       pins per pipe, and the beat queue needs a second output entry.
+     - medium
+     - The form is stated per queue, and the cell table estimates each
+       queue's saving before synthesis (specification, section 16.5.1).
+     - The cell table (``make cell-table``) and its estimate, about 776 of
+       the 2,832 queue selects. No queue was rebuilt in this release, so no
+       synthesis was run against the estimate (record, section 3.3)
+   * - P2
+     - Writing in place neither removes the paths between gates nor spares
+       the port's hold paths: ``pipe_pix_data`` would reach 1,040 slot D
+       pins with no cell, and the cells would come back as hold cells.
+     - medium
+     - Each fix is judged at synthesis and on a final netlist with the hold
+       cells apart, and a queue is rebuilt only where final cells fall.
+     - Layouts rel-c1, rel-c2 and rel-c with cells and hold cells by class
+       (record, sections 3 and 8). The same test turned down the stored
+       complements: 512 inverters left synthesis and 843 cells came back at
+       layout behind the read-return copies. Removing the copies cut final
+       cells from 77,042 to 73,198 and hold cells from 15,388 to 13,040
+   * - P3
+     - The comparison with release 1.3 could not prove a rebuilt queue's
+       output entry, whose next value comes from slots that release 1.3
+       lacks.
+     - medium
+     - A rebuilt queue is cut at its interface and proved by its unit test.
+     - No queue was rebuilt, so nothing is cut. The comparison
+       (``make equivalence-release``) re-creates the four removed read-return
+       copies in a copy of the netlist and proves the synthesized netlist
+       equal to release 1.3's RTL (specification, section 16.7)
+   * - P4
+     - Mutants of new queue code had no stated answer; a lowered room
+       compare survives the locked testbench.
+     - low
+     - Such a survivor is answered by the queue unit test with a fault patch
+       of the room count, and listed with its cause.
+     - No queue code changed. The mutant run of rel-c's sign-off (record,
+       section 6) draws on the changed RTL; its survivors are listed in the
+       README with their causes
+   * - P5
+     - Figures to take from the reports: release 1.3's hold cells counted on
+       rel-b's terms are 12,268, and only the scan flops drive QN alone.
+     - low
+     - The specification takes its figures from the reports.
+     - Specification, section 16.5.1, figures from ``make cell-table``,
+       ``make cell-classes`` and ``make hold-cells``; no register of the
+       release stores its complement, so the RTL carries no such reason
+
