@@ -513,6 +513,21 @@ equivalence:
 equivalence-release:
 	tests/equivalence/release.sh $(BUILD_DIR)/1_synth.v
 
+# The comparison with release 1.3 must refuse a netlist whose wiring from
+# the table register to a pipe buffer's data pins is wrong
+.PHONY: test-equivalence-release
+
+test-equivalence-release: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(CASE_DIR)
+	python3 tests/cases/release_copies_swapped.py $(BUILD_DIR)/1_synth.v $(CASE_DIR)/copies_swapped.v
+	@EQUIVALENCE_WORK=$(CURDIR)/build/checks/equivalence_release_case \
+	   tests/equivalence/release.sh $(CASE_DIR)/copies_swapped.v > $(CASE_DIR)/equivalence_release.log 2>&1; \
+	 status=$$?; tail -2 $(CASE_DIR)/equivalence_release.log; \
+	 if [ $$status -eq 0 ]; then echo "FAIL release_copies_swapped.py: the comparison passed"; exit 1; fi; \
+	 grep -qF "$$(sed -n 's/^# Expect: //p' tests/cases/release_copies_swapped.py)" $(CASE_DIR)/equivalence_release.log \
+	   || { echo "FAIL release_copies_swapped.py: failed for another reason"; exit 1; }
+	@echo "PASS release_copies_swapped.py: the comparison refused the swapped bits"
+
 # A copy with one inverted gate must be found to differ
 test-equivalence:
 	@mkdir -p $(CASE_DIR)
@@ -596,6 +611,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) equivalence CHECK_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) equivalence-release || status=1; \
+	$(MAKE) test-equivalence-release || status=1; \
 	$(MAKE) entry-hold || status=1; \
 	$(MAKE) test-clock || status=1; \
 	$(MAKE) sram-clock || status=1; \

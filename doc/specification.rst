@@ -2443,7 +2443,12 @@ each bit a flop with the table register bit's clock and data net driving
 the pair's two buffers through an inverter, as release 1.3's netlist had
 them; a flop with the same clock and data as another holds its value in
 every cycle, so this changes no function, and the checker then pairs every
-register and proves the two equal. No queue was rebuilt, so no queue is cut
+register and proves the two equal. The copies replace the netlist's own
+wiring from the table register to the buffers' data pins, so the script
+first traces each data pin back through buffers and inverters and refuses
+the netlist unless bit b comes from table bit b with its true value; a
+netlist with two data bits swapped is refused (``make
+test-equivalence-release``). No queue was rebuilt, so no queue is cut
 at its interface, and no register stores its complement.
 
 16.8 Latest branches of the core tree

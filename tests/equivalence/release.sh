@@ -110,6 +110,31 @@ for match in re.finditer(r"\\u_gather\.table_data\[(\d+)\]\$_DFF_P_\s*\(\s*\.QN\
     table[int(match.group(1))] = (match.group(3).strip(), match.group(4).strip())
 if len(table) != 128:
     sys.exit(f"read-return copies: {len(table)} table register bits found, 128 expected")
+# The copies take the place of the netlist's own wiring from the table
+# register to the buffers' data pins, so that wiring is checked here first:
+# each data pin bit b must be driven through buffers and inverters alone
+# from u_gather.table_data[b], with its value true (the flop's QN and an odd
+# number of inverters)
+driver = {}
+for match in re.finditer(r"^\s*((?:BUF|INV|HB)\w*)\s+\S+\s*\(\s*\.Y\(([^)]*)\),\s*\.A\(([^)]*)\)\s*\);", text, re.M):
+    driver[match.group(2).strip()] = (match.group(1).startswith("INV"), match.group(3).strip())
+table_bit = {}
+for match in re.finditer(r"\\u_gather\.table_data\[(\d+)\]\$_DFF_P_\s*\(\s*\.QN\(([^)]*)\)", text):
+    table_bit[match.group(2).strip()] = int(match.group(1))
+
+
+def source(net):
+    inversions = 0
+    for _ in range(64):
+        if net in table_bit:
+            return table_bit[net], inversions % 2 == 1
+        if net not in driver:
+            return None, False
+        inverting, net = driver[net]
+        inversions += inverting
+    return None, False
+
+
 added = []
 for pipe in range(8):
     name = f"\\pipe[{pipe}].u_buffer.u_sram.u_macro "
@@ -125,6 +150,10 @@ for pipe in range(8):
     pair = pipe // 2
     for position in range(128):
         bit = 127 - position
+        found, true = source(nets[position])
+        if found != bit or not true:
+            sys.exit(f"read-return copies: data bit {bit} of pipe {pipe}'s buffer comes from "
+                     f"table bit {found}{'' if true else ', inverted'}, not from table bit {bit}")
         nets[position] = f"copy_data_{pair}_{bit}"
     text = text[:pin.start(1)] + " " + ", ".join(nets) + " " + text[pin.end(1):]
 for pair in range(4):
