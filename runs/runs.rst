@@ -186,6 +186,33 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 64 tracks on 64 edges
      - 0
      - 46,893 (273.94 x 171.18)
+   * - rel-c1
+     - 2
+     - GDS, sign-off timing group failed on port buffers
+     - +32.1 / +11.9 (flow, extracted)
+     - 0
+     - +11.7 (core), +10.9 (fabric), FF, flow constraints
+     - 90 tracks on 84 edges
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - rel-c2
+     - 2
+     - GDS, sign-off stopped after the crossings check
+     - +47.6 / +25.0 (flow, extracted)
+     - 0
+     - +7.9 (core), +10.1 (fabric), FF, flow constraints
+     - 40 tracks on 39 edges
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - rel-c
+     - 2
+     - GDS, full sign-off
+     - +37.1, worst of both (sign-off, SS)
+     - 0
+     - +7.7 (func and capture), +1.2 (shift), FF
+     - 60 tracks on 57 edges
+     - 0
+     - 46,893 (273.94 x 171.18)
 
 Records:
 
@@ -219,10 +246,16 @@ Records:
 
 * *Release 1.4: the release layout on the locked outline*
   (``release-1.4.rst``): the reading of area-trial's core tree, the trial
-  trees t1 to t10, rel-a, rel-b, and the clean-clone run of release 1.4, the
-  same layout as rel-b.
+  trees t1 to t10, rel-a, rel-b, and the clean-clone run of commit
+  ``a44ce01``, the same layout as rel-b.
 
-``signoff.csv`` holds the main figures of the sign-off of rel-b, as the
-sign-off command wrote them with ``--record``; those of macro-a stand in the
+* *Release 1.4, part 3: cells at their cause* (``release-1.4-part3.rst``):
+  the cell table, the trial syntheses, rel-c1, rel-c2, rel-c (the release
+  layout, with its trial at global route), and the clean-clone run of
+  release 1.4, the same layout as rel-c.
+
+``signoff.csv`` holds the main figures of the sign-off of rel-c, as the
+sign-off command wrote them with ``--record``; those of rel-b stand in the
+file at commit ``a44ce01``, those of macro-a stand in the
 file at commit ``d847c74``, those of burst-c at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
 pass2-c, which release 1.0 matched, at commit ``86d500a``.

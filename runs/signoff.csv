@@ -8,17 +8,17 @@ tfe,bench_cycles,21635
 tfe,bench_gather_beats_per_cycle,1
 tfe,bench_gather_beats_per_cycle_long_latency,0.994
 tfe,bench_payload_latency_cycles,3
-tfe,cell_area_um2,11951.6
+tfe,cell_area_um2,11572.6
 tfe,core_area_um2,45936.6
 tfe,die_area_um2,46893.4
 tfe,excepted_endpoints,3146
 tfe,exceptions,36
-tfe,hold_slack_ns,0.007127
+tfe,hold_slack_ns,0.001153
 tfe,max_delays_ns,1
 tfe,period_ns,1.176
-tfe,power_mw,70.9298
-tfe,register_clock_power_mw,10.2847
-tfe,setup_slack_ns,0.058526
-tfe,synth_cells,55327
-tfe,timed_endpoints,81808
-tfe,wire_length_um,664964
+tfe,power_mw,69.9133
+tfe,register_clock_power_mw,9.58232
+tfe,setup_slack_ns,0.037061
+tfe,synth_cells,54320
+tfe,timed_endpoints,79760
+tfe,wire_length_um,653803
