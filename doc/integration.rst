@@ -8,14 +8,15 @@ tfe Tile Front End: Integration Notes
 
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The views in the
-repository and the figures below are those of release 1.4, run rel-b. Release
-1.4 is not signed off: every check of the sign-off passed except its goal on
-the cell count at synthesis, so the verdict is open. The last signed-off
-views are release 1.3's, at commit ``d847c74``. Release 1.4 gates the flop queues' per-entry writes
+repository and the figures below are those of release 1.4, run rel-c.
+Its layout rel-c passed every check of the sign-off (record *Release 1.4,
+part 3*, section 6), and the README gives the release run from a clean
+clone; release 1.4's earlier layout rel-b (commit ``a44ce01``) was not
+signed off. Release 1.4 gates the flop queues' per-entry writes
 (the specification, section 16), gates the macro clock pins (section 15),
 writes the canvas in bursts (section 14) and keeps release 1.1's register
 clock gating (section 13), at ``CONTEXT_DEPTH`` 2. Its figures below are those
-of run rel-b unless a row names another run. Release 1.4 is not a drop-in for
+of run rel-c unless a row names another run. Release 1.4 is not a drop-in for
 release 1.3: the outline shrinks, so the chip takes the new LEF (below).
 The ports, the behaviour at the ports, the macros, the clocks, the modes and
 the constraints by mode are release 1.3's. The function and the derivations
@@ -53,7 +54,17 @@ release 1.3's 280.584 x 175.770 um. For the chip it changes the following:
 * The power (section 8), and the scan chains' contents (section 9.3), whose
   count and longest length are unchanged.
 
-The block presents itself to the chip as below (run rel-b).
+Against rel-b, release 1.4's earlier layout on the same outline (not
+signed off, the README at commit ``4f02344``), the release layout rel-c
+changes for the chip: the hand-off netlist, which has 512 fewer flops (the
+read-return copies, the specification, section 16.5.1) and 3,844 fewer
+cells; the scan chains' contents and lengths (longest 555, section 9.3);
+the clock arrivals, the core's about 12 ps later (mean 319.4 ps in func at
+SS against 307.7 ps, section 3.2), and with them the reference pins of the
+port budgets (section 4.1); and the power (section 8). The LEF, the pins,
+the ports and the behaviour at the ports are rel-b's.
+
+The block presents itself to the chip as below (run rel-c).
 
 ==================  ===========================================================
 Item                Value
@@ -198,14 +209,14 @@ each sink at SS and the earliest at FF.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      rel-b    307.7  43.9  280.3 to 324.2
-core     capture  SS      rel-b    311.6  43.9  284.2 to 328.1
-fabric   func     SS      rel-b    274.6  36.3  252.9 to 289.2
-fabric   capture  SS      rel-b    278.9  33.3  257.3 to 290.6
-core     func     FF      rel-b    170.4  23.0  157.7 to 180.7
-core     capture  FF      rel-b    171.8  23.0  159.1 to 182.1
-fabric   func     FF      rel-b    156.4  18.5  143.2 to 161.7
-fabric   capture  FF      rel-b    158.0  18.5  144.9 to 163.3
+core     func     SS      rel-c    319.4  41.0  296.4 to 337.4
+core     capture  SS      rel-c    324.9  38.7  301.8 to 340.5
+fabric   func     SS      rel-c    274.4  33.5  251.3 to 284.8
+fabric   capture  SS      rel-c    278.3  33.5  255.2 to 288.7
+core     func     FF      rel-c    179.3  26.0  165.9 to 191.8
+core     capture  FF      rel-c    181.2  24.5  167.8 to 192.3
+fabric   func     FF      rel-c    157.2  20.5  145.0 to 165.5
+fabric   capture  FF      rel-c    158.3  20.5  146.1 to 166.6
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
@@ -256,10 +267,10 @@ built, it picks for each clock the register whose clock arrival lies nearest
 the mean, leaving out macros and clock cells, and the budgets count from that
 register's clock pin (``-reference_pin``). The flat SDC of each mode is
 written from the final database at SS with the extracted parasitics, so it
-names these pins, and they move with each new layout. In run rel-b the
+names these pins, and they move with each new layout. In run rel-c the
 functional budgets of ``core_clk`` count from
-``u_dispatch.g_pipe[7].context_origin[0][9]$_DFFE_PP_/CLK`` and those of
-``fab_clk`` from ``u_axi_write.reserve_pointer[0]$_DFFE_PP_/CLK``, for
+``u_dispatch.g_pipe[7].queue_data[128]$_DFF_P_/CLK`` and those of
+``fab_clk`` from ``u_read_fifo.wr_gray_q[7]$_DFFE_PP_/CLK``, for
 example. The reset
 pins take an input delay of 0 at their domain's clock, or at ``scan_clk``
 where that clock is off, so that their bound is timed.
@@ -470,9 +481,9 @@ rest on these powers and on the macros' typical-only views.
 ============================  ========  =====  ========
 Figure                        Value     Limit  Run
 ============================  ========  =====  ========
-Static IR drop, worst rail    1.44%     3%     rel-b
-Power on the workload, SS     70.9 mW          rel-b
-Registers and clock network   10.3 mW          rel-b
+Static IR drop, worst rail    1.45%     3%     rel-c
+Power on the workload, SS     69.9 mW          rel-c
+Registers and clock network   9.6 mW           rel-c
 ============================  ========  =====  ========
 
 The whole 3% limit is given to this block, because the bumps stand on its M9
@@ -490,10 +501,10 @@ enable would return less. The power of release 1.3 on the workload is
 76.08 mW (run macro-a), of which the macro clock pins draw 17.06 mW.
 
 Release 1.4 gates the flop queues' per-entry writes. On the workload its
-layout rel-b draws 70.93 mW: macros 57.28 mW, sequential 5.19 mW, clock
-network 5.09 mW and combinational 3.36 mW (leakage 3.33 mW of the total),
-against 57.28, 9.21, 6.02 and 3.57 mW in release 1.3. Registers and clock
-network draw 10.29 mW against 15.23 mW.
+layout rel-c draws 69.91 mW: macros 57.28 mW, sequential 4.49 mW, clock
+network 5.09 mW and combinational 3.05 mW (leakage 3.33 mW of the total),
+against 57.28, 9.21, 6.02 and 3.57 mW in release 1.3 and 70.93 mW in rel-b.
+Registers and clock network draw 9.58 mW against 15.23 mW in release 1.3.
 
 ---------
 9 Test
@@ -540,11 +551,11 @@ A capture cycle runs as follows (the specification, section 4.3).
 its port budget, and must reach each scan flop and both controllers' scan
 gates before the next rising edge. The scan-enable tree therefore has a window
 of 6 ns. The scan-enable check (``make scan-enable``) times it at SS on the
-final layout. In run rel-b the latest of the 17,780 SE pins settled 1.69 ns
+final layout. In run rel-c the latest of the 17,268 SE pins settled 1.71 ns
 after the port, the test enables of the 572 register clock gates that
-synthesis inferred 1.51 ns after it, those of the 325 queue gates 1.51 ns
-after it, those of the 20 macro clock gates 1.08 ns after it and the
-controllers' scan gates 0.50 ns after it, with 4.17 ns of slack.
+synthesis inferred 1.39 ns after it, those of the 325 queue gates 1.69 ns
+after it, those of the 20 macro clock gates 1.09 ns after it and the
+controllers' scan gates 0.76 ns after it, with 4.15 ns of slack.
 
 9.3 Scan chains
 ~~~~~~~~~~~~~~~
@@ -552,18 +563,19 @@ controllers' scan gates 0.50 ns after it, with 4.17 ns of slack.
 All flops but those of the two clock controllers are scan flops, stitched into
 32 chains that are split by domain. Chain i takes ``scan_in[i]`` and drives
 ``scan_out[i]``, and all chains shift on ``scan_clk``. The chains of the layout
-of record hold the flops below (run rel-b, as in release 1.3), against a limit
-of 600 flops a chain. Their order follows the new placement.
+of record hold the flops below (run rel-c), against a limit of 600 flops a
+chain. Their order follows the new placement; release 1.4 removed 512 core
+flops (the read-return copies, the specification, section 16.5.1).
 
 ========  ======  ===============  ============
 Chains    Domain  Flops per chain  Flops in all
 ========  ======  ===============  ============
-0 to 27   core    572 or 573       16,040
+0 to 27   core    554 or 555       15,528
 28 to 30  fabric  422 or 423       1,268
 31        ring    472              472
 ========  ======  ===============  ============
 
-A full load takes 573 cycles of ``scan_clk`` (5.73 us). No chain mixes
+A full load takes 555 cycles of ``scan_clk`` (5.55 us). No chain mixes
 domains, and no chain ends on the first stage of a synchronizer.
 
 The 16 controller flops are left off the chains. Each controller has eight,
