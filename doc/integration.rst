@@ -9,10 +9,10 @@ tfe Tile Front End: Integration Notes
 The tile front end is delivered to the chip as one flat hard block with top
 module ``tfe``, built in ASAP7 with 16 kit SRAM macros. The views in the
 repository and the figures below are those of release 1.4, run rel-c.
-Its layout rel-c passed every check of the sign-off (record *Release 1.4,
-part 3*, section 6), and the README gives the release run from a clean
-clone; release 1.4's earlier layout rel-b (commit ``a44ce01``) was not
-signed off. Release 1.4 gates the flop queues' per-entry writes
+Release 1.4 is signed off (tag ``v1.4``, commit ``3543f9e``): from a clean
+clone its layout rel-c passed the sign-off with the release bars (record
+*Release 1.4, part 3*, section 10). Its earlier layout rel-b (commit
+``a44ce01``) was not signed off. Release 1.4 gates the flop queues' per-entry writes
 (the specification, section 16), gates the macro clock pins (section 15),
 writes the canvas in bursts (section 14) and keeps release 1.1's register
 clock gating (section 13), at ``CONTEXT_DEPTH`` 2. Its figures below are those

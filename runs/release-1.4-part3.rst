@@ -259,6 +259,11 @@ build, on its own outline):
      - no step
      - 357.9 to 326.3 ps (23)
      - 355.0 to 338.9 ps (56)
+   * - Latest core sink after the tree step (``4_cts``), wire values,
+       capture / func SS
+     - 343.1 ps / not read
+     - 344.8 ps / not read
+     - 353.4 / 347.9 ps
    * - Latest core sink, capture SS, global route, extraction rules
      - 328.8 ps
      - 328.1 ps
@@ -649,4 +654,28 @@ above before the clean-clone run:
 10 Clean run of the release commit
 ==================================
 
-@@CLEAN@@
+Commit ``3543f9e`` (rel-c's flow inputs and views, its sign-off record, the
+README and the records) was cloned into an empty folder on this machine and
+``make signoff`` was run there with an empty build folder and an empty
+``HOME`` (``CPUS=0-7``, 8 threads), from 00:31 to 01:54. It synthesized the
+RTL, ran the flow to GDS, built the views, ran
+``signoff run signoff/tfe.toml --release -j 8`` and then the project's
+scripts. The final DEF and the six committed views were equal, byte for
+byte, to those of rel-c. The sign-off with the release bars ended::
+
+    PASS  clocks       27 of 27 items passed, 4230 s
+    PASS  constrained  26 of 26 items passed, 4230 s
+    PASS  sdc          35 of 35 items passed, 4235 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script of ``make signoff`` passed: insertion delay (core
+296.4 to 337.4 ps func at SS, as rel-c), scan enable, gate timing, the
+floorplan and pin-order checks, the scan shift (32 of 32 chains), the
+four-state reset run, equivalence of the final netlist with the RTL and of
+the synthesized netlist with release 1.3's RTL with its bad input refused,
+entry hold, the controller testbench (774 checks), the wrapper (21 of 21),
+scoreboard, dispatcher and handshake tests; ``make signoff`` exited 0.
+Commit ``3543f9e`` is tagged ``v1.4``; release 1.4 is signed off and is the
+release of record.

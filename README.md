@@ -15,12 +15,13 @@ fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
 ![Layout of release 1.4 (rel-c): macros, channels and placement density](runs/release-1.4-layout.png)
 
-Release 1.4's layout rel-c passed every check of the sign-off command:
-`signoff run --record` gave `SIGNOFF PASS tfe` (record
-[runs/release-1.4-part3.rst](runs/release-1.4-part3.rst), section 6), with
-54,320 cells at synthesis against the goal of 55,000. Release 1.3 (commit
-`d847c74`) stays the release of record until the sign-off with the release
-bars passes from a clean clone of the release commit (record, section 10).
+Release 1.4 (tag `v1.4`, commit `3543f9e`) is signed off and is the release
+of record. From a clean clone of that commit with an empty build folder and
+an empty `HOME`, `make signoff` rebuilt layout rel-c byte for byte, the
+sign-off with the release bars gave `SIGNOFF PASS tfe` (30 checks passed)
+and every project script passed (record
+[runs/release-1.4-part3.rst](runs/release-1.4-part3.rst), section 10). The
+cells at synthesis are 54,320 against the goal of 55,000.
 
 Release 1.4 gates the flop queues' per-entry writes through 325 clock gates
 in the RTL, so that 5,754 bits lose their hold form, drives the eight pipe
@@ -33,10 +34,12 @@ their order along each side. Every figure of the tables below, the picture,
 the views in [views/](views/) and [runs/signoff.csv](runs/signoff.csv) come
 from layout rel-c, built from the RTL of commit `7a54dc4` with the flow
 inputs of commit `453d12f`, at which its sign-off record was run; the
-commits after it up to the release change only tests, reports and records
+commits after it up to the release commit `3543f9e` change only tests,
+reports and records
 (record [runs/release-1.4-part3.rst](runs/release-1.4-part3.rst)).
 
-Releases 1.4 (the layout of commit `453d12f`, record [runs/release-1.4-part3.rst](runs/release-1.4-part3.rst)), 1.3 (commit `d847c74`, record
+Releases 1.4 (commit `3543f9e`, record
+[runs/release-1.4-part3.rst](runs/release-1.4-part3.rst)), 1.3 (commit `d847c74`, record
 [runs/release-1.3.rst](runs/release-1.3.rst)), 1.2 (commit `1f4bf7a`, record
 [runs/release-1.2.rst](runs/release-1.2.rst)), 1.1 (commit `ef84c33`, record
 [runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit `86d500a`,
@@ -45,7 +48,7 @@ command each from this repository's root. The commands check out the
 commit, because a clone carries no release tags:
 
 ```
-git clone . ../tfe-1.4 && git -C ../tfe-1.4 checkout -q 453d12f && make -C ../tfe-1.4 signoff
+git clone . ../tfe-1.4 && git -C ../tfe-1.4 checkout -q 3543f9e && make -C ../tfe-1.4 signoff
 git clone . ../tfe-1.3 && git -C ../tfe-1.3 checkout -q d847c74 && make -C ../tfe-1.3 signoff
 git clone . ../tfe-1.2 && git -C ../tfe-1.2 checkout -q 1f4bf7a && make -C ../tfe-1.2 signoff
 git clone . ../tfe-1.1 && git -C ../tfe-1.1 checkout -q ef84c33 && make -C ../tfe-1.1 signoff
