@@ -20,6 +20,13 @@ all: gds picture views
 # Flow
 # ----------------------------------------------------------------------------
 
+# The stages to the routed ECO stage. The functional ECO of release 1.5
+# makes its own 1_synth.v and 5_eco.odb (eco/eco.mk) and runs the final
+# stages below in its build folder with FLOW_STAGES=0.
+FLOW_STAGES ?= 1
+
+ifeq ($(FLOW_STAGES),1)
+
 synth: $(BUILD_DIR)/1_synth.v
 
 $(BUILD_DIR)/1_synth.v: design.json $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
@@ -51,6 +58,8 @@ eco: $(BUILD_DIR)/5_eco.odb
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(FLOW) $(SDC) flow/read_corners.tcl flow/slack_report.tcl flow/eco.tcl
 	$(PLACE_ROUTE) -log $(BUILD_DIR)/5_eco.log flow/eco.tcl
+
+endif
 
 finish: $(BUILD_DIR)/6_final.def
 
@@ -580,6 +589,7 @@ test-reset-x:
 
 ci:
 	$(MAKE) signoff-bench
+	$(MAKE) eco-bench
 	$(MAKE) test-clock
 	$(MAKE) sram-clock test-sram-clock
 	$(MAKE) scoreboard test-scoreboard dispatch test-dispatch handshake test-handshake
@@ -597,7 +607,8 @@ ci:
 
 # Every part runs, and the target fails if any part failed. The views come
 # first, because the sign-off command compares the committed ones with them.
-# The sign-off applies the release bars.
+# The sign-off applies the release bars. Release 1.4's layout is signed off
+# first, then the ECO of release 1.5 on it (eco/eco.mk).
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) views || status=1; \
@@ -618,4 +629,11 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) scoreboard || status=1; \
 	$(MAKE) dispatch || status=1; \
 	$(MAKE) handshake || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.5: the functional ECO on release 1.4's layout
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
