@@ -719,3 +719,108 @@ record is *Release 1.4, part 3: cells at their cause*.
        ``make cell-classes`` and ``make hold-cells``; no register of the
        release stores its complement, so the RTL carries no such reason
 
+
+-------------------------------------------------------
+8 Review of Release 1.5 (Write Responses in Flight)
+-------------------------------------------------------
+
+The change of release 1.5, a functional ECO of the write master on rel-c's
+database, was reviewed once with the requirements, the plan, the
+specification, the interface description and the write master's RTL, and the
+review made five findings (E1 to E5). Each finding, and the test or run that
+covers it, is listed below. None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's cut missed logic that feeds unchanged registers. With only
+       the changed registers' fan-in cones taken, ``issue`` (which tests
+       ``owed`` against 128 and the reserve count), ``done_push`` and the
+       push select, ``drained`` (``owed`` at 0) and the existing completion
+       gates' enables keep rel-c's cones, which read only the low bits of the
+       widened registers. At 90 ns with 8-row tiles about 10 tiles wait.
+       Reserving entry 8 opens entry 0's old gate, entry 0's slot is lost and
+       CANVAS_COMPLETE never rises. At ``owed`` = 64 the old pop cone refuses
+       while the new count still counts, so ``owed`` never returns to 0 and
+       the next core reset never drains.
+     - high
+     - The change set comes from a comparison of rel-c's and the new netlist
+       with registers paired, and holds every register input, gate enable and
+       output whose function differs. Replacing all of the write master's
+       logic would also serve (specification, section 14.3.2).
+     - Equivalence of the ECO's final netlist with the patched RTL, and with
+       rel-c's netlist outside the named change set; the 90 ns latency run.
+       Not run yet, to be run in release 1.5's record
+   * - E2
+     - The worst setup path of rel-c, +37.1 ps, runs from ``axi_bvalid`` into
+       ``u_axi_write.owed``, the counter that the change widens.
+       ``response_last`` gains loads, and hold repair on the new port
+       endpoints adds delay cells to the same net, about 15 to 25 ps at SS.
+     - medium
+     - The accepted B and ``axi_bresp[1]`` are registered beside their pins.
+       The tracker loop gains one fabric cycle, and the bursts' bound on B
+       latency falls by 1.0 ns to 147.5 ns (specification, section 14.3.1).
+     - The ECO's sign-off timing in func and capture at SS, with the worst
+       fabric paths in the run record. Not run yet, to be run in release
+       1.5's record
+   * - E3
+     - The outstanding-write bound at the port changed without notice. The
+       interface description and the integration notes gave 64 outstanding
+       bursts. A NoC built to that figure may not lower ``axi_awready`` past
+       64, and then loses the 65th B, so the viewport and the next core reset
+       hang. One that does lower it passes 64 bursts in about 143 ns at a B
+       latency of 140 ns, 0.53 beats per core cycle, where the 140 ns target
+       needs about 122 writes in flight.
+     - medium
+     - The interface description and the integration notes state 128
+       outstanding bursts as a condition on the chip, with the rate of
+       min(N, 128) bursts per B latency for a NoC that accepts N (Interface
+       Specification, section 7.2; Integration Notes, section 7.3).
+     - A testbench run with a NoC model that accepts 64 writes, checking its
+       rate and that no write is lost. Not run yet, to be run in release
+       1.5's record
+   * - E4
+     - New completion gates hung below a leaf would break the fabric skew. An
+       ``ICGx4`` below a leaf adds 45 to 50 ps. The fabric sinks in capture
+       at SS span 255.2 to 288.7 ps, so the new entries would arrive at 334
+       to 339 ps and the skew would be 78.5 to 83.5 ps against 80 ps.
+     - medium
+     - The new gates are driven from the net that drives rel-c's completion
+       gates, one level above the leaves, and insertion delay and skew are
+       read at the ECO's placement before routing (specification,
+       section 14.3.2).
+     - The insertion report of the ECO's placement and that of its sign-off
+       layout. Not run yet, to be run in release 1.5's record
+   * - E5
+     - No reset was run with more than 64 bursts owed. The locked reset runs
+       use a write latency of 6 fabric cycles, which leaves at most about 9
+       bursts and 2 completions owed, and the latency runs hold no reset. The
+       restated drain bound (about 175 ns at a B latency of 170 ns) and a
+       flush with more than 64 owed and 16 entries reserved are never run.
+     - medium
+     - At 170 ns, with 128 owed and 16 reserved, a core reset alone, a fabric
+       reset alone and both together at minimum length, in each cycle of the
+       flush handshake. Each checks the drain bound, that no slot is reported
+       twice, and the next viewport against the model (specification,
+       section 14.3.1).
+     - Those reset runs in the patched testbench. Not run yet, to be run in
+       release 1.5's record
+
+The review found the following sound: the loop of 64 x 1.176 = 75.3 ns and
+the issue rate of 0.85 bursts per ns, 16 completion entries for tiles of
+8 rows (150.5 ns), about 160 new flops and 8 gates, fabric chains near 476
+flops after the change, fabric insertion of at most about 339 ps, about
+0.1 mW more power, and the 128:1 mark read from registers.
+
+The review also corrected the size of the change. It is about 650 cells at
+synthesis, not 500, because the count must hold the new flops with the
+inverters on their outputs, the ungated bits with their hold forms, and the
+128:1 and 16:1 selects. The ECO's cell goal is therefore rel-c's 54,320 cells
+plus twice the change, 55,620 (specification, section 14.3.2).

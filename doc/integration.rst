@@ -442,8 +442,16 @@ Rows of 16 bytes still give one AW a beat, at up to 0.85 AWs per fabric cycle.
 The write master offers an AW only once the burst's beats are all in the
 block, sends W beats in AW order without interleaving, and can offer up to two
 AWs ahead of their W beats, so the NoC may take AW and W in either order. Up
-to 64 bursts are outstanding. The block expects one B response a burst in AW
-order, and a B response with SLVERR or DECERR sets WRITE_ERROR.
+to 64 bursts are outstanding in release 1.4, and up to 128 from release 1.5.
+The block expects one B response a burst in AW order, and a B response with
+SLVERR or DECERR sets WRITE_ERROR.
+
+A chip that takes release 1.5 must let the NoC accept 128 writes in flight, or
+have it lower ``axi_awready`` while it can take no more. A NoC built for
+release 1.4's 64 that keeps ``axi_awready`` high past its own limit loses a B,
+and the viewport and the next core reset then hang. A NoC that accepts N
+writes carries about min(N, 128) bursts per B latency. The specification,
+section 14.3.1, gives the rates against B latency and tile height in a table.
 
 A write stall of the NoC (``axi_awready`` and ``axi_wready`` low) is absorbed
 in the canvas buffer's eight 16-entry regions and the 16-entry descriptor

@@ -1033,13 +1033,21 @@ formed as section 6.4 gives.
   master offers an AW only once all of its beats are in the block, and can
   offer up to two AWs ahead of their W beats. The NoC may take AW and W in
   either order.
-* Up to 64 bursts can be outstanding. ``axi_bready`` is high except while the
-  fabric is held, and the block expects one B response a burst, in AW order.
+* Up to 128 bursts can be outstanding from release 1.5, and up to 64 in
+  release 1.4. ``axi_bready`` is high except while the fabric is held, and the
+  block expects one B response a burst, in AW order.
 
 At one canvas beat per core cycle the port carries 0.85 W beats per fabric
 cycle, and with 16-byte rows one AW per W beat. A write stall is absorbed
 inside the block as the Specification, section 14.6, gives, before the pixel
 links stall.
+
+From release 1.5 the 128 outstanding bursts are a condition on the chip. The
+NoC must accept them, all with ID 0, or lower ``axi_awready`` while it can
+take no more writes. A B that is lost leaves the viewport unfinished and the
+next core reset waiting, because the block counts every burst until its B. A
+NoC that accepts N writes in flight carries about min(N, 128) bursts per B
+latency, and the Specification, section 14.3.1, derives the rates.
 
 7.3 Responses and reset
 ~~~~~~~~~~~~~~~~~~~~~~~

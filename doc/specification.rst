@@ -491,7 +491,9 @@ request fall, wait its two cycles and drop the acknowledgement. On a core reset
 alone the fabric's drain runs in parallel and can extend the hold. It lasts
 until the last owed R beat and B response have arrived, which is at most the
 memory's latency plus one fabric cycle for each owed beat. At most 64 bursts of
-16 beats can be owed.
+16 beats can be owed. From release 1.5 up to 128 write bursts can be owed,
+and section 14.3.1 restates the drain and the time until a start is accepted
+again for them.
 
 A start taken at ``ring_in`` while ``core_rst_n`` has been low for 50 ns or
 more is refused with START_REFUSED. One taken earlier may be accepted, and is
@@ -1447,6 +1449,279 @@ entry is reserved when that burst's descriptor is popped. Full rate with
 16-byte rows, one burst a core cycle, therefore needs B responses within 64
 core cycles (75 ns) of the AW; with 8-beat bursts the bound is eight times
 longer. Above it the rate falls, and nothing is lost.
+
+These are release 1.4's figures. Release 1.5 raises the count to 128 bursts
+and the completion entries to 16 (section 14.3.1).
+
+14.3.1 Write responses in flight
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.5 changes the write master alone, as a functional ECO on the routed
+database of rel-c, release 1.4's layout (section 14.3.2). It is a drop-in for
+release 1.4 with the same outline, pins, ports, macros, clocks, modes and
+constraints by mode. At the port it differs in one respect, which binds the
+chip: up to 128 write bursts can be outstanding (Interface Specification,
+section 7.2). The response tracker holds 128 bursts in flight
+(``OUTSTANDING``) and the completion queue 16 tile completions
+(``COMPLETIONS``), against 64 and 8 in release 1.4. The registers of the write
+master that change are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Register
+     - Release 1.4
+     - Release 1.5
+   * - ``last_marks``
+     - 64 bits, not gated
+     - 128 bits, not gated
+   * - ``mark_write``, ``mark_read``
+     - 6 bits each, not gated
+     - 7 bits each, ``mark_read`` gated
+   * - ``owed``
+     - 7 bits
+     - 8 bits
+   * - ``completion_slot``
+     - 8 x 10 bits, one gate an entry
+     - 16 x 10 bits, one gate an entry
+   * - ``completion_error``
+     - 8 bits
+     - 16 bits
+   * - ``reserve_pointer``, ``answer_pointer``, ``push_pointer``
+     - 3 bits each, not gated
+     - 4 bits each, ``push_pointer`` gated
+   * - ``reserved``, ``answered``
+     - 4 bits each
+     - 5 bits each
+   * - ``accepted_q``, ``accepted_error_q``
+     - none
+     - 1 bit each
+
+The accepted B (``axi_bvalid & axi_bready``) lands in ``accepted_q`` and
+``axi_bresp[1]`` in ``accepted_error_q``, both placed beside their pins, and
+the count, the mark read and the completion queue work from these two flops.
+In rel-c the worst setup path of the block (+37.1 ps) runs from ``axi_bvalid``
+into ``owed``, the counter that the change widens, and with the flop in its
+place ``axi_bvalid`` meets one gate before a flop (design review, finding E2).
+A B is taken only while a burst is owed that the registered one does not
+already answer, that is while ``owed`` is not 0, and not 1 with
+``accepted_q`` set. ``axi_bready`` stays high as before. Synthesis now
+infers a register gate for ``mark_read``, whose enable is the registered
+response, and one for ``push_pointer``, which reaches four bits, the smallest
+bank that is gated (section 13.3). Release 1.4's synthesis gave neither a
+gate. These two gates and the eight new completion gates take ``scan_en`` on
+their test enable, as the existing gates do.
+
+The B latency L is counted from the AW handshake to the B handshake at the
+port. It includes the burst's W beats, and the first of them leaves the block
+two fabric cycles after its AW at the soonest. With 16-byte rows every canvas
+beat is a one-beat burst, issued at up to one a core cycle, which is 0.85
+bursts per ns. A burst holds its place in ``owed`` from its issue until the
+next issue sees the decrement that its B causes. This loop is L plus the three
+fabric cycles below.
+
+* The issue loads the AW register, which drives the AW port in the next cycle.
+* The accepted B lands in ``accepted_q``.
+* ``owed`` is decremented from ``accepted_q``, and the issue reads the new
+  count in the cycle after.
+
+At full rate 128 bursts cover a loop of 128 x 1.176 = 150.5 ns, so full rate
+holds while L + 3.0 ns is at most 150.5 ns, for B latencies up to 147.5 ns.
+Release 1.4's loop had no B flop and covered 64 x 1.176 = 75.3 ns with L plus
+two cycles, which allows 73.3 ns. Section 14.3 gives its 75 ns without the
+loop's own cycles.
+
+A tile's completion entry is reserved by the issue of its last burst and held
+until the push to the completion FIFO. Its loop is one cycle longer than a
+burst's, because ``answered`` is counted from ``accepted_q`` before the push
+can take the entry, so it is L plus four fabric cycles. With tiles of T rows
+one tile is issued every T core cycles, and the 16 entries cover a loop of
+16 x T x 1.176 ns. The bound that binds at each tile height is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Tile height
+     - Loop covered at full rate (ns)
+     - Full rate up to a B latency of (ns)
+     - Bound
+   * - 1 row
+     - 18.8
+     - 14.8
+     - Completions
+   * - 2 rows
+     - 37.6
+     - 33.6
+     - Completions
+   * - 4 rows
+     - 75.3
+     - 71.3
+     - Completions
+   * - 8 rows
+     - 150.5
+     - 146.5
+     - Completions, one cycle before the bursts
+   * - 16 rows and more
+     - 150.5 (bursts)
+     - 147.5
+     - Bursts
+
+Tiles of 8 rows thus reach the bursts' bound within one fabric cycle and meet
+the release's target of full rate at a B latency of 140 ns. Above a bound the
+rate falls in proportion, and nothing is lost. In canvas beats per core cycle
+the rate is the least of 1, 150.5 / (L + 3) for the bursts and
+16 x T x 1.176 / (L + 4) for the completions, with L in ns.
+
+The NoC can bind first. A NoC that accepts N writes in flight, and lowers
+``axi_awready`` while N are unanswered, holds each write from its AW to its B.
+If it takes the next AW in the cycle after a B, it passes N bursts per
+L + 1 ns, and the rate is at most N x 1.176 / (L + 1). To first order the port
+carries min(N, 128) bursts per B latency. The rates with 16-byte rows are
+given below, in canvas beats per core cycle, for release 1.4 and release 1.5
+by tile height, and for 8-row tiles behind a NoC that accepts 64 writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - B latency (ns)
+     - Release 1.4, 8 rows
+     - Release 1.5, 1 row
+     - Release 1.5, 2 rows
+     - Release 1.5, 4 rows
+     - Release 1.5, 8 rows
+     - Release 1.5, 8 rows, NoC of 64
+   * - 70
+     - 1.000
+     - 0.254
+     - 0.509
+     - 1.000
+     - 1.000
+     - 1.000
+   * - 90
+     - 0.809
+     - 0.200
+     - 0.400
+     - 0.801
+     - 1.000
+     - 0.827
+   * - 140
+     - 0.526
+     - 0.131
+     - 0.261
+     - 0.523
+     - 1.000
+     - 0.534
+   * - 170
+     - 0.435
+     - 0.108
+     - 0.216
+     - 0.433
+     - 0.865
+     - 0.440
+
+Section 5.3 is restated here for 128 owed bursts. On a core reset alone the
+write master pops no descriptor once it sees the flush request, and the fabric
+acknowledges only when every owed B has arrived (section 14.5). The last burst
+owed was issued at the latest in the cycle before the request was seen, and
+its AW leaves in that cycle. Its B returns L later, and the acknowledgement
+follows three fabric cycles after it (``accepted_q``, ``owed`` at 0 and the
+acknowledgement register). The request needs up to three fabric cycles to be
+seen. The write side's drain therefore lasts at most L + 3 fabric cycles from
+the cycle in which the fabric sees the request and L + 6 ns from the core's
+request, against L + 2 and L + 5 ns in release 1.4. The figures for a minimum
+pulse of ``core_rst_n`` are given below, with the AW and W beats taken at
+once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Figure
+     - Bound
+     - At L = 170 ns
+   * - Minimum low time
+     - 4 core cycles, as section 5.3
+     - 4.71 ns
+   * - Write drain, from the core's flush request
+     - L + 6 ns
+     - 176 ns
+   * - Core logic held after a minimum pulse, at most
+     - 125 ns plus the drain, as section 5.3
+     - about 300 ns
+   * - Last owed B taken, after the pin falls
+     - about L + 8 ns (the pin's synchronizer, the request and its crossing)
+     - about 178 ns
+   * - Start accepted again (no job busy or pending), after the pin falls
+     - 100 ns after the later of the pin rising and the last owed B, as
+       section 5.3
+     - about 280 ns
+
+The reads drain as section 5.3 gives, in parallel, and the other pins' rows
+of section 5.3 do not change. Release 1.4's figures (64 bursts, 8 completion
+entries and the loop of 75.3 ns) stay those of rel-c and of a chip that takes
+release 1.4, as sections 5.3 and 14.3 give them.
+
+The figures of this section are release 1.5's, derived and not measured. The
+patched testbench's latency runs at 70, 90, 140 and 170 ns and its run with a
+NoC that accepts 64 writes measure the rates, and their figures are given in
+the run record of release 1.5.
+
+The testbench, the reference model and release 1.4's runs stay locked.
+Release 1.5 is verified with a patched copy of the testbench that adds
+content to its runs and keeps every check of release 1.4. Its latency runs
+return B at 70, 90, 140 and 170 ns with 16-byte rows and 8-row tiles, and
+another run puts a NoC model that accepts 64 writes in flight on the port,
+each printing its rate. A check fails any tile that is reported done before
+the B of its last burst, so a B counted twice fails at once. The reset runs
+apply a core reset alone, a fabric reset alone and both together at minimum
+length, with 128 bursts owed and 16 entries reserved at a B latency of
+170 ns, in each cycle of the flush handshake, and check the drain bound, that
+no slot is reported twice, and the next viewport against the model. The
+equivalence checker must prove the ECO's final netlist equal to the patched
+RTL, and equal to rel-c's netlist outside the change set of section 14.3.2.
+
+14.3.2 Building the ECO
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO edits rel-c's routed database, and every cell outside the change
+keeps its place and its wiring. Release 1.4's RTL, scripts, testbench and
+sign-off configuration stay as frozen, and the ECO is signed off with its own
+configuration. It is built in the steps below.
+
+1. The RTL patch is applied to a copy of the project tree, and the copy is
+   synthesized with the same synthesis script.
+2. The registers of rel-c's synthesized netlist and of the new one are paired
+   by name and compared one by one. The change set holds every register
+   input, clock gate enable and output whose function differs, and the new
+   registers and gates. It therefore also holds the endpoints behind
+   ``issue``, ``done_push`` and the push select and ``drained``, and the
+   enables of rel-c's completion gates. These are not widened, but their
+   cones read widened registers, and rel-c's cones read only the low bits
+   (design review, finding E1).
+3. The fan-in cone of every endpoint in the change set is taken whole from
+   the new netlist, back to registers and ports. Cells of rel-c that then
+   drive nothing are removed.
+4. The new cells are placed in free sites beside the write master, with
+   every other cell held in place.
+5. The new flops are swapped for scan flops and stitched into the three
+   fabric chains, which stay at 600 flops at most (about 476 a chain after
+   the change).
+6. Each new flop's clock pin joins the nearest fabric leaf buffer. The new
+   completion gates are driven from the net that drives rel-c's completion
+   gates, one level above the leaves, because a gate below a leaf would take
+   the fabric skew past 80 ps (design review, finding E4). Insertion delay
+   and skew are read at the ECO's placement, before routing.
+7. Only the changed nets are repaired, and the router routes them
+   incrementally.
+
+The change is estimated at about 650 cells at synthesis, about 160 flops and
+8 gates among them. The count holds the new flops with the inverters on their
+outputs, the ungated bits with their hold forms and the 128:1 and 16:1
+selects. The goal at synthesis is rel-c's 54,320 cells plus twice the
+estimate, 55,620 cells.
 
 14.4 Crossings
 ~~~~~~~~~~~~~~
