@@ -91,8 +91,10 @@ $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/eco_3_route.odb eco/repair.tcl
 	BUILD_DIR=$(ECO_BUILD) ECO_PATCH=$(ECO_DIR)/change_set.tcl $(PLACE_ROUTE) -log $(ECO_DIR)/5_eco.log eco/repair.tcl
 
 # The flow's own rules run in the ECO's build folder without their stages
-# before the final one
-ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FLOW_STAGES=0
+# before the final one. The ECO's RTL gates are rel-c's 325 and the eight
+# new completion entries' gates.
+ECO_QUEUE_GATES := 333
+ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FLOW_STAGES=0 QUEUE_GATE_COUNT=$(ECO_QUEUE_GATES)
 
 # Clock insertion and skew at the ECO's placement, before routing: the new
 # flops and gates on the nets that edit.tcl gave them, the changed nets

@@ -89,8 +89,9 @@ set clock_gate_except   {u_core_clock.* u_fabric_clock.* u_core_reset.* u_fabric
 # Register gates that the RTL instantiates for the flop queues, the W and AW
 # queues, the done bits and the ring node's packet and configuration banks,
 # by instance. Synthesis lists them with its own gates.
+# QUEUE_GATE_COUNT gives another layout's count (the ECO of release 1.5).
 set queue_gate_pattern  {*.u_load_gate.u_icg *.u_head_gate.u_icg *.u_tail_gate.u_icg *.u_out_gate.u_icg}
-set queue_gate_count    325
+set queue_gate_count    [expr {[info exists ::env(QUEUE_GATE_COUNT)] ? $::env(QUEUE_GATE_COUNT) : 325}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
