@@ -472,6 +472,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--patch", help="the layout's patch to write")
     parser.add_argument("--expect", help="a change set's report: every root that differs must be in it")
+    parser.add_argument("--equal", action="store_true",
+                        help="every root must be equal; clock gates' test enables and scan outputs, which the "
+                             "layout alone connects, are left out")
     parser.add_argument("--units", required=True,
                         help="comma-separated units that the change may reach; a changed root elsewhere fails")
     arguments = parser.parse_args()
@@ -480,6 +483,10 @@ def main():
     library["$assign"] = {"inputs": {"A"}, "outputs": {"Y": "A"}, "kind": "logic"}
     old = Design(arguments.old, library)
     new = Design(arguments.new, library)
+    if arguments.equal:
+        for design in (old, new):
+            design.roots = {root: net for root, net in design.roots.items()
+                            if not root.endswith("/SE") and not root.startswith("port:scan_out")}
     old_cache, new_cache = {}, {}
 
     # Leaves of the new netlist that the old one lacks are new registers;
@@ -589,6 +596,10 @@ def main():
             if root not in expected:
                 problems.append(f"root {root[:100]} differs outside the change set of {arguments.expect}")
 
+    if arguments.equal:
+        for root in changed + added + removed:
+            problems.append(f"root {root[:100]} differs")
+
     units = set(arguments.units.split(","))
     for root in changed + added:
         place = root.split(":", 1)[1]
@@ -650,6 +661,9 @@ def main():
         for problem in problems[:20]:
             print(f"change set: {problem}")
         raise SystemExit(f"change set: {len(problems)} problem(s), see {arguments.report}")
+    if arguments.equal:
+        print(f"change set: every root is equal: {equal} proved equal")
+        return
     if arguments.expect:
         print(f"change set: every root that differs is in the change set of {arguments.expect}: "
               f"{len(changed)} changed and {len(added)} added roots, {equal} proved equal")
@@ -697,10 +711,14 @@ def main():
         for flop in added_flops:
             name = new_flops[flop]
             master, pins = new.instances[name]
+            # A gate is named as the new netlist names it when it is new, as
+            # rel-c names it otherwise: the two numberings overlap
             if new.clock_of[flop].startswith("net:"):
                 clock = f"leaf {{{' '.join(twins(pins['CLK'], 'flop'))}}}"
+            elif new.clock_of[flop] in added_gates:
+                clock = f"newgate {{{new_gates[new.clock_of[flop]]}}}"
             else:
-                clock = f"gate {{{new_gates.get(new.clock_of[flop], old_gates.get(new.clock_of[flop]))}}}"
+                clock = f"gate {{{old_gates[new.clock_of[flop]]}}}"
             patch.write(f"  {{{{{name}}} {master} {reference(pins['QN'])} {clock}}}\n")
         patch.write("}\n\nset eco_reclocked {\n")
         for flop in reclocked:
@@ -721,8 +739,10 @@ def main():
                 patch.write(f"  {{flop {{{target}}} D {reference(new.roots[root])}}}\n")
             elif kind == "gate":
                 place, pin = rest.rsplit("/", 1)
-                target = old_gates.get(place, new_gates.get(place))
-                patch.write(f"  {{gate {{{target}}} {pin} {reference(new.roots[root])}}}\n")
+                if place in old_gates:
+                    patch.write(f"  {{gate {{{old_gates[place]}}} {pin} {reference(new.roots[root])}}}\n")
+                else:
+                    patch.write(f"  {{newgate {{{new_gates[place]}}} {pin} {reference(new.roots[root])}}}\n")
             elif kind == "macro":
                 place, pin = rest.rsplit("/", 1)
                 patch.write(f"  {{macro {{{place}}} {pin} {reference(new.roots[root])}}}\n")

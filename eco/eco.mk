@@ -139,12 +139,34 @@ eco-frozen: eco-final
 # The ECO's final netlist against rel-c's at every register, gate enable,
 # macro input and output outside the change set, which the report names
 .PHONY: eco-equivalence-base test-eco-equivalence-base test-eco-change-set eco-checks
+.PHONY: eco-equivalence-new test-eco-equivalence-new
 
 eco-equivalence-base: eco-final
 	libs=$$(echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh) && \
 	python3 eco/change_set.py $(ECO_BASE)/6_final.v $(ECO_DIR)/6_final.v $$libs --units $(ECO_UNITS) \
 	  --expect $(ECO_DIR)/change_set.txt --report $(ECO_DIR)/6_final.equivalence_base.txt
 	sed -n '/^roots compared/,/^problems/p' $(ECO_DIR)/6_final.equivalence_base.txt
+
+# The ECO's final netlist against the new synthesized netlist at every
+# register, gate enable, macro input and output, the change set's roots
+# included; the gates' test enables and scan_out are the layout's own
+eco-equivalence-new: eco-final
+	libs=$$(echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh) && \
+	python3 eco/change_set.py $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.v $$libs --units $(ECO_UNITS) \
+	  --equal --report $(ECO_DIR)/6_final.equivalence_new.txt
+	sed -n '/^roots compared/,/^problems/p' $(ECO_DIR)/6_final.equivalence_new.txt
+
+# The same copy as below must differ from the new netlist
+test-eco-equivalence-new: eco-final
+	@mkdir -p $(CASE_DIR)
+	python3 tests/cases/equivalence_inverted_gate.py $(ECO_DIR)/6_final.v $(CASE_DIR)/eco_inverted_gate.v
+	@libs=$$(echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh); \
+	 if python3 eco/change_set.py $(ECO_DIR)/1_synth.v $(CASE_DIR)/eco_inverted_gate.v $$libs --units $(ECO_UNITS) \
+	      --equal --report $(CASE_DIR)/eco_inverted_gate_new.txt > $(CASE_DIR)/eco_inverted_gate_new.log 2>&1; then \
+	   echo "FAIL eco equivalence with the new netlist: the inverted gate passed"; exit 1; fi; \
+	 grep -q "root flop:u_axi_read.axi_arvalid/D differs" $(CASE_DIR)/eco_inverted_gate_new.log \
+	   || { echo "FAIL eco equivalence with the new netlist: refused for another reason"; tail -5 $(CASE_DIR)/eco_inverted_gate_new.log; exit 1; }; \
+	 echo "PASS eco equivalence with the new netlist: the inverted gate was refused"
 
 # A copy of the ECO's netlist in which the first flop that drives a valid or
 # ready port takes its input inverted must be refused: that register lies
@@ -191,6 +213,8 @@ eco-checks: eco-final
 	$(ECO_SOURCE_MAKE) reset-x || status=1; \
 	$(ECO_SOURCE_MAKE) equivalence CHECK_NETLIST=$(ECO_BUILD)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence-base || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-new || status=1; \
+	$(MAKE) --no-print-directory test-eco-equivalence-new || status=1; \
 	$(MAKE) --no-print-directory test-eco-equivalence-base || status=1; \
 	$(MAKE) --no-print-directory test-eco-change-set || status=1; \
 	ENTRY_STAGE=6_final BUILD_DIR=$(ECO_BUILD) $(PLACE_ROUTE) scripts/entry_hold.tcl > $(ECO_DIR)/6_final.entry_hold.log 2>&1 \

@@ -132,7 +132,7 @@ foreach item $eco_flops {
   set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swap $flop]_ASAP7_75t_$vt] [db_name $name]]
   dict set registers [regsub {\$.*$} $name ""] $inst
   driven_net $inst QN
-  if {$clock eq "gate" && [dict exists $gate_clock $twins]} {
+  if {$clock eq "newgate"} {
     [$inst findITerm CLK] connect [dict get $gate_clock $twins]
   } elseif {$clock eq "gate"} {
     [$inst findITerm CLK] connect [driven_net [$block findInst [db_name $twins]] GCLK]
@@ -164,7 +164,8 @@ note [format "%-36s %8d" "cells taken from the new netlist" [llength $eco_cells]
 # Roots: register inputs, gate enables, macro inputs
 # ----------------------------------------------------------------------------
 
-# A gate's test enable is scan_en in the layout, whatever synthesis tied it to
+# A gate's test enable is scan_en in the layout, whatever synthesis tied it
+# to. A new gate goes by the new netlist's name, an existing one by rel-c's.
 set roots 0
 foreach item $eco_roots {
   lassign $item kind name pin reference
@@ -174,9 +175,9 @@ foreach item $eco_roots {
       if {![dict exists $registers $register]} { error "ECO: no register $register" }
       reconnect [[dict get $registers $register] findITerm D] [resolve $reference]
     }
-    gate {
+    gate - newgate {
       if {$pin eq $clock_gate_test_pin} continue
-      set inst [expr {[dict exists $gate_inst $name] ? [dict get $gate_inst $name] : [$block findInst [db_name $name]]}]
+      set inst [expr {$kind eq "newgate" ? [dict get $gate_inst $name] : [$block findInst [db_name $name]]}]
       if {$inst eq "NULL"} { error "ECO: no clock gate $name" }
       reconnect [$inst findITerm $pin] [resolve $reference]
     }
