@@ -728,7 +728,8 @@ The change of release 1.5, a functional ECO of the write master on rel-c's
 database, was reviewed once with the requirements, the plan, the
 specification, the interface description and the write master's RTL, and the
 review made five findings (E1 to E5). Each finding, and the test or run that
-covers it, is listed below. None of these runs has been made yet.
+covers it, is listed below, with the result of the run on the ECO's layout
+eco-g (run record of release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -755,9 +756,14 @@ covers it, is listed below. None of these runs has been made yet.
        with registers paired, and holds every register input, gate enable and
        output whose function differs. Replacing all of the write master's
        logic would also serve (specification, section 14.3.2).
-     - Equivalence of the ECO's final netlist with the patched RTL, and with
-       rel-c's netlist outside the named change set; the 90 ns latency run.
-       Not run yet, to be run in release 1.5's record
+     - The change set's comparison proved 21,740 roots equal and found 317
+       changed and 173 added, 64 of the existing ``last_marks`` bits among
+       them. The ECO's final netlist equals rel-c's outside the named change
+       set and the new netlist at every root (project comparisons), and the
+       sign-off's ``equiv`` and ``rtl`` checks passed (6 of 6 each). The 90 ns run reached
+       1.000. On layout eco-f the sign-off's check found one existing gate
+       whose enable the edit had not replaced, from overlapping gate names;
+       eco-g mends it
    * - E2
      - The worst setup path of rel-c, +37.1 ps, runs from ``axi_bvalid`` into
        ``u_axi_write.owed``, the counter that the change widens.
@@ -767,9 +773,10 @@ covers it, is listed below. None of these runs has been made yet.
      - The accepted B and ``axi_bresp[1]`` are registered beside their pins.
        The tracker loop gains one fabric cycle, and the bursts' bound on B
        latency falls by 1.0 ns to 147.5 ns (specification, section 14.3.1).
-     - The ECO's sign-off timing in func and capture at SS, with the worst
-       fabric paths in the run record. Not run yet, to be run in release
-       1.5's record
+     - The ECO's sign-off timing at SS: ``axi_bvalid`` into ``accepted_q``
+       +170.1 ps and ``axi_bresp[1]`` into ``accepted_error_q`` +154.0 ps,
+       against rel-c's +37.4 ps into ``owed``; worst setup +52.8 ps in func
+       and capture, at ``reserved[3]``
    * - E3
      - The outstanding-write bound at the port changed without notice. The
        interface description and the integration notes gave 64 outstanding
@@ -783,9 +790,9 @@ covers it, is listed below. None of these runs has been made yet.
        outstanding bursts as a condition on the chip, with the rate of
        min(N, 128) bursts per B latency for a NoC that accepts N (Interface
        Specification, section 7.2; Integration Notes, section 7.3).
-     - A testbench run with a NoC model that accepts 64 writes, checking its
-       rate and that no write is lost. Not run yet, to be run in release
-       1.5's record
+     - The long_latency run with a NoC model that accepts 64 writes: 0.817
+       beats per core cycle at 90 ns, as derived, with every canvas beat and
+       completion checked against the model
    * - E4
      - New completion gates hung below a leaf would break the fabric skew. An
        ``ICGx4`` below a leaf adds 45 to 50 ps. The fabric sinks in capture
@@ -796,8 +803,10 @@ covers it, is listed below. None of these runs has been made yet.
        gates, one level above the leaves, and insertion delay and skew are
        read at the ECO's placement before routing (specification,
        section 14.3.2).
-     - The insertion report of the ECO's placement and that of its sign-off
-       layout. Not run yet, to be run in release 1.5's record
+     - Insertion report at the ECO's placement: fabric 255.2 to 286.0 ps,
+       skew 30.9 ps (capture, SS), where the changed clock nets have no wire
+       yet; on the final layout 256.3 to 316.3 ps, skew 60.0 ps, against
+       80 ps
    * - E5
      - No reset was run with more than 64 bursts owed. The locked reset runs
        use a write latency of 6 fabric cycles, which leaves at most about 9
@@ -810,8 +819,11 @@ covers it, is listed below. None of these runs has been made yet.
        flush handshake. Each checks the drain bound, that no slot is reported
        twice, and the next viewport against the model (specification,
        section 14.3.1).
-     - Those reset runs in the patched testbench. Not run yet, to be run in
-       release 1.5's record
+     - The reset_core, reset_fabric and reset_all runs of the patched
+       testbench: eight resets each, at fabric steps of -4 to +3 cycles around
+       the B that completes a tile, each with 128 bursts and 16 tiles
+       unanswered at the port. The drain took 154.2 to 171.2 ns against
+       175 ns, and the next viewport matched the model
 
 The review found the following sound: the loop of 64 x 1.176 = 75.3 ns and
 the issue rate of 0.85 bursts per ns, 16 completion entries for tiles of

@@ -236,6 +236,30 @@ tree is built, the flow resizes tree buffers above the latest sinks
 narrower than release 1.3's. The chip's clock owner must take the arrivals
 of release 1.4 from its own insertion views.
 
+Release 1.5 (layout eco-g, the ECO on rel-c) keeps the core tree and hangs
+153 new fabric flops and ten new gates on the fabric's leaves. Its
+arrivals, from its own insertion view, are given below in ps; the core's
+figures move by the rerouted wires beside the change alone.
+
+=======  =======  ======  =======  =====  ====  =============================
+Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
+=======  =======  ======  =======  =====  ====  =============================
+core     func     SS      eco-g    319.6  41.0  296.4 to 337.4
+core     capture  SS      eco-g    325.0  40.3  301.8 to 342.1
+fabric   func     SS      eco-g    280.4  59.3  252.3 to 311.6
+fabric   capture  SS      eco-g    284.3  59.3  256.2 to 315.5
+core     func     FF      eco-g    179.4  26.0  165.9 to 191.8
+core     capture  FF      eco-g    181.3  24.5  167.8 to 192.3
+fabric   func     FF      eco-g    160.8  36.0  145.5 to 181.5
+fabric   capture  FF      eco-g    161.9  36.0  146.6 to 182.6
+limit    all      SS, FF                    80  350 latest
+=======  =======  ======  =======  =====  ====  =============================
+
+The fabric's mean arrival rises by 6.0 ps at SS, and the reference pin of
+the AXI ports' budgets in release 1.5's SDC views moves with it, so the NoC
+port's arrival must be balanced against release 1.5's views, not release
+1.4's.
+
 --------------
 4 Constraints
 --------------

@@ -1664,10 +1664,39 @@ of section 5.3 do not change. Release 1.4's figures (64 bursts, 8 completion
 entries and the loop of 75.3 ns) stay those of rel-c and of a chip that takes
 release 1.4, as sections 5.3 and 14.3 give them.
 
-The figures of this section are release 1.5's, derived and not measured. The
-patched testbench's latency runs at 70, 90, 140 and 170 ns and its run with a
-NoC that accepts 64 writes measure the rates, and their figures are given in
-the run record of release 1.5.
+The figures above are derived. The patched testbench counts its B latency
+from the burst's last W beat, which leaves the block two fabric cycles after
+the AW at the soonest, so its setting is L less 2 ns. Its runs measured the
+rates below, in canvas beats per core cycle, with 16-byte rows and 8-row
+tiles (run record of release 1.5, sections 6 and 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Testbench latency (ns)
+     - Measured
+     - Derived
+   * - B latency
+     - 70, 90 and 140
+     - 1.000
+     - 1.000
+   * - B latency
+     - 170 (L = 172 ns)
+     - 0.855
+     - 0.855, the completions' bound
+   * - NoC that accepts 64 writes
+     - 90
+     - 0.817
+     - 0.817
+
+Behind the NoC of 64 writes the first-order figure above (0.827) is 1% high:
+the two-entry AW register lets the two bursts behind a freed place issue
+ahead of its W beats, so 66 bursts turn in L + 3 fabric cycles. A core reset
+with 128 bursts owed and 16 entries reserved drained in 154.2 to 171.2 ns
+from the request reaching the fabric, inside the bound of 175 ns that the
+testbench checks.
 
 The testbench, the reference model and release 1.4's runs stay locked.
 Release 1.5 is verified with a patched copy of the testbench that adds
@@ -1702,26 +1731,42 @@ configuration. It is built in the steps below.
    cones read widened registers, and rel-c's cones read only the low bits
    (design review, finding E1).
 3. The fan-in cone of every endpoint in the change set is taken whole from
-   the new netlist, back to registers and ports. Cells of rel-c that then
-   drive nothing are removed.
-4. The new cells are placed in free sites beside the write master, with
-   every other cell held in place.
-5. The new flops are swapped for scan flops and stitched into the three
-   fabric chains, which stay at 600 flops at most (about 476 a chain after
-   the change).
-6. Each new flop's clock pin joins the nearest fabric leaf buffer. The new
+   the new netlist, back to registers, macro outputs and ports. Each cell of
+   a cone takes the SLVT cell of its footprint, since the cones were sized
+   before placement and an upsized cell seldom finds room among rel-c's
+   held cells. Cells of rel-c that then drive nothing are removed.
+4. The new cells start at the mean of their placed neighbours and are
+   legalized in free sites beside the write master, with every other cell
+   locked in place.
+5. The new flops are scan flops, stitched into the three fabric chains after
+   the chain's flop nearest their middle (never after a synchronizer's first
+   stage), so the chains stay at 600 flops at most (474, 473 and 474).
+6. Each new ungated flop's clock pin joins the nearest fabric leaf buffer
+   that drives fewer sinks than the tree's cluster size (24). The new
    completion gates are driven from the net that drives rel-c's completion
    gates, one level above the leaves, because a gate below a leaf would take
-   the fabric skew past 80 ps (design review, finding E4). Insertion delay
+   the fabric skew past 80 ps (design review, finding E4). A new gate of
+   registers that were ungated in rel-c takes the place of the leaf buffer
+   that clocked most of them, its clock that buffer's input. Insertion delay
    and skew are read at the ECO's placement, before routing.
-7. Only the changed nets are repaired, and the router routes them
-   incrementally.
+7. Only the changed nets are routed again, globally and in detail. Repair
+   then sizes and buffers the new cells and nets alone, for slew, setup (aim
+   25 ps) and hold: every cell and unchanged net of rel-c is held, and every
+   cell of rel-c is locked in place.
+8. The ECO's final netlist is compared with rel-c's outside the change set
+   and with the new netlist at every root, and proved equal to the patched
+   RTL.
+
+A new gate goes by the new netlist's name and an existing one by rel-c's,
+since the two syntheses number their inferred gates independently.
 
 The change is estimated at about 650 cells at synthesis, about 160 flops and
 8 gates among them. The count holds the new flops with the inverters on their
 outputs, the ungated bits with their hold forms and the 128:1 and 16:1
 selects. The goal at synthesis is rel-c's 54,320 cells plus twice the
-estimate, 55,620 cells.
+estimate, 55,620 cells. Synthesis of the patched copy gave 54,629 cells, 309
+more than rel-c's, with 153 new flops and 10 new gates; the ECO added 1,360
+cells to rel-c's layout and removed 732 (run record of release 1.5).
 
 14.4 Crossings
 ~~~~~~~~~~~~~~

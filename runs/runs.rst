@@ -213,6 +213,69 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - 60 tracks on 57 edges
      - 0
      - 46,893 (273.94 x 171.18)
+   * - eco-a
+     - 2
+     - ECO, repaired
+     - +28.5 fabric (flow, SS)
+     - 0
+     - +8.3 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-b
+     - 2
+     - ECO, repaired
+     - +12.9 fabric (flow, SS)
+     - 0
+     - +4.2 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-c
+     - 2
+     - ECO, repaired
+     - -56.3 fabric (flow, SS)
+     - -1,431.4
+     - +4.4 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-d
+     - 2
+     - ECO, repaired
+     - +7.9 fabric (flow, SS)
+     - 0
+     - +3.8 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-e
+     - 2
+     - ECO, repaired
+     - +16.7 fabric (flow, SS)
+     - 0
+     - +5.2 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-f
+     - 2
+     - GDS, sign-off failed (equiv)
+     - +25.0 fabric (flow, SS)
+     - 0
+     - +8.4 fabric (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-g
+     - 2
+     - GDS, full sign-off
+     - +52.8, worst of both (sign-off, SS)
+     - 0
+     - +7.6 (func and capture), +0.3 (shift), FF
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
 
 Records:
 
@@ -254,8 +317,13 @@ Records:
   layout, with its trial at global route), and the clean-clone run of
   release 1.4, the same layout as rel-c.
 
-``signoff.csv`` holds the main figures of the sign-off of rel-c, as the
-sign-off command wrote them with ``--record``; those of rel-b stand in the
+* *Release 1.5: write responses in flight, as a functional ECO*
+  (``release-1.5-eco.rst``): the change set, the ECO layouts eco-a to eco-g
+  on rel-c's database, and the sign-off of eco-g.
+
+``signoff.csv`` holds the main figures of the sign-off of rel-c (name
+``tfe``) and of the ECO's layout eco-g (name ``tfe-eco``), as the sign-off
+command wrote them with ``--record``; those of rel-b stand in the
 file at commit ``a44ce01``, those of macro-a stand in the
 file at commit ``d847c74``, those of burst-c at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
 pass2-c, which release 1.0 matched, at commit ``86d500a``.
