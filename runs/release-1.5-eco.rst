@@ -238,7 +238,10 @@ eco-g against rel-c, from ``eco/cells_diff.py`` and ``make cell-classes``:
    * - Utilization, final
      - 55.57%
      - 55.81%
-   * - Nets of rel-c routed again
+   * - Nets rerouted (the sign-off's count)
+     - 
+     - 3,034
+   * - Nets of rel-c whose wires the edit removed
      - 
      - 664 of 1,945 changed nets
 

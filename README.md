@@ -110,7 +110,7 @@ resized and moved come from `eco/cells_diff.py` on the two final DEFs.
 | Cells at synthesis | 54,320 | 54,629 |
 | Cells added / removed / resized / moved | | 1,360 / 732 / 0 / 0 |
 | Added: flops, gates, logic, buffers, hold cells | | 153, 10, 1,099, 7, 91 |
-| Nets of rel-c routed again | | 664 of 1,945 changed nets |
+| Nets rerouted | | 3,034 by the sign-off's count; 664 of rel-c's, of 1,945 changed nets, by the edit |
 | Final cells | 73,198 | 73,826 |
 | Flops | 17,284 | 17,437 |
 | Register gates: synthesis / RTL queue / macro / controllers | 572 / 325 / 20 / 4 | 574 / 333 / 20 / 4 |
