@@ -428,7 +428,18 @@ parts, run one by one beside the sign-off on other cores) and passed:
   3,600 s: "runs made paired registers differ, but no port showed it", which
   was the done FIFO's gate of section 4.
 
-8 What failed or was not run
+8 Rebuild from a clean clone
+============================
+
+A clean clone of commit ``22155d5`` with an empty build folder and an empty
+``HOME`` ran ``make gds`` (7.5 minutes) and ``make eco-final`` (9.9 minutes,
+both at 8 threads on cores 0 to 7). rel-c's synthesized netlist and final DEF
+were byte for byte those of ``build/flow``, and the ECO's synthesized
+netlist, change set, final DEF and final netlist byte for byte those of
+eco-g, on which the sign-off above ran. The sign-off and the project scripts
+were not run on that clone.
+
+9 What failed or was not run
 ============================
 
 * The clean-clone release run (``make signoff`` of rel-c and the ECO from a

@@ -27,14 +27,17 @@ in place (specification, section 14.3.2). Ports, pins, pin order, outline,
 macros, clocks, modes and constraints are release 1.4's. What the chip sees
 change: up to 128 write bursts outstanding with ID 0, which the NoC must
 accept or refuse by `axi_awready`, and the fabric's insertion figures
-([integration notes](doc/integration.rst), section 7.3).
+([integration notes](doc/integration.rst), sections 3.2 and 7.3).
 
 Release 1.5 is not signed off yet. The ECO's layout eco-g gave
 `SIGNOFF PASS tfe-eco` (31 checks passed) in its record sign-off
 (`signoff run signoff/tfe_eco.toml --record`), and every project script
 passed on it (record [runs/release-1.5-eco.rst](runs/release-1.5-eco.rst)),
 but the release run, `make signoff` from a clean clone of a release commit, has
-not been run, so no commit is tagged `v1.5`. Release 1.4 (tag `v1.4`, commit
+not been run, so no commit is tagged `v1.5`. A clean clone of commit
+`22155d5` with an empty build folder and `HOME` rebuilt rel-c's final DEF and
+eco-g's final DEF and netlist byte for byte (`make gds`, `make eco-final`;
+record, section 8). Release 1.4 (tag `v1.4`, commit
 `3543f9e`) stays the release of record: from a clean clone of that commit,
 `make signoff` rebuilt rel-c byte for byte, gave `SIGNOFF PASS tfe` with the
 release bars and passed every project script (record
