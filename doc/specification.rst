@@ -15,10 +15,10 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and 59,135 standard cells at ``CONTEXT_DEPTH`` 2, the smallest
-depth allowed (synthesis of release 1.3, with the 20 macro clock gates of
-section 15). Synthesis gave 58,771 cells in release 1.2, 57,395 in release 1.1
-and 71,655 in release 1.0. The requirements estimated about
+SRAM macros and 54,629 standard cells at ``CONTEXT_DEPTH`` 2, the smallest
+depth allowed (synthesis of release 1.5's patched RTL). Synthesis gave 54,320
+cells in release 1.4, 59,135 in release 1.3, 58,771 in release 1.2, 57,395 in
+release 1.1 and 71,655 in release 1.0. The requirements estimated about
 50,000 cells. A flat level keeps one clock tree from each pin to every
 sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
 gather beat and one 128-bit canvas beat per core cycle. A gather beat is any
