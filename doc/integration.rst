@@ -325,14 +325,15 @@ False path to ``scan_out``      func,    The chains unload in shift alone
                                 capture
 Bound, core and fabric clocks   func,    Gray pointers, qualified words, flush
 both ways                       capture  handshakes and error toggles
-Bound, core and ring clocks     func     Start, count, status and flush
-both ways                                handshakes, captured configuration
+Bound, core and ring clocks     func     Start, status and flush handshakes,
+both ways                                captured configuration
 Bound, core and scan clocks     capture  The ring runs on ``scan_clk``, and
 both ways                                the core controller's trigger
 Bound, scan to fabric clock,    func,    Trigger toggles into the controllers'
 and to core clock in func       capture  synchronizers
 Bound from the reset pins       all      Asynchronous pins, each into its
-                                         synchronizer
+                                         synchronizer. This bound counts
+                                         clock latency
 ==============================  =======  ======================================
 
 Cells and nets take derates of 5%, early and late, and the macros 10%. The
@@ -386,9 +387,10 @@ of the NoC port and resets both of its ends, so no AXI4 transaction outlives
 it. A reset of the fabric alone aborts a running job and loses the canvas beats
 that have not crossed. A reset of the core alone drains the reads and writes
 still owed and aborts the job, and a table load that it cuts must be run
-again. A reset of the ring alone clears the registers while a running job
-continues. The full effects are given in the specification, section 5.2, and
-the hold times and refused starts around a reset in section 5.3.
+again. R beats and B responses taken in that drain set no error bit. A reset of
+the ring alone clears the registers while a running job continues. The full
+effects are given in the specification, section 5.2, and the hold times and
+refused starts around a reset in section 5.3.
 
 -----------------
 6 Register Ring

@@ -478,8 +478,8 @@ A packet has the four fields below and moves on one transfer.
      - Bits [15:8] are the node ID, bits [7:0] the register's byte offset
    * - ``data``
      - 32
-     - Write data of a write request, read data of a read response, written
-       data of a write response
+     - Write data of a write request, read data of a read response, the
+       request's data in a write response
 
 3.2 Node behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -489,9 +489,9 @@ The node's ID is 8'h54, the default of the ring node's parameter
 in the netlist and the layout, and another ID needs a new build. A request
 (``resp`` = 0) whose ``addr[15:8]`` equals the ID is executed and leaves
 downstream as a response, with ``resp`` = 1 and ``write`` and ``addr``
-unchanged. Its ``data`` is the register's value for a read and the written data
-for a write. All other packets pass unchanged, responses that carry this node's
-ID included.
+unchanged. Its ``data`` is the register's value for a read and the request's
+data for a write, whatever the register took. All other packets pass unchanged,
+responses that carry this node's ID included.
 
 Packets leave in the order in which they came. Requests are executed in that
 order. A read that follows a write to a read-write register therefore returns
@@ -829,10 +829,11 @@ started by programming the viewport's registers and writing START_VIEWPORT, and
 has finished when CANVAS_COMPLETE or ABORTED reads 1. When CANVAS_COMPLETE is 1,
 all canvas writes of the viewport have had their B responses.
 
-A start is accepted unless the core is held in reset or flushing, or a viewport
-or table load is busy or pending. The times around a core reset at which a start
-is refused are given in the Specification, section 5.3. A start is pending from
-its acceptance by the node until the core acknowledges it. A refused start sets
+A start is accepted unless ``core_rst_n`` holds the core in reset or in its
+flush, or a viewport or table load is busy or pending. A fabric reset refuses
+no start (section 8). The times around a core reset at which a start is refused
+are given in the Specification, section 5.3. A start is pending from its
+acceptance by the node until the core acknowledges it. A refused start sets
 START_REFUSED and starts nothing.
 
 On accepting START_VIEWPORT the node sets VIEWPORT_BUSY and clears
@@ -843,16 +844,20 @@ clears TABLE_DONE in the same way.
 
 The core captures all configuration registers at the start that it takes. A
 change inside the core or fabric shows in STATUS within 100 ns and in DONE_COUNT
-and TILE_COUNT within 200 ns. VIEWPORT_BUSY and CANVAS_COMPLETE cross
-separately and can disagree for up to 100 ns, as can TABLE_BUSY and TABLE_DONE.
-Software therefore waits for CANVAS_COMPLETE, TABLE_DONE or ABORTED, or for the
-interrupt, rather than for a busy bit to fall.
+and TILE_COUNT within 200 ns. VIEWPORT_BUSY and CANVAS_COMPLETE can disagree
+for up to 100 ns, as can TABLE_BUSY and TABLE_DONE. Software therefore waits for
+CANVAS_COMPLETE, TABLE_DONE or ABORTED, or for the interrupt, rather than for a
+busy bit to fall. A core reset clears the done bits of a job that has ended, and
+a ring reset clears ABORTED, so after either reset software takes a busy bit
+that reads 0 as the end of the job.
 
 An error response does not stop a job. A read beat with an error is used as it
 came, and a tile whose writes had an error still counts as done. There is no
-time-out. A pipe that never takes its token or payload, or a memory that never
-answers, stalls the job until a core or fabric reset ends it. The effect of each
-reset on the registers is given in the Specification, section 5.2.
+time-out. A pipe that never takes its token or payload, or never returns its
+pixels, stalls the job, and the abort of a fabric reset, until a core reset ends
+it. A memory that never answers stalls the job, and the drain of a core reset,
+until a fabric reset ends it. The effect of each reset on the registers is given
+in the Specification, section 5.2.
 
 -----------------
 5 Memory Formats
@@ -932,8 +937,8 @@ offsets. The block reads exactly the beats that hold the tile's S bytes.
 Each tile sent to a pipe begins with one token carrying the entry's anchor
 frame, tile row, tile column and CDF reset. The dispatcher offers a pipe its
 next token only after the pipe has taken the last payload beat of its previous
-tile. A pipe takes a tile's first payload beat no earlier than the cycle in
-which it takes the tile's token.
+tile. The block offers a tile's first payload beat only after the pipe has
+taken the tile's token, so ``pipe_pay_ready`` may be high at any time.
 
 Which pipe a tile goes to is free. Each tile goes to exactly one pipe, and each
 pipe gets its tiles in list order. At most ``CONTEXT_DEPTH`` tiles of one pipe
@@ -962,9 +967,10 @@ pipe takes it.
 A pipe returns one tile of pixels for each token that it takes, in the order of
 its tokens. The pixels of a tile come in raster order, TILE_WIDTH bytes per row
 and TILE_HEIGHT rows, 8 bytes per beat, in TILE_WIDTH x TILE_HEIGHT / 8 beats.
-``pipe_pix_last`` is set on exactly the tile's last beat. During an abort the
-block takes and drops a pipe's pixels through one ``pipe_pix_last`` for each
-token that the pipe has taken.
+``pipe_pix_last`` is set on exactly the tile's last beat. A pipe returns a
+tile's last pixel beat only after it has taken the tile's last payload beat.
+During an abort the block takes and drops a pipe's pixels through one
+``pipe_pix_last`` for each token that the pipe has taken.
 
 6.4 Canvas writes
 ~~~~~~~~~~~~~~~~~
@@ -974,6 +980,8 @@ beat 2k in bits 63:0. Canvas beat j of the tile in slot n covers row
 y = 16j / TILE_WIDTH and byte x = 16j % TILE_WIDTH of the tile, and goes to::
 
   origin(n) + y x CANVAS_PITCH + x
+
+Canvas addresses are taken modulo 2^40, as payload addresses are.
 
 A tile's canvas beats are written in the order of j, in bursts. A burst holds
 the consecutive beats of one tile that lie in one row and in one 128-byte-aligned
@@ -1053,8 +1061,9 @@ latency, and the Specification, section 14.3.1, derives the rates.
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A response whose bit 1 is set (SLVERR or DECERR) sets READ_ERROR on R and
-WRITE_ERROR on B. OKAY and EXOKAY are taken as success. ``fab_rst_n`` is the
-ARESETn of the port and resets both of its ends.
+WRITE_ERROR on B. R beats and B responses that the fabric drains during a core
+reset set no error bit. OKAY and EXOKAY are taken as success. ``fab_rst_n`` is
+the ARESETn of the port and resets both of its ends.
 
 ------------------------
 8 Concurrent Requests

@@ -423,11 +423,13 @@ status bits named are those of the Interface specification, section 4.
    * - ``fab_rst_n``
      - It is the AXI interface reset of both ends, as AXI4 defines ARESETn,
        and no AXI transaction outlives it. The core sees the fabric flush and
-       aborts a running viewport or table load, which sets ABORTED. It drops
+       aborts a running viewport or table load. It drops
        its outstanding reads and their reservations and its queued contexts,
        ends every started payload with a ``last`` beat that carries one zero
        byte, and takes and drops pixels through one pixel ``last`` for each
-       token already taken. Only then does it take a new start. Canvas beats
+       token already taken. ABORTED is set, and the busy bit falls, once the
+       abort has ended the payloads and taken the pixels. Only then does it
+       take a new start. Canvas beats
        that have not crossed are lost, and DONE_COUNT keeps the tiles completed
        before the reset.
    * - ``core_rst_n``
@@ -442,10 +444,11 @@ status bits named are those of the Interface specification, section 4.
    * - ``ring_rst_n``
      - All registers and status bits return to their reset values and
        ``ring_irq`` falls. A running viewport or table load continues on its
-       captured configuration. The status and count handshakes restart and
-       resend the core's current values. ``ring_in_ready`` stays low until the
-       node has left its synchronized reset. Packets held in the node are lost,
-       and an event that occurs while the node is held is not recorded.
+       captured configuration. The status handshake restarts and resends the
+       core's current values. ``ring_in_ready`` stays low until the node has
+       left its synchronized reset. Packets held in the node are lost, and an
+       event that reaches the node while it is held is recorded once the node
+       has left reset.
 
 5.3 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,16 +556,9 @@ two flops.
        request to acknowledge and captured by the core (qualified).
    * - core
      - ring
-     - Busy, complete and done levels
-     - Synchronizer
-   * - core
-     - ring
-     - Aborted and error events
-     - Toggle through a synchronizer
-   * - core
-     - ring
-     - DONE_COUNT and TILE_COUNT
-     - Four-phase request and acknowledge, data qualified
+     - Busy, complete and done levels, DONE_COUNT, TILE_COUNT, aborted and
+       error events
+     - One status word, four-phase request and acknowledge, data qualified
    * - each domain
      - its peers
      - ``flush_req`` and ``flush_ack``
@@ -576,15 +572,17 @@ two flops.
      - ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``
      - Reset synchronizer
 
-Each crossing path, from its source flop or reset pin to the first
-synchronizer stage or the qualified capture flop, is bounded by
+Each crossing path, from its source flop to the first synchronizer stage or
+the qualified capture flop, is bounded by
 ``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path
 -hold``. The bound is the shortest period in the block (``fab_clk``). The bits
 of a Gray pointer therefore arrive within one period of any destination clock
 of each other, and a synchronizer cannot sample a code more than one step from
 the truth. Qualified data is stable long before its pointer has passed two
-synchronizer stages. No asynchronous clock groups are used, because they would
-cut these paths and remove the bounds.
+synchronizer stages. The reset pins are bounded to 1.0 ns as well, with the
+hold check cut, but that bound counts the clock latency. It serves because each
+pin meets only its synchronizer. No asynchronous clock groups are used, because
+they would cut these paths and remove the bounds.
 
 The core's configuration capture registers and the ring node sit side by side
 in the north-west, to let the configuration bus meet the same bound.
