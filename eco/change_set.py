@@ -396,6 +396,29 @@ class Design:
             net = pins[inputs[0]]
         return "net:" + net
 
+    def clock_chain(self, net):
+        """The clock's source and the enables of the gates on the way."""
+        enables = []
+        for _ in range(128):
+            if net in self.leaf:
+                leaf = self.leaf[net]
+                if not leaf.startswith("clock:"):
+                    return leaf, enables
+                name = self.gate_of_key.get(leaf[6:], leaf[6:])
+                _, pins = self.instances[name]
+                enables.append(pins["ENA"])
+                net = pins["CLK"]
+                continue
+            if net not in self.driver:
+                return "net:" + str(net), enables
+            name, _ = self.driver[net]
+            master, pins = self.instances[name]
+            inputs = [pin for pin in self.library[master]["inputs"] if pin in pins]
+            if len(inputs) != 1:
+                return "cell:" + name, enables
+            net = pins[inputs[0]]
+        return "net:" + net, enables
+
     def function(self, master, pin):
         key = (master, pin)
         if key not in self.functions:
@@ -560,6 +583,127 @@ def main():
     moved_clocks = sorted(flop for flop in set(new_flops) & old_flops
                           if old.clock_of[flop] != new.clock_of[flop]
                           and not (old.clock_of[flop].startswith("net:") and new.clock_of[flop].startswith("net:")))
+
+    # Registers whose clock gates synthesis grouped anew, split, joined or
+    # left out (it keeps a late enable's multiplexer), change nothing if each
+    # one's next state, its enables folded in, is the same. Such a group of
+    # registers and inferred gates stays as the old netlist has it.
+    old_members, new_members = collections.defaultdict(set), collections.defaultdict(set)
+    for flop in old_flops:
+        old_members[old.clock_of[flop]].add(flop)
+    for flop in new_flops:
+        new_members[new.clock_of[flop]].add(flop)
+    regrouped, regroup_old, regroup_new, regroup_refused = set(), set(), set(), []
+    seen = set()
+    for start in moved_clocks:
+        if start in seen:
+            continue
+        flops, old_keys, new_keys, queue = set(), set(), set(), [start]
+        while queue:
+            flop = queue.pop()
+            if flop in flops:
+                continue
+            flops.add(flop)
+            for clock, keys, members in ((old.clock_of.get(flop), old_keys, old_members),
+                                         (new.clock_of.get(flop), new_keys, new_members)):
+                if clock and clock.startswith("inferred:") and clock not in keys:
+                    keys.add(clock)
+                    queue.extend(members[clock])
+        seen |= flops
+        if any(flop not in old_flops or flop not in new_flops for flop in flops):
+            continue
+        if any(not key.startswith(("inferred:", "net:")) for key in old_keys | new_keys):
+            continue
+        regroup_refused.append((sorted(flops), sorted(old_keys), sorted(new_keys)))
+
+    old_flop_names = {base_name(name): name for name, (master, _) in old.instances.items()
+                      if library[master]["kind"] == "flop"}
+
+    def flop_pins(design, flop):
+        return design.instances[new_flops[flop] if design is new else old_flop_names[flop]][1]
+
+    # A held register keeps Q, which its leaf gives inverted where the cell
+    # drives QN alone
+    def held(design, flop):
+        pins = flop_pins(design, flop)
+        if "Q" in pins:
+            return False
+        if "QN" in pins:
+            return True
+        raise SystemExit(f"change set: register {flop} drives neither Q nor QN")
+
+    def next_state(design, flop, patterns, cache):
+        pins = flop_pins(design, flop)
+        source, enables = design.clock_chain(pins["CLK"])
+        enable = MASK
+        for net in enables:
+            enable &= design.value(net, patterns, cache)
+        data = design.value(pins["D"], patterns, cache)
+        keep = patterns("flop:" + flop) ^ (MASK if held(design, flop) else 0)
+        return source, (enable & data) | (~enable & MASK & keep)
+    candidates = []
+    for flops, old_keys, new_keys in regroup_refused:
+        alike_group = True
+        for flop in flops:
+            old_source, old_next = next_state(old, flop, leaf_patterns, old_cache)
+            new_source, new_next = next_state(new, flop, leaf_patterns, new_cache)
+            if old_source != new_source or old_next != new_next:
+                alike_group = False
+                break
+        if alike_group:
+            candidates.append((flops, old_keys, new_keys))
+
+    # The patterns' verdict is proved, as for the roots
+    regroup_lines, regroup_queries, regroup_defined = [], [], ({}, {})
+
+    def next_state_term(design, flop, defined, prefix):
+        pins = flop_pins(design, flop)
+        _, enables = design.clock_chain(pins["CLK"])
+        data = design.define(pins["D"], prefix, leaf_name, regroup_lines, defined)
+        if not enables:
+            return data
+        terms = [design.define(net, prefix, leaf_name, regroup_lines, defined) for net in enables]
+        enable = terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+        keep = leaf_name("flop:" + flop)
+        if held(design, flop):
+            keep = f"(not {keep})"
+        return f"(ite {enable} {data} {keep})"
+
+    for flops, _, _ in candidates:
+        for flop in flops:
+            before = next_state_term(old, flop, regroup_defined[0], "p")
+            after = next_state_term(new, flop, regroup_defined[1], "q")
+            regroup_queries.append(f"(push 1)(assert (distinct {before} {after}))(check-sat)(pop 1)")
+    if regroup_queries:
+        regroup_file = arguments.report + ".regroup.smt2"
+        with open(regroup_file, "w") as handle:
+            handle.write(f"(set-option :timeout {SOLVER_TIMEOUT_MS})\n")
+            for name in leaves.values():
+                handle.write(f"(declare-const {name} Bool)\n")
+            handle.write("\n".join(regroup_lines) + "\n")
+            handle.write("\n".join(regroup_queries) + "\n")
+        result = subprocess.run(["z3", "-smt2", regroup_file], capture_output=True, text=True)
+        answers = result.stdout.split()
+        if len(answers) != len(regroup_queries) or any(answer not in ("sat", "unsat", "unknown")
+                                                       for answer in answers):
+            raise SystemExit(f"change set: the solver gave {len(answers)} answers to {len(regroup_queries)} "
+                             f"regrouping queries (exit {result.returncode}): {result.stderr.strip()[:200]}")
+        answers = iter(answers)
+        for flops, old_keys, new_keys in candidates:
+            verdicts = [next(answers) for _ in flops]
+            if all(verdict == "unsat" for verdict in verdicts):
+                regrouped |= set(flops)
+                regroup_old |= {key for key in old_keys if key.startswith("inferred:")}
+                regroup_new |= {key for key in new_keys if key.startswith("inferred:")}
+
+    if regrouped:
+        changed = [root for root in changed if not (root.startswith("flop:") and root[5:-2] in regrouped)]
+        added = [root for root in added if not (root.startswith("gate:") and root[5:].rsplit("/", 1)[0] in regroup_new)]
+        removed = [root for root in removed
+                   if not (root.startswith("gate:") and root[5:].rsplit("/", 1)[0] in regroup_old)]
+        added_gates = [key for key in added_gates if key not in regroup_new]
+        removed_gates = [key for key in removed_gates if key not in regroup_old]
+        moved_clocks = [flop for flop in moved_clocks if flop not in regrouped]
     reclocked = [flop for flop in moved_clocks if new.clock_of[flop] in added_gates]
 
     problems = [f"root {root} is undecided" for root in undecided]
@@ -576,7 +720,8 @@ def main():
         problems.append(f"root {root} is gone from the new netlist")
     unknown = sorted({leaf for leaf in new.leaf.values() if leaf not in old_leaves
                       and not (leaf.startswith("flop:") and leaf[5:] in added_flops)
-                      and not (leaf.startswith("clock:") and leaf[6:] in added_gates + ["inferred:"])})
+                      and not (leaf.startswith("clock:") and leaf[6:] in added_gates + ["inferred:"])
+                      and not (leaf.startswith("clock:") and leaf[6:] in regroup_new)})
     for leaf in unknown:
         problems.append(f"leaf {leaf} of the new netlist is not in the old one")
 
@@ -628,6 +773,7 @@ def main():
         report.write(f"{'clock gates added':<32}{len(added_gates):>8}\n")
         report.write(f"{'clock gates removed':<32}{len(removed_gates):>8}\n")
         report.write(f"{'registers on a new gate':<32}{len(reclocked):>8}\n")
+        report.write(f"{'registers regrouped, kept':<32}{len(regrouped):>8}\n")
         report.write(f"{'unloaded gates left out':<32}{len(new.unloaded_gates):>8}\n")
         report.write(f"{'cells taken from the new netlist':<32}{len(cells):>8}\n")
         report.write(f"{'problems':<32}{len(problems):>8}\n\n")

@@ -195,6 +195,14 @@ test-eco-change-set: $(ECO_DIR)/1_synth.v
 	 grep -qF "$$(sed -n 's/^# Expect: //p' tests/cases/eco_register_cut.py)" $(CASE_DIR)/eco_register_cut.log \
 	   || { echo "FAIL eco change set: refused for another reason"; tail -5 $(CASE_DIR)/eco_register_cut.log; exit 1; }; \
 	 echo "PASS eco change set: the netlist without a register of rel-c was refused"
+	python3 tests/cases/eco_regroup_unheld.py $(ECO_DIR)/1_synth.v $(CASE_DIR)/eco_regroup_unheld.v
+	@libs=$$(echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh); \
+	 if python3 eco/change_set.py $(ECO_BASE)/1_synth.v $(CASE_DIR)/eco_regroup_unheld.v $$libs --units $(ECO_UNITS) \
+	      --report $(CASE_DIR)/eco_regroup_unheld.txt --patch $(CASE_DIR)/eco_regroup_unheld.tcl > $(CASE_DIR)/eco_regroup_unheld.log 2>&1; then \
+	   echo "FAIL eco change set: a regrouped register that no longer holds passed"; exit 1; fi; \
+	 grep -qF "$$(sed -n 's/^# Expect: //p' tests/cases/eco_regroup_unheld.py)" $(CASE_DIR)/eco_regroup_unheld.log \
+	   || { echo "FAIL eco change set: refused for another reason"; tail -5 $(CASE_DIR)/eco_regroup_unheld.log; exit 1; }; \
+	 echo "PASS eco change set: the regrouped register that no longer holds was refused"
 
 # Every project script of release 1.4 on the ECO: the layout's reports on
 # its database, the netlist checks on its final netlist, the RTL checks and

@@ -167,6 +167,7 @@ note [format "%-36s %8d" "cells taken from the new netlist" [llength $eco_cells]
 # A gate's test enable is scan_en in the layout, whatever synthesis tied it
 # to. A new gate goes by the new netlist's name, an existing one by rel-c's.
 set roots 0
+set port_roots {}
 foreach item $eco_roots {
   lassign $item kind name pin reference
   switch -- $kind {
@@ -186,7 +187,24 @@ foreach item $eco_roots {
       if {$inst eq "NULL"} { error "ECO: no macro $name" }
       reconnect [$inst findITerm $pin] [resolve $reference]
     }
-    default { error "ECO: a changed output port is not laid out by this script ($name)" }
+    port {
+      # The port moves to its new cone's net and takes the net's name. Its
+      # old net keeps the driver and the logic that reads it, renamed.
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { error "ECO: no output port $name" }
+      set old [$bterm getNet]
+      set net [resolve $reference]
+      if {![string match eco_* [$net getName]] || [llength [$net getBTerms]]} {
+        error "ECO: port $name would share the net [$net getName]"
+      }
+      $bterm disconnect
+      $old rename "eco_${name}_ungated"
+      dict set touched [$old getName] 1
+      $net rename $name
+      $bterm connect $net
+      lappend port_roots $bterm
+    }
+    default { error "ECO: root kind $kind is not laid out by this script ($name)" }
   }
   incr roots
 }
@@ -287,8 +305,27 @@ proc placed_neighbours {inst {widest 40}} {
   return $points
 }
 
+# A cell that drives an output port goes to the port. Its register input
+# comes from the port's old driver nearby, and the reset pin that gates it
+# is bounded like a crossing.
+set port_cells {}
+foreach bterm $port_roots {
+  set box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    [$iterm getInst] setLocation $x $y
+    [$iterm getInst] setPlacementStatus PLACED
+    lappend port_cells [$iterm getInst]
+    note "[[$iterm getInst] getName] at port [$bterm getName]"
+  }
+}
+
 for {set round 0} {$round < 16} {incr round} {
   foreach inst $new_insts {
+    if {[lsearch -exact $port_cells $inst] >= 0} continue
     set points [placed_neighbours $inst [expr {$round < 12 ? 40 : 1000}]]
     if {![llength $points]} continue
     set x 0
