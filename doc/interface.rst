@@ -434,8 +434,11 @@ The rules below hold for all valid/ready interfaces, the ring included.
 
 * A transfer takes place on a rising edge of the interface's clock at which
   valid and ready are both high.
-* Outputs come from flops and inputs land in flops. There is no
-  combinational path from an input port to an output port.
+* Outputs come from flops and inputs land in flops, with one exception:
+  ``fab_rst_n`` gates ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``,
+  so each of them is low while the pin is low, whatever the length of the
+  pulse. These are the only combinational paths from an input port to an
+  output port.
 * Once an output valid is high, it stays high with the same payload until the
   transfer, unless the domain behind it enters reset. The block expects the same
   of its inputs. A ready output may fall without a transfer.
@@ -1063,7 +1066,9 @@ latency, and the Specification, section 14.3.1, derives the rates.
 A response whose bit 1 is set (SLVERR or DECERR) sets READ_ERROR on R and
 WRITE_ERROR on B. R beats and B responses that the fabric drains during a core
 reset set no error bit. OKAY and EXOKAY are taken as success. ``fab_rst_n`` is
-the ARESETn of the port and resets both of its ends.
+the ARESETn of the port and resets both of its ends. While it is low,
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low at every edge
+(section 2.9).
 
 ------------------------
 8 Concurrent Requests
@@ -1095,8 +1100,8 @@ below. Where the order is free, a test must accept every order.
      - The bit stays set.
    * - A W1C write and an event of another STATUS bit in one ring cycle
      - Both take effect.
-   * - START while a viewport or table load is busy or pending, or while the
-       core is held
+   * - START while a viewport or table load is busy or pending, or while
+       ``core_rst_n`` holds the core in reset or in its flush
      - Refused. START_REFUSED is set and nothing starts.
    * - Both start bits in one write
      - The table load is taken (if it can be accepted) and the viewport is
@@ -1132,6 +1137,10 @@ below. Where the order is free, a test must accept every order.
        Specification, section 5.3, gives.
    * - A start while the fabric is held in reset
      - The job either waits and runs once the fabric has left reset, or ends
-       at once with ABORTED. Which one is free, and the job never hangs.
+       at once with ABORTED. Which one is free, and the job never hangs. A
+       viewport that ends so reads TILE_COUNT 0, and a table load TABLE_DONE 0.
+   * - A fabric reset while no job is busy
+     - CANVAS_COMPLETE, TABLE_DONE, DONE_COUNT and TILE_COUNT keep their
+       values.
    * - A packet offered while the ring domain is held
      - Not taken, because ``ring_in_ready`` is low.

@@ -422,15 +422,20 @@ status bits named are those of the Interface specification, section 4.
      - Effect
    * - ``fab_rst_n``
      - It is the AXI interface reset of both ends, as AXI4 defines ARESETn,
-       and no AXI transaction outlives it. The core sees the fabric flush and
-       aborts a running viewport or table load. It drops
-       its outstanding reads and their reservations and its queued contexts,
-       ends every started payload with a ``last`` beat that carries one zero
-       byte, and takes and drops pixels through one pixel ``last`` for each
-       token already taken. ABORTED is set, and the busy bit falls, once the
-       abort has ended the payloads and taken the pixels. Only then does it
-       take a new start. Canvas beats
-       that have not crossed are lost, and DONE_COUNT keeps the tiles completed
+       and no AXI transaction outlives it. The pin itself gates
+       ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``, which are low
+       while it is low. The core sees the fabric flush and aborts a running
+       viewport or table load. It drops its outstanding reads and their
+       reservations and its queued contexts, ends every started payload with
+       a ``last`` beat that carries one zero byte, and takes and drops pixels
+       through one pixel ``last`` for each token already taken. ABORTED is
+       set, and the busy bit falls, once the abort has ended the payloads and
+       taken the pixels. Only then does it take a new start. A start that the
+       core takes while the flush is still up ends at once with ABORTED, as
+       the parser, the offset table and the scoreboard all see it with the
+       flush, and a viewport ended so reads TILE_COUNT 0. Canvas beats that
+       have not crossed are lost. CANVAS_COMPLETE, TABLE_DONE, DONE_COUNT and
+       TILE_COUNT keep their values, so DONE_COUNT counts the tiles completed
        before the reset.
    * - ``core_rst_n``
      - The decode pipes are reset by the same pin (integration notes, section 5). The fabric
@@ -458,7 +463,9 @@ edges of the domain's clock is taken for certain even if the first sample goes
 metastable, and the handshake latches the request from the synchronizer's
 output. The minimum is therefore four cycles of the domain's clock, made of two
 sampling edges, the synchronizer's second stage and one cycle of margin. A
-shorter pulse is either ignored or taken as a full reset.
+shorter pulse is either ignored or taken as a full reset. Whatever its length,
+a low level on ``fab_rst_n`` holds the three AXI valids low while it lasts
+(section 5.2).
 
 Everything that the reset must clear is covered by the handshake, which holds
 the logic reset for as long as the peers need, across the slower peer clocks as

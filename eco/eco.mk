@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk  Release 1.5 as a functional ECO on release 1.4's layout
+# eco.mk  Release 1.6 as a functional ECO on release 1.4's layout
 # ============================================================================
 
 # The patched copy holds the whole project tree, so that the synthesis
@@ -53,8 +53,13 @@ $(ECO_DIR)/design.json: $(ECO_SOURCE)/.patched
 
 # The write master's outputs reach the done FIFO, the canvas buffer's fabric
 # side and, through drained, the fabric's flush handshake and the FIFOs that
-# it freezes. A changed root in any other unit fails the comparison.
-ECO_UNITS := u_axi_write,u_done_fifo,u_canvas_buffer,u_fabric_reset,u_ar_fifo,u_read_fifo
+# it freezes. Starts that meet the abort change the parser, the offset table
+# and the scoreboard, and the reset pin gates the three AXI valids. A changed
+# root in any other unit fails the comparison.
+ECO_WRITE  := u_axi_write,u_done_fifo,u_canvas_buffer,u_fabric_reset,u_ar_fifo,u_read_fifo
+ECO_STARTS := u_parser,u_offset_table,u_scoreboard
+ECO_VALIDS := axi_arvalid,axi_awvalid,axi_wvalid
+ECO_UNITS  := $(ECO_WRITE),$(ECO_STARTS),$(ECO_VALIDS)
 
 .PHONY: eco-change-set
 
@@ -256,9 +261,9 @@ eco-signoff: eco-final $(ECO_DIR)/design.json
 
 # The small text views, for the commit
 eco-views-copy: eco-views
-	mkdir -p views/release-1.5
+	mkdir -p views/release-1.6
 	cp $(addprefix $(ECO_DIR)/views/,tfe_func.sdc tfe_shift.sdc tfe_capture.sdc tfe.lef tfe.pins.txt tfe.insertion.txt) \
-	  views/release-1.5/
+	  views/release-1.6/
 
 # The ECO's lock, design and testbench checks, for continuous integration
 .PHONY: eco-bench

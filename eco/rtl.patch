@@ -1,3 +1,71 @@
+--- a/rtl/tfe.sv
++++ b/rtl/tfe.sv
+@@ -435,6 +435,7 @@
+   logic         rr_room;
+   logic [127:0] rr_wdata;
+   logic         read_error_toggle;
++  logic         ar_valid;
+ 
+   tfe_flop_fifo #(.WIDTH(40), .DEPTH(8)) u_ar_fifo (
+     .wr_clk   (core_gclk),
+@@ -480,7 +481,7 @@
+     .rr_push           (rr_push),
+     .rr_room           (rr_room),
+     .rr_data           (rr_wdata),
+-    .axi_arvalid       (axi_arvalid),
++    .axi_arvalid       (ar_valid),
+     .axi_arready       (axi_arready),
+     .axi_araddr        (axi_araddr),
+     .axi_arlen         (axi_arlen),
+@@ -642,6 +643,8 @@
+   logic [9:0] done_wslot;
+   logic       done_werror;
+   logic       write_error_toggle;
++  logic       aw_valid;
++  logic       w_valid;
+ 
+   tfe_axi_write u_axi_write (
+     .test_enable        (scan_en),
+@@ -659,11 +662,11 @@
+     .done_room          (done_room),
+     .done_slot          (done_wslot),
+     .done_error         (done_werror),
+-    .axi_awvalid        (axi_awvalid),
++    .axi_awvalid        (aw_valid),
+     .axi_awready        (axi_awready),
+     .axi_awaddr         (axi_awaddr),
+     .axi_awlen          (axi_awlen),
+-    .axi_wvalid         (axi_wvalid),
++    .axi_wvalid         (w_valid),
+     .axi_wready         (axi_wready),
+     .axi_wdata          (axi_wdata),
+     .axi_wlast          (axi_wlast),
+@@ -697,6 +700,17 @@
+   assign done_valid = ~done_empty;
+ 
+   // --------------------------------------------------------------------------
++  // AXI valids in reset
++  // --------------------------------------------------------------------------
++
++  // AXI4 wants the master's valids low at every edge while ARESETn is low,
++  // and the synchronized reset clears their flops only three edges after
++  // the pin falls, so the pin gates them as well.
++  assign axi_arvalid = ar_valid & fab_rst_n;
++  assign axi_awvalid = aw_valid & fab_rst_n;
++  assign axi_wvalid  = w_valid & fab_rst_n;
++
++  // --------------------------------------------------------------------------
+   // Scoreboard
+   // --------------------------------------------------------------------------
+ 
+@@ -706,6 +720,7 @@
+     .rst               (core_rst),
+     .abort             (abort),
+     .table_busy        (table_busy),
++    .start_table       (start_table),
+     .start_viewport    (start_viewport),
+     .tile_count        (tile_count),
+     .tile_count_valid  (tile_count_valid),
 --- a/rtl/tfe_axi_write.sv
 +++ b/rtl/tfe_axi_write.sv
 @@ -40,8 +40,8 @@
@@ -140,3 +208,100 @@
        .test_enable (test_enable),
        .gated_clk   (slot_clk)
      );
+--- a/rtl/tfe_offset_table.sv
++++ b/rtl/tfe_offset_table.sv
+@@ -93,13 +93,22 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst | abort) begin
+-      loading    <= 1'b0;
+-      table_done <= 1'b0;
++      loading <= 1'b0;
+     end else if (start) begin
+-      loading    <= cfg_table_count != '0;
+-      table_done <= cfg_table_count == '0;
++      loading <= cfg_table_count != '0;
+     end else if (load_end) begin
+-      loading    <= 1'b0;
++      loading <= 1'b0;
++    end
++  end
++
++  // A start during the fabric's abort is accepted and aborted at once, so
++  // it clears TABLE_DONE. The abort alone leaves the bit as it was.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      table_done <= 1'b0;
++    end else if (start_table) begin
++      table_done <= start & (cfg_table_count == '0);
++    end else if (load_end & !abort) begin
+       table_done <= 1'b1;
+     end
+   end
+--- a/rtl/tfe_parser.sv
++++ b/rtl/tfe_parser.sv
+@@ -135,27 +135,29 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst | abort) begin
+-      active           <= 1'b0;
+-      header_wait      <= 1'b0;
+-      tile_count_valid <= 1'b0;
++      active      <= 1'b0;
++      header_wait <= 1'b0;
+     end else if (start) begin
+-      active           <= 1'b1;
+-      header_wait      <= 1'b1;
+-      tile_count_valid <= 1'b0;
++      active      <= 1'b1;
++      header_wait <= 1'b1;
+     end else if (header_in) begin
+-      active           <= header_count != '0;
+-      header_wait      <= 1'b0;
+-      tile_count_valid <= 1'b1;
++      active      <= header_count != '0;
++      header_wait <= 1'b0;
+     end else if (emit & (entries_left == 11'd1)) begin
+-      active           <= 1'b0;
++      active      <= 1'b0;
+     end
+   end
+ 
++  // A start that meets the fabric's abort is accepted and aborted at once,
++  // so it clears the counts like any other start. The abort itself leaves
++  // them, since only a core reset clears the completion status.
+   always_ff @(posedge clk) begin
+-    if (rst | start) begin
+-      tile_count <= '0;
+-    end else if (header_in) begin
+-      tile_count <= header_count;
++    if (rst | start_viewport) begin
++      tile_count       <= '0;
++      tile_count_valid <= 1'b0;
++    end else if (header_in & !abort) begin
++      tile_count       <= header_count;
++      tile_count_valid <= 1'b1;
+     end
+   end
+ 
+--- a/rtl/tfe_scoreboard.sv
++++ b/rtl/tfe_scoreboard.sv
+@@ -8,6 +8,7 @@
+   input  logic        rst,
+   input  logic        abort,
+   input  logic        table_busy,
++  input  logic        start_table,
+   input  logic        start_viewport,
+   input  logic [10:0] tile_count,
+   input  logic        tile_count_valid,
+@@ -114,8 +115,8 @@
+       aborting      <= 1'b0;
+       event_aborted <= 1'b0;
+     end else begin
+-      event_aborted <= abort & table_busy;
+-      if (start_viewport) begin
++      event_aborted <= abort & (table_busy | start_table | start_viewport);
++      if (start_viewport & !abort) begin
+         viewport_busy <= 1'b1;
+         aborting      <= 1'b0;
+       end else if (viewport_busy) begin

@@ -1,5 +1,5 @@
 # ============================================================================
-# tfe_eco.toml  Sign-off configuration of release 1.5, the ECO on rel-c
+# tfe_eco.toml  Sign-off configuration of release 1.6, the ECO on rel-c
 # ============================================================================
 
 include = ["signoff/tfe.limits.toml", "signoff/tfe.power.toml", "signoff/tfe_eco.frozen.toml"]
@@ -159,7 +159,7 @@ names  = ["axi_rresp[0]", "axi_bresp[0]"]
 reason = "only SLVERR and DECERR (bit 1 set) are errors; EXOKAY counts as OKAY"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.5
+# Goals of release 1.6
 # ----------------------------------------------------------------------------
 
 # Canvas beats taken after a write stall that starts at the worst cycle of a
@@ -251,22 +251,47 @@ fails = "bench:run/test=reset_fabric,seed=9"
 patch = "eco/faults/status_first_after_ring_reset.patch"
 fails = "bench:run/test=reset_all,seed=11"
 
+# Viewport starts that meet the fabric's abort, at its fall and its rise
+[[fault]]
+patch = "eco/faults/start_in_abort_runs.patch"
+fails = "bench:run/test=reset_fabric,seed=9"
+
+# Table load starts that meet the fabric's abort
+[[fault]]
+patch = "eco/faults/table_start_in_abort_silent.patch"
+fails = "bench:run/test=reset_all,seed=11"
+
+# TILE_COUNT of a viewport ended by the abort before its header
+[[fault]]
+patch = "eco/faults/tile_count_kept_in_abort.patch"
+fails = "bench:run/test=reset_fabric,seed=9"
+
+# The done bits across a fabric reset with no job busy
+[[fault]]
+patch = "eco/faults/abort_clears_table_done.patch"
+fails = "bench:run/test=reset_fabric,seed=9"
+
+# The AXI valids at every fabric edge while fab_rst_n is low
+[[fault]]
+patch = "eco/faults/valids_ungated.patch"
+fails = "bench:run/test=reset_fabric,seed=9"
+
 # ----------------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/release-1.5/tfe_*.sdc"
+committed = "views/release-1.6/tfe_*.sdc"
 built     = "build/eco/views/tfe_*.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.5/tfe.lef"
+committed = "views/release-1.6/tfe.lef"
 built     = "build/eco/views/tfe.lef"
 
 [[rebuilt]]
-committed = "views/release-1.5/tfe.pins.txt"
+committed = "views/release-1.6/tfe.pins.txt"
 built     = "build/eco/views/tfe.pins.txt"
 
 [[rebuilt]]
-committed = "views/release-1.5/tfe.insertion.txt"
+committed = "views/release-1.6/tfe.insertion.txt"
 built     = "build/eco/views/tfe.insertion.txt"
