@@ -20,7 +20,7 @@ all: gds picture views
 # Flow
 # ----------------------------------------------------------------------------
 
-# The stages to the routed ECO stage. The functional ECO of release 1.5
+# The stages to the routed ECO stage. The functional ECO of release 1.6
 # makes its own 1_synth.v and 5_eco.odb (eco/eco.mk) and runs the final
 # stages below in its build folder with FLOW_STAGES=0.
 FLOW_STAGES ?= 1
@@ -608,7 +608,7 @@ ci:
 # Every part runs, and the target fails if any part failed. The views come
 # first, because the sign-off command compares the committed ones with them.
 # The sign-off applies the release bars. Release 1.4's layout is signed off
-# first, then the ECO of release 1.5 on it (eco/eco.mk).
+# first, then the ECO of release 1.6 on it (eco/eco.mk).
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) views || status=1; \
