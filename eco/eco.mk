@@ -164,12 +164,14 @@ eco-equivalence-new: eco-final
 # The same copy as below must differ from the new netlist
 test-eco-equivalence-new: eco-final
 	@mkdir -p $(CASE_DIR)
-	python3 tests/cases/equivalence_inverted_gate.py $(ECO_DIR)/6_final.v $(CASE_DIR)/eco_inverted_gate.v
+	python3 tests/cases/equivalence_inverted_gate.py $(ECO_DIR)/6_final.v $(CASE_DIR)/eco_inverted_gate.v \
+	  | tee $(CASE_DIR)/eco_inverted_gate.txt
 	@libs=$$(echo 'source flow/settings.tcl; puts [join $$slow_libs]' | tclsh); \
+	 register=$$(sed -n 's/^\\\([^$$ ]*\).*/\1/p' $(CASE_DIR)/eco_inverted_gate.txt); \
 	 if python3 eco/change_set.py $(ECO_DIR)/1_synth.v $(CASE_DIR)/eco_inverted_gate.v $$libs --units $(ECO_UNITS) \
 	      --equal --report $(CASE_DIR)/eco_inverted_gate_new.txt > $(CASE_DIR)/eco_inverted_gate_new.log 2>&1; then \
 	   echo "FAIL eco equivalence with the new netlist: the inverted gate passed"; exit 1; fi; \
-	 grep -q "root flop:u_axi_read.axi_arvalid/D differs" $(CASE_DIR)/eco_inverted_gate_new.log \
+	 grep -qF "root flop:$$register/D differs" $(CASE_DIR)/eco_inverted_gate_new.log \
 	   || { echo "FAIL eco equivalence with the new netlist: refused for another reason"; tail -5 $(CASE_DIR)/eco_inverted_gate_new.log; exit 1; }; \
 	 echo "PASS eco equivalence with the new netlist: the inverted gate was refused"
 
