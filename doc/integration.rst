@@ -236,7 +236,7 @@ tree is built, the flow resizes tree buffers above the latest sinks
 narrower than release 1.3's. The chip's clock owner must take the arrivals
 of release 1.4 from its own insertion views.
 
-Release 1.5 (layout eco-g, the ECO on rel-c) keeps the core tree and hangs
+Release 1.6 (layout eco-h, the ECO on rel-c) keeps the core tree and hangs
 153 new fabric flops and ten new gates on the fabric's leaves. Its
 arrivals, from its own insertion view, are given below in ps; the core's
 figures move by the rerouted wires beside the change alone.
@@ -244,20 +244,20 @@ figures move by the rerouted wires beside the change alone.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      eco-g    319.6  41.0  296.4 to 337.4
-core     capture  SS      eco-g    325.0  40.3  301.8 to 342.1
-fabric   func     SS      eco-g    280.4  59.3  252.3 to 311.6
-fabric   capture  SS      eco-g    284.3  59.3  256.2 to 315.5
-core     func     FF      eco-g    179.4  26.0  165.9 to 191.8
-core     capture  FF      eco-g    181.3  24.5  167.8 to 192.3
-fabric   func     FF      eco-g    160.8  36.0  145.5 to 181.5
-fabric   capture  FF      eco-g    161.9  36.0  146.6 to 182.6
+core     func     SS      eco-h    319.6  41.1  296.3 to 337.4
+core     capture  SS      eco-h    325.0  39.2  301.8 to 341.0
+fabric   func     SS      eco-h    279.7  51.0  252.3 to 303.3
+fabric   capture  SS      eco-h    283.6  51.0  256.2 to 307.2
+core     func     FF      eco-h    179.4  26.0  165.8 to 191.8
+core     capture  FF      eco-h    181.3  24.5  167.8 to 192.3
+fabric   func     FF      eco-h    160.3  29.9  145.5 to 175.4
+fabric   capture  FF      eco-h    161.4  29.9  146.6 to 176.5
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
-The fabric's mean arrival rises by 6.0 ps at SS, and the reference pin of
-the AXI ports' budgets in release 1.5's SDC views moves with it, so the NoC
-port's arrival must be balanced against release 1.5's views, not release
+The fabric's mean arrival rises by 5.3 ps at SS, and the reference pin of
+the AXI ports' budgets in release 1.6's SDC views moves with it, so the NoC
+port's arrival must be balanced against release 1.6's views, not release
 1.4's.
 
 --------------
@@ -332,8 +332,10 @@ both ways                                the core controller's trigger
 Bound, scan to fabric clock,    func,    Trigger toggles into the controllers'
 and to core clock in func       capture  synchronizers
 Bound from the reset pins       all      Asynchronous pins, each into its
-                                         synchronizer. This bound counts
-                                         clock latency
+                                         synchronizer, and in release 1.6
+                                         ``fab_rst_n`` through its gate to
+                                         the three AXI valids. This bound
+                                         counts clock latency
 ==============================  =======  ======================================
 
 Cells and nets take derates of 5%, early and late, and the macros 10%. The

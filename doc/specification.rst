@@ -1723,7 +1723,11 @@ RTL, and equal to rel-c's netlist outside the change set of section 14.3.2.
 The ECO edits rel-c's routed database, and every cell outside the change
 keeps its place and its wiring. Release 1.4's RTL, scripts, testbench and
 sign-off configuration stay as frozen, and the ECO is signed off with its own
-configuration. It is built in the steps below.
+configuration. Release 1.6 is the same ECO with three more mends in its RTL
+patch: a start that meets a fabric reset ends, the done bits survive a
+fabric reset, and ``fab_rst_n`` gates the three AXI valids (section 5.2).
+That gate is the only other difference at the port. The ECO is built in the
+steps below.
 
 1. The RTL patch is applied to a copy of the project tree, and the copy is
    synthesized with the same synthesis script.
@@ -1734,15 +1738,20 @@ configuration. It is built in the steps below.
    ``issue``, ``done_push`` and the push select and ``drained``, and the
    enables of rel-c's completion gates. These are not widened, but their
    cones read widened registers, and rel-c's cones read only the low bits
-   (design review, finding E1).
+   (design review, finding E1). Synthesis may group the clock gates of an
+   unchanged unit anew, since it keeps the multiplexer of an enable that it
+   judges late. Such registers are compared by their next state, with the
+   enables of their gates folded in, and a group whose every register keeps
+   its next state stays as rel-c has it.
 3. The fan-in cone of every endpoint in the change set is taken whole from
    the new netlist, back to registers, macro outputs and ports. Each cell of
    a cone takes the SLVT cell of its footprint, since the cones were sized
    before placement and an upsized cell seldom finds room among rel-c's
-   held cells. Cells of rel-c that then drive nothing are removed.
-4. The new cells start at the mean of their placed neighbours and are
-   legalized in free sites beside the write master, with every other cell
-   locked in place.
+   held cells. A changed output port moves to its new cone's net. Cells of
+   rel-c that then drive nothing are removed.
+4. The new cells start at the mean of their placed neighbours, and a cell
+   that drives an output port at the port. They are legalized in free sites,
+   with every other cell locked in place.
 5. The new flops are scan flops, stitched into the three fabric chains after
    the chain's flop nearest their middle (never after a synchronizer's first
    stage), so the chains stay at 600 flops at most (474, 473 and 474).
