@@ -93,13 +93,15 @@ $(ECO_DIR)/eco_3_route.odb: $(ECO_DIR)/eco_2_place.odb eco/route.tcl
 eco-repair: $(ECO_DIR)/5_eco.odb
 
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/eco_3_route.odb eco/repair.tcl
-	BUILD_DIR=$(ECO_BUILD) ECO_PATCH=$(ECO_DIR)/change_set.tcl $(PLACE_ROUTE) -log $(ECO_DIR)/5_eco.log eco/repair.tcl
+	BUILD_DIR=$(ECO_BUILD) $(PLACE_ROUTE) -log $(ECO_DIR)/5_eco.log eco/repair.tcl
 
 # The flow's own rules run in the ECO's build folder without their stages
 # before the final one. The ECO's RTL gates are rel-c's 325 and the eight
-# new completion entries' gates.
+# new completion entries' gates, and its shift view reads the shift mode's
+# own addition.
 ECO_QUEUE_GATES := 333
-ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FLOW_STAGES=0 QUEUE_GATE_COUNT=$(ECO_QUEUE_GATES)
+ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FLOW_STAGES=0 QUEUE_GATE_COUNT=$(ECO_QUEUE_GATES) \
+  EXTRA_SDC_SHIFT=constraints/tfe_shift_eco.sdc
 
 # Clock insertion and skew at the ECO's placement, before routing: the new
 # flops and gates on the nets that edit.tcl gave them, the changed nets

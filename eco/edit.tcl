@@ -168,6 +168,7 @@ note [format "%-36s %8d" "cells taken from the new netlist" [llength $eco_cells]
 # to. A new gate goes by the new netlist's name, an existing one by rel-c's.
 set roots 0
 set port_roots {}
+set eco_port_buffer BUFx2_ASAP7_75t_SL
 foreach item $eco_roots {
   lassign $item kind name pin reference
   switch -- $kind {
@@ -188,8 +189,9 @@ foreach item $eco_roots {
       reconnect [$inst findITerm $pin] [resolve $reference]
     }
     port {
-      # The port moves to its new cone's net and takes the net's name. Its
-      # old net keeps the driver and the logic that reads it, renamed.
+      # The port takes a buffer of its own after its new cone, as every
+      # switching port has one. Its old net keeps the driver and the logic
+      # that reads it, renamed.
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { error "ECO: no output port $name" }
       set old [$bterm getNet]
@@ -200,8 +202,12 @@ foreach item $eco_roots {
       $bterm disconnect
       $old rename "eco_${name}_ungated"
       dict set touched [$old getName] 1
-      $net rename $name
-      $bterm connect $net
+      set buffer [odb::dbInst_create $block [$db findMaster $eco_port_buffer] "eco_${name}_buffer"]
+      [$buffer findITerm A] connect $net
+      set port_net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $port_net
+      $bterm connect $port_net
+      lappend new_insts $buffer
       lappend port_roots $bterm
     }
     default { error "ECO: root kind $kind is not laid out by this script ($name)" }
@@ -305,21 +311,28 @@ proc placed_neighbours {inst {widest 40}} {
   return $points
 }
 
-# A cell that drives an output port goes to the port. Its register input
-# comes from the port's old driver nearby, and the reset pin that gates it
-# is bounded like a crossing.
+# A port's buffer and the cone cell that drives it go to the port. The cone
+# cell's register input comes from the port's old driver nearby, and the
+# reset pin that gates it is bounded like a crossing.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "ECO: net [$net getName] has no driver"
+}
 set port_cells {}
+set core [$block getCoreArea]
 foreach bterm $port_roots {
   set box [$bterm getBBox]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
-    [$iterm getInst] setLocation $x $y
-    [$iterm getInst] setPlacementStatus PLACED
-    lappend port_cells [$iterm getInst]
-    note "[[$iterm getInst] getName] at port [$bterm getName]"
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  set buffer [net_driver [$bterm getNet]]
+  set gate [net_driver [[$buffer findITerm A] getNet]]
+  foreach inst [list $buffer $gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend port_cells $inst
+    note "[$inst getName] at port [$bterm getName]"
   }
 }
 

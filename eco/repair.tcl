@@ -6,17 +6,18 @@ set stage_input [file join $::env(BUILD_DIR) eco_3_route.odb]
 set stage_tree_built 1
 source [file join [file dirname [info script]] .. flow read_corners.tcl]
 source [file join [file dirname [info script]] .. flow slack_report.tcl]
-source $::env(ECO_PATCH)
-source [file join [file dirname [info script]] names.tcl]
 set block [ord::get_db_block]
 set report $build_dir/5_eco.report.txt
 file delete $report
 
 # Every cell and unchanged net of rel-c is held, so that repair buffers and
-# sizes only the cells and nets that the change set brought
+# sizes only the cells and nets that the edit brought
 set new_names {}
-foreach item $eco_gates { dict set new_names [eco_gate_name [lindex $item 0]] 1 }
-foreach item [concat $eco_flops $eco_cells] { dict set new_names [db_name [lindex $item 0]] 1 }
+set list [open $build_dir/eco.added.txt]
+while {[gets $list line] >= 0} {
+  if {![string match "#*" $line] && [regexp {^(\S+)} $line -> name]} { dict set new_names $name 1 }
+}
+close $list
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]]} continue

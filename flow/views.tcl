@@ -133,6 +133,11 @@ if {$view_kind eq "constraints"} {
   read_spef $spef_file
   set ::clock_tree_built 1
   read_sdc $design_root/constraints/tfe_$view_mode.sdc
+  # A layout may add a file of its own to a mode (EXTRA_SDC_SHIFT and so on)
+  set extra EXTRA_SDC_[string toupper $view_mode]
+  if {[info exists ::env($extra)]} {
+    read_sdc $design_root/$::env($extra)
+  }
   write_sdc -no_timestamp $views_dir/${design_name}_$view_mode.sdc
   stamp_view $views_dir/${design_name}_$view_mode.sdc "#" "" ", mode $view_mode"
 }

@@ -29,7 +29,7 @@ sdc  = ["constraints/tfe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tfe_shift.sdc"]
+sdc  = ["constraints/tfe_shift.sdc", "constraints/tfe_shift_eco.sdc"]
 
 [[mode]]
 name = "capture"
