@@ -138,8 +138,10 @@ The small text views are also committed in the folder ``views/`` of the
 repository: ``tfe_func.sdc``, ``tfe_shift.sdc``, ``tfe_capture.sdc``,
 ``tfe.pins.txt``, ``tfe.lef`` and ``tfe.insertion.txt``. The sign-off
 configuration proves them equal to the views just built, so the committed
-copies are those of the layout that was signed off. The GDS, netlist, SPEF and
-Liberty views are built and not committed.
+copies are those of the layout that was signed off. Those of release 1.6's
+layout are in ``views/release-1.6/``, and its ``tfe_shift.sdc`` also holds
+``fab_rst_n`` high (section 9.1). The GDS, netlist, SPEF and Liberty views are
+built and not committed.
 
 2.3 Macro clock gates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +565,9 @@ capture  1          0        Two pulses of the domain clock    ``scan_clk``
 =======  =========  =======  ================================  ============
 
 The tester holds the three reset pins high in shift and capture, because the
-reset synchronizers are scan flops in these modes. ``core_clk`` and
+reset synchronizers are scan flops in these modes. From release 1.6
+``fab_rst_n`` also gates the three AXI valids, and release 1.6's shift
+constraints hold it high by case analysis. ``core_clk`` and
 ``fab_clk`` must run at their functional rate in capture from before
 ``scan_en`` falls, because the controllers' sequencers run on them and cut the
 pulse pairs from them.
