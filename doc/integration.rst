@@ -246,18 +246,18 @@ figures move by the rerouted wires beside the change alone.
 =======  =======  ======  =======  =====  ====  =============================
 Domain   Mode     Corner  Run      Mean   Skew  Earliest to latest
 =======  =======  ======  =======  =====  ====  =============================
-core     func     SS      eco-h    319.6  41.1  296.3 to 337.4
-core     capture  SS      eco-h    325.0  39.2  301.8 to 341.0
-fabric   func     SS      eco-h    279.7  51.0  252.3 to 303.3
-fabric   capture  SS      eco-h    283.6  51.0  256.2 to 307.2
+core     func     SS      eco-h    319.6  41.1  296.4 to 337.4
+core     capture  SS      eco-h    325.1  39.1  301.8 to 340.9
+fabric   func     SS      eco-h    279.3  51.7  251.8 to 303.5
+fabric   capture  SS      eco-h    283.2  51.7  255.8 to 307.4
 core     func     FF      eco-h    179.4  26.0  165.8 to 191.8
 core     capture  FF      eco-h    181.3  24.5  167.8 to 192.3
-fabric   func     FF      eco-h    160.3  29.9  145.5 to 175.4
-fabric   capture  FF      eco-h    161.4  29.9  146.6 to 176.5
+fabric   func     FF      eco-h    160.0  30.2  145.2 to 175.4
+fabric   capture  FF      eco-h    161.1  30.2  146.3 to 176.5
 limit    all      SS, FF                    80  350 latest
 =======  =======  ======  =======  =====  ====  =============================
 
-The fabric's mean arrival rises by 5.3 ps at SS, and the reference pin of
+The fabric's mean arrival rises by 4.9 ps at SS, and the reference pin of
 the AXI ports' budgets in release 1.6's SDC views moves with it, so the NoC
 port's arrival must be balanced against release 1.6's views, not release
 1.4's.
