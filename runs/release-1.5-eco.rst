@@ -439,12 +439,31 @@ netlist, change set, final DEF and final netlist byte for byte those of
 eco-g, on which the sign-off above ran. The sign-off and the project scripts
 were not run on that clone.
 
-9 What failed or was not run
-============================
+9 Release run
+=============
 
-* The clean-clone release run (``make signoff`` of rel-c and the ECO from a
-  clean clone) was not run, so release 1.5 is not signed off and no commit is
-  tagged ``v1.5``.
+The release run cloned commit ``4835fa9`` into a new folder, with an empty
+build folder and an empty ``HOME``, and ran ``make signoff`` at 8 threads
+(``CPUS=7-14``). It took 130 minutes 45 seconds and exited 0. rel-c's final
+DEF was byte for byte that of ``build/flow``. The sign-off with the release
+bars gave::
+
+    SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tfe-eco: 32 passed; not applicable: antenna, levels
+
+The ECO's figures were those of its record sign-off (section 6): setup
++52.8 ps in func and capture and +1,133.1 ps in shift at SS, hold +7.6 ps
+in func and capture and +0.3 ps in shift at FF, 70.16 mW, 54,629 cells at
+synthesis, IR drop 1.45%. rel-c's were those of release 1.4 (setup +37.4 ps,
+hold +7.7 ps and +1.2 ps, 69.91 mW). Every project script passed on both,
+the ECO's checks included (insertion, scan enable, gate timing, floorplan,
+pin order, scan shift, reset, equivalence, the two comparisons of the
+change set, their bad inputs, entry hold and the unit tests). Commit
+``4835fa9`` is release 1.5 and carries the tag ``v1.5``.
+
+10 What failed or was not run
+=============================
+
 * eco-a to eco-f failed or were set aside as section 4 says; eco-f failed
   the sign-off's equivalence check.
 * On eco-f the equivalence checker gave no answer against the patched RTL
