@@ -15,9 +15,9 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete.
 Configuration and status travel on a daisy-chained register ring.
 
 The block is one flat level with top module ``tfe``, built in ASAP7 with 16 kit
-SRAM macros and 54,629 standard cells at ``CONTEXT_DEPTH`` 2, the smallest
-depth allowed (synthesis of release 1.5's patched RTL). Synthesis gave 54,320
-cells in release 1.4, 59,135 in release 1.3, 58,771 in release 1.2, 57,395 in
+SRAM macros and 54,541 standard cells at ``CONTEXT_DEPTH`` 2, the smallest
+depth allowed (synthesis of release 1.6's patched RTL). Synthesis gave 54,629
+cells in release 1.5, 54,320 in release 1.4, 59,135 in release 1.3, 58,771 in release 1.2, 57,395 in
 release 1.1 and 71,655 in release 1.0. The requirements estimated about
 50,000 cells. A flat level keeps one clock tree from each pin to every
 sink, which the insertion-delay limit needs. The sustained rate is one 128-bit
@@ -1780,7 +1780,10 @@ outputs, the ungated bits with their hold forms and the 128:1 and 16:1
 selects. The goal at synthesis is rel-c's 54,320 cells plus twice the
 estimate, 55,620 cells. Synthesis of the patched copy gave 54,629 cells, 309
 more than rel-c's, with 153 new flops and 10 new gates; the ECO added 1,360
-cells to rel-c's layout and removed 732 (run record of release 1.5).
+cells to rel-c's layout and removed 732 (run record of release 1.5). Release
+1.6's patched copy gave 54,541 cells, and its ECO added 1,505 cells and
+removed 798; synthesis regrouped the gates of 102 registers of the
+reassembly, which stay as rel-c has them (run record of release 1.6).
 
 14.4 Crossings
 ~~~~~~~~~~~~~~

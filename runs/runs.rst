@@ -276,6 +276,24 @@ reports and the reasons. Slacks are setup at the slow corner (SS, 0.63 V,
      - incremental route, not read
      - 0
      - 46,893 (273.94 x 171.18)
+   * - eco-h (first)
+     - 2
+     - GDS, partial sign-off failed (port buffers, shift output setup)
+     - +25.7 fabric (flow, SS)
+     - 0
+     - +5.5 core (flow, FF)
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
+   * - eco-h
+     - 2
+     - GDS, full sign-off
+     - +51.5, worst of both (sign-off, SS)
+     - 0
+     - +7.6 (func and capture), +0.6 (shift), FF
+     - incremental route, not read
+     - 0
+     - 46,893 (273.94 x 171.18)
 
 Records:
 
@@ -319,11 +337,18 @@ Records:
 
 * *Release 1.5: write responses in flight, as a functional ECO*
   (``release-1.5-eco.rst``): the change set, the ECO layouts eco-a to eco-g
-  on rel-c's database, and the sign-off of eco-g.
+  on rel-c's database, the sign-off of eco-g, and the clean-clone run of
+  release 1.5, the same layout as eco-g.
+
+* *Release 1.6: fabric reset mends, as a functional ECO*
+  (``release-1.6-eco.rst``): the testbench's new checks, the change set with
+  registers that synthesis regrouped, the first eco-h and its partial
+  sign-off, and the sign-off of eco-h.
 
 ``signoff.csv`` holds the main figures of the sign-off of rel-c (name
-``tfe``) and of the ECO's layout eco-g (name ``tfe-eco``), as the sign-off
-command wrote them with ``--record``; those of rel-b stand in the
+``tfe``) and of the ECO's layout eco-h (name ``tfe-eco``), as the sign-off
+command wrote them with ``--record``; those of eco-g stand in the file at
+commit ``4835fa9``, those of rel-b stand in the
 file at commit ``a44ce01``, those of macro-a stand in the
 file at commit ``d847c74``, those of burst-c at commit ``1f4bf7a``, those of gate-b at commit ``ef84c33`` and those of
 pass2-c, which release 1.0 matched, at commit ``86d500a``.

@@ -36,17 +36,17 @@ tfe-eco,bench_cycles,21635
 tfe-eco,bench_gather_beats_per_cycle,1
 tfe-eco,bench_gather_beats_per_cycle_long_latency,0.994
 tfe-eco,bench_payload_latency_cycles,3
-tfe-eco,cell_area_um2,11682.2
+tfe-eco,cell_area_um2,11689.5
 tfe-eco,core_area_um2,45936.6
 tfe-eco,die_area_um2,46893.4
-tfe-eco,excepted_endpoints,3770
-tfe-eco,exceptions,36
-tfe-eco,hold_slack_ns,0.000295
+tfe-eco,excepted_endpoints,3780
+tfe-eco,exceptions,37
+tfe-eco,hold_slack_ns,0.000589
 tfe-eco,max_delays_ns,1
 tfe-eco,period_ns,1.176
-tfe-eco,power_mw,70.157
-tfe-eco,register_clock_power_mw,9.72359
-tfe-eco,setup_slack_ns,0.052817
-tfe-eco,synth_cells,54629
-tfe-eco,timed_endpoints,80402
-tfe-eco,wire_length_um,674879
+tfe-eco,power_mw,70.1753
+tfe-eco,register_clock_power_mw,9.72424
+tfe-eco,setup_slack_ns,0.05154
+tfe-eco,synth_cells,54541
+tfe-eco,timed_endpoints,80401
+tfe-eco,wire_length_um,675134

@@ -13,48 +13,59 @@ AXI4 write port. A 1,024-slot scoreboard flags the canvas complete, and
 configuration travels on a register ring. The core runs at 850 MHz, the
 fabric side at 1.0 GHz, and the ring and scan clocks at 100 MHz.
 
-![Layout of release 1.5 (eco-g on rel-c): macros, and the ECO's cells highlighted in the write master's band](runs/release-1.5-layout.png)
+![Layout of release 1.6 (eco-h on rel-c): macros, and the ECO's cells highlighted](runs/release-1.6-layout.png)
 
-Release 1.5 doubles the write master's tracker, to 128 write bursts in
-flight and 16 tile completions, and registers the accepted B response beside
-its pins, so that full canvas rate with 16-byte rows holds with B responses
-up to about 145 ns after their AW (specification, section 14.3.1). It is a
-functional ECO on the routed database of rel-c, release 1.4's layout: the
-RTL and testbench changes are patches in [eco/](eco/), the change set comes
-from a register-by-register comparison of the two synthesized netlists, and
+Release 1.6 is a functional ECO on the routed database of rel-c, release
+1.4's layout. It carries release 1.5's change, the write master's tracker
+doubled to 128 write bursts in flight and 16 tile completions with the
+accepted B response registered beside its pins, so that full canvas rate
+with 16-byte rows holds with B responses up to about 145 ns after their AW
+(specification, section 14.3.1). It adds three mends around a fabric reset:
+a start that meets the fabric's abort ends at once with ABORTED and
+TILE_COUNT 0 instead of hanging or being lost, a fabric reset leaves
+CANVAS_COMPLETE and TABLE_DONE as they were, and `fab_rst_n` gates
+`axi_arvalid`, `axi_awvalid` and `axi_wvalid`, which are low at every edge
+while the pin is low, as AXI4 asks of ARESETn (specification, section 5.2;
+[interface](doc/interface.rst), sections 2.9 and 8). The RTL and testbench
+changes are patches in [eco/](eco/), the change set comes from a
+register-by-register comparison of the two synthesized netlists, and
 scripts edit, route and repair rel-c's database with every other cell held
 in place (specification, section 14.3.2). Ports, pins, pin order, outline,
-macros, clocks, modes and constraints are release 1.4's. What the chip sees
-change: up to 128 write bursts outstanding with ID 0, which the NoC must
-accept or refuse by `axi_awready`, and the fabric's insertion figures
-([integration notes](doc/integration.rst), sections 3.2 and 7.3).
+macros and clocks are release 1.4's. What the chip sees change: up to 128
+write bursts outstanding with ID 0, which the NoC must accept or refuse by
+`axi_awready`, the combinational path from `fab_rst_n` to the three AXI
+valids, the fabric's insertion figures, and a shift constraint that holds
+`fab_rst_n` high ([integration notes](doc/integration.rst), sections 2.2,
+3.2 and 9.1).
 
-Release 1.5 is not signed off yet. The ECO's layout eco-g gave
+Release 1.6 is not signed off yet. Its layout eco-h gave
 `SIGNOFF PASS tfe-eco` (31 checks passed) in its record sign-off
-(`signoff run signoff/tfe_eco.toml --record`), and every project script
-passed on it (record [runs/release-1.5-eco.rst](runs/release-1.5-eco.rst)),
-but the release run, `make signoff` from a clean clone of a release commit, has
-not been run, so no commit is tagged `v1.5`. A clean clone of commit
-`22155d5` with an empty build folder and `HOME` rebuilt rel-c's final DEF and
-eco-g's final DEF and netlist byte for byte (`make gds`, `make eco-final`;
-record, section 8). Release 1.4 (tag `v1.4`, commit
-`3543f9e`) stays the release of record: from a clean clone of that commit,
-`make signoff` rebuilt rel-c byte for byte, gave `SIGNOFF PASS tfe` with the
-release bars and passed every project script (record
-[runs/release-1.4-part3.rst](runs/release-1.4-part3.rst), section 10).
+(`signoff run signoff/tfe_eco.toml --record`, commit `ea1ce21`), and every
+project script passed on it (record
+[runs/release-1.6-eco.rst](runs/release-1.6-eco.rst)), but the release run,
+`make signoff` from a clean clone of a release commit, has not been run for
+it. Release 1.5 (tag `v1.5`, commit `4835fa9`, layout eco-g) is the release
+of record: from a clean clone of that commit with an empty build folder and
+`HOME`, `make signoff` rebuilt rel-c byte for byte, built eco-g, gave
+`SIGNOFF PASS tfe` and `SIGNOFF PASS tfe-eco` with the release bars and
+passed every project script (record
+[runs/release-1.5-eco.rst](runs/release-1.5-eco.rst), section 9).
 
 On this checkout `make signoff` builds and signs off rel-c from the frozen
-RTL and scripts, then the ECO (`eco/eco.mk`), and runs the project scripts
-on both. Releases 1.4 (commit `3543f9e`, record
+RTL and scripts, then the ECO of release 1.6 (`eco/eco.mk`), and runs the
+project scripts on both. Releases 1.5 (commit `4835fa9`, record
+[runs/release-1.5-eco.rst](runs/release-1.5-eco.rst)), 1.4 (commit `3543f9e`, record
 [runs/release-1.4-part3.rst](runs/release-1.4-part3.rst)), 1.3 (commit `d847c74`, record
 [runs/release-1.3.rst](runs/release-1.3.rst)), 1.2 (commit `1f4bf7a`, record
 [runs/release-1.2.rst](runs/release-1.2.rst)), 1.1 (commit `ef84c33`, record
 [runs/release-1.1.rst](runs/release-1.1.rst)) and 1.0 (commit `86d500a`,
 record [runs/release-1.0.rst](runs/release-1.0.rst)) stay buildable with one
-command each from this repository's root. The commands check out the
-commit, because a clone carries no release tags:
+command each from this repository's root. Release 1.5's ECO scripts are
+those at its commit. The commands check out the commit, because a clone
+carries no release tags:
 
 ```
+git clone . ../tfe-1.5 && git -C ../tfe-1.5 checkout -q 4835fa9 && make -C ../tfe-1.5 signoff
 git clone . ../tfe-1.4 && git -C ../tfe-1.4 checkout -q 3543f9e && make -C ../tfe-1.4 signoff
 git clone . ../tfe-1.3 && git -C ../tfe-1.3 checkout -q d847c74 && make -C ../tfe-1.3 signoff
 git clone . ../tfe-1.2 && git -C ../tfe-1.2 checkout -q 1f4bf7a && make -C ../tfe-1.2 signoff
@@ -67,68 +78,74 @@ across a hierarchy.
 
 ## Targets and results
 
-These are the figures of the ECO's layout eco-g. Each figure names the run
-that made it (records in [runs/](runs/runs.rst)): its sign-off figures come
-from `signoff run signoff/tfe_eco.toml --record`, the others from the
+These are the figures of release 1.6's layout eco-h. Each figure names the
+run that made it (records in [runs/](runs/runs.rst)): its sign-off figures
+come from `signoff run signoff/tfe_eco.toml --record`, the others from the
 project's scripts on the same layout (`make eco-checks`), and the bench
-figures from the sign-off bench on the patched RTL. Release 1.4's figures
-stand in the table below and in the README at commit `d2c3133`.
+figures from the sign-off bench on the patched RTL. Release 1.5's figures
+are those of eco-g in the table after this one, and release 1.4's stand in
+the README at commit `d2c3133`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and capture, extracted | WNS >= 0 ps | +52.8 ps (func), +52.8 ps (capture) | eco-g sign-off |
-| Setup at SS, shift | WNS >= 0 ps | +1,133.1 ps | eco-g sign-off |
-| Hold at SS, TT and FF, every mode | >= 0 ps | +7.6 (func), +7.6 (capture), +0.3 ps (shift), at FF | eco-g sign-off |
-| Insertion delay, pin to every sink, core | <= 350 ps | 296.4 to 337.4 ps (func), 301.8 to 342.1 ps (capture) at SS; 7.9 ps of margin | eco-g insertion report |
-| Insertion delay, fabric | <= 350 ps | 252.3 to 311.6 ps (func), 256.2 to 315.5 ps (capture) at SS | eco-g insertion report |
-| Clock skew, core and fabric | <= 80 ps | 41.0 ps, 59.3 ps (26.0 ps, 36.0 ps at FF) | eco-g insertion report |
-| Canvas beats per core cycle, 16-byte rows, 8-row tiles, B at 140 ns | >= 1.0 (goal) | 1.000 (70 and 90 ns: 1.000) | patched tfe_tb long_latency |
+| Setup at SS, func and capture, extracted | WNS >= 0 ps | +51.5 ps (func), +51.5 ps (capture) | eco-h sign-off |
+| Setup at SS, shift | WNS >= 0 ps | +1,133.5 ps | eco-h sign-off |
+| Hold at SS, TT and FF, every mode | >= 0 ps | +7.6 (func), +7.6 (capture), +0.6 ps (shift), at FF | eco-h sign-off |
+| Insertion delay, pin to every sink, core | <= 350 ps | 296.4 to 337.4 ps (func), 301.8 to 340.9 ps (capture) at SS; 9.1 ps of margin | eco-h insertion report |
+| Insertion delay, fabric | <= 350 ps | 251.8 to 303.5 ps (func), 255.8 to 307.4 ps (capture) at SS | eco-h insertion report |
+| Clock skew, core and fabric | <= 80 ps | 41.1 ps, 51.7 ps (26.0 ps, 30.2 ps at FF) | eco-h insertion report |
+| Canvas beats per core cycle, 16-byte rows, 8-row tiles, B at 140 ns | >= 1.0 (goal) | 1.000 (70 and 90 ns: 1.000 and 1.000) | patched tfe_tb long_latency |
 | The same at 170 ns, and behind a NoC of 64 writes at 90 ns | as derived, within 0.5% (goals) | 0.855 and 0.817 (derived 0.855 and 0.817) | patched tfe_tb long_latency |
+| A start that meets a fabric reset, swept in 0.5 ns steps over both ends of the abort | runs to its end or ends with ABORTED, never refused or hung; TILE_COUNT 0 if aborted before the header | every viewport and table load start | patched tfe_tb reset_fabric, reset_all |
+| CANVAS_COMPLETE and TABLE_DONE across a fabric reset with no job busy | kept | kept, pulses of 4.0 to 150 ns | patched tfe_tb reset_fabric |
+| `axi_arvalid`, `axi_awvalid`, `axi_wvalid` while `fab_rst_n` is low | low at every fabric edge | low at every edge of every fabric reset of both runs | patched tfe_tb reset_fabric, reset_all |
 | Drain of a core reset with 128 bursts owed, B at 170 ns | <= 175 ns | 154.2 to 171.2 ns | patched tfe_tb reset runs |
 | Canvas write-stall absorption, full bursts, worst start | >= 56 beats (goal) | 70 beats | patched tfe_tb stalls |
-| Register and clock-network power | <= 12.5 mW (goal) | 9.72 mW | eco-g sign-off |
-| Power on the workload | <= 73.5 mW (goal) | 70.16 mW (estimate) | eco-g sign-off |
-| Cells at synthesis | <= 55,620 (goal), about 50,000 | 54,629; about 50,000 stays open (below) | eco-g sign-off |
-| Die area | 46,424 to 47,362 um2 (goal) | 46,893.4 um2 (273.942 x 171.180 um), rel-c's | eco-g sign-off |
-| Frozen against rel-c's final DEF | ports, pins, pin order, outline, placement | kept; 732 cells of rel-c removed, none moved or resized | eco-g sign-off |
-| Static IR drop | <= 3% | 1.45%, worst rail (estimate) | eco-g sign-off |
-| SLVT share of cells | <= 35% | 8.43% | eco-g floorplan check |
-| Register, queue and macro gate enables, SS setup and FF hold | >= 0 ps | synthesis gates +129.8, +63.0 ps; queue gates +73.2, +37.1 ps; macro gates +304.0, +76.7 ps; the two new inferred gates +425.3, +131.3 ps | eco-g gate timing |
-| scan_en at every SE pin, register, queue and macro gate | within the 6 ns window | 1.71 ns, 4.15 ns of slack | eco-g scan-enable check |
+| Register and clock-network power | <= 12.5 mW (goal) | 9.72 mW | eco-h sign-off |
+| Power on the workload | <= 73.5 mW (goal) | 70.18 mW (estimate) | eco-h sign-off |
+| Cells at synthesis | <= 55,620 (goal), about 50,000 | 54,541; about 50,000 stays open (below) | eco-h sign-off |
+| Die area | 46,424 to 47,362 um2 (goal) | 46,893.4 um2 (273.942 x 171.180 um), rel-c's | eco-h sign-off |
+| Frozen against rel-c's final DEF | ports, pins, pin order, outline, placement | kept; 798 cells of rel-c removed, none moved or resized | eco-h sign-off |
+| Static IR drop | <= 3% | 1.45%, worst rail (estimate) | eco-h sign-off |
+| SLVT share of cells | <= 35% | 8.59% | eco-h floorplan check |
+| Register, queue and macro gate enables, SS setup and FF hold | >= 0 ps | synthesis gates +81.2, +64.9 ps; queue gates +69.9, +35.8 ps; macro gates +303.9, +76.7 ps | eco-h gate timing |
+| scan_en at every SE pin, register, queue and macro gate | within the 6 ns window | 1.71 ns, 4.16 ns of slack | eco-h scan-enable check |
 | Gather and canvas beats per core cycle, workload | >= 1.0 | 1.000 and 1.000 | patched tfe_tb workload |
 | Payload latency, ready to valid | <= 5 cycles | 3 cycles | patched tfe_tb workload |
-| Pin order | every side and sequence of release 1.4 | 178 west, 368 north, 1,312 south pins in order | eco-g pin-order check |
-| Scan chain length | <= 600 flops | 555, shift passes on all 32 chains (fabric 474, 473, 474) | eco-g scan-shift |
-| Line and branch coverage | >= 90% | 100%, 99.8% | eco-g sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30, 18 of 20 | eco-g sign-off |
+| Pin order | every side and sequence of release 1.4 | 178 west, 368 north, 1,312 south pins in order | eco-h pin-order check |
+| Scan chain length | <= 600 flops | 555, shift passes on all 32 chains (fabric 474, 473, 474) | eco-h scan-shift |
+| Line and branch coverage | >= 90% | 100%, 99.8% | eco-h sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30, 18 of 20 | eco-h sign-off |
 
-### Release 1.4 (rel-c) and release 1.5 (eco-g)
+### Releases 1.4 (rel-c), 1.5 (eco-g) and 1.6 (eco-h)
 
-The table below sets the ECO's layout against rel-c. Cells are counted
+The table below sets the ECO's layouts against rel-c. Cells are counted
 without taps, fill and macros, by `make cell-classes`; cells added, removed,
 resized and moved come from `eco/cells_diff.py` on the two final DEFs.
+eco-g's figures are those of its record sign-off, which the release run of
+release 1.5 repeated.
 
-| Figure | Release 1.4 (rel-c) | Release 1.5 (eco-g) |
-|---|---|---|
-| Cells at synthesis | 54,320 | 54,629 |
-| Cells added / removed / resized / moved | | 1,360 / 732 / 0 / 0 |
-| Added: flops, gates, logic, buffers, hold cells | | 153, 10, 1,099, 7, 91 |
-| Nets rerouted | | 3,034 by the sign-off's count; 664 of rel-c's, of 1,945 changed nets, by the edit |
-| Final cells | 73,198 | 73,826 |
-| Flops | 17,284 | 17,437 |
-| Register gates: synthesis / RTL queue / macro / controllers | 572 / 325 / 20 / 4 | 574 / 333 / 20 / 4 |
-| Hold cells | 13,040 | 13,120 |
-| Utilization, final | 55.57% | 55.81% |
-| Setup at SS, func / capture / shift | +37.4 / +37.1 / +1,133.1 ps | +52.8 / +52.8 / +1,133.1 ps |
-| Hold at FF, func / capture / shift | +7.7 / +7.7 / +1.2 ps | +7.6 / +7.6 / +0.3 ps |
-| Path from axi_bvalid, func SS | +37.4 ps into `owed` | +170.1 ps into `accepted_q` |
-| Core insertion, capture SS, skew | 301.8 to 340.5 ps, 38.7 ps | 301.8 to 342.1 ps, 40.3 ps |
-| Fabric insertion, func SS, skew | 251.3 to 284.8 ps, 33.5 ps | 252.3 to 311.6 ps, 59.3 ps |
-| Fabric insertion, func FF, skew | 145.0 to 165.5 ps, 20.5 ps | 145.5 to 181.5 ps, 36.0 ps |
-| Power, total / registers and clock | 69.91 / 9.58 mW | 70.16 / 9.72 mW |
-| Macros / sequential / clock network / combinational | 57.28 / 4.49 / 5.09 / 3.05 mW | 57.28 / 4.58 / 5.15 / 3.15 mW |
-| SLVT share | 7.06% | 8.43% |
-| Canvas rate with B at 140 ns | 0.526 (derived) | 1.000 (measured) |
+| Figure | Release 1.4 (rel-c) | Release 1.5 (eco-g) | Release 1.6 (eco-h) |
+|---|---|---|---|
+| Cells at synthesis | 54,320 | 54,629 | 54,541 |
+| Cells added / removed / resized / moved | | 1,360 / 732 / 0 / 0 | 1,505 / 798 / 0 / 0 |
+| Added: flops, gates, logic, buffers, hold cells | | 153, 10, 1,099, 7, 91 | 153, 10, 1,210, 24, 108 |
+| Nets rerouted | | 3,034 by the sign-off's count; 664 of rel-c's, of 1,945 changed nets, by the edit | 3,484 by the sign-off's count; 916 of rel-c's, of 2,323 changed nets, by the edit |
+| Final cells | 73,198 | 73,826 | 73,905 |
+| Flops | 17,284 | 17,437 | 17,437 |
+| Register gates: synthesis / RTL queue / macro / controllers | 572 / 325 / 20 / 4 | 574 / 333 / 20 / 4 | 574 / 333 / 20 / 4 |
+| Hold cells | 13,040 | 13,120 | 13,137 |
+| Utilization, final | 55.57% | 55.81% | 55.82% |
+| Setup at SS, func / capture / shift | +37.4 / +37.1 / +1,133.1 ps | +52.8 / +52.8 / +1,133.1 ps | +51.5 / +51.5 / +1,133.5 ps |
+| Hold at FF, func / capture / shift | +7.7 / +7.7 / +1.2 ps | +7.6 / +7.6 / +0.3 ps | +7.6 / +7.6 / +0.6 ps |
+| Path from axi_bvalid, func SS | +37.4 ps into `owed` | +170.1 ps into `accepted_q` | not read |
+| Core insertion, capture SS, skew | 301.8 to 340.5 ps, 38.7 ps | 301.8 to 342.1 ps, 40.3 ps | 301.8 to 340.9 ps, 39.1 ps |
+| Fabric insertion, func SS, skew | 251.3 to 284.8 ps, 33.5 ps | 252.3 to 311.6 ps, 59.3 ps | 251.8 to 303.5 ps, 51.7 ps |
+| Fabric insertion, func FF, skew | 145.0 to 165.5 ps, 20.5 ps | 145.5 to 181.5 ps, 36.0 ps | 145.2 to 175.4 ps, 30.2 ps |
+| Power, total / registers and clock | 69.91 / 9.58 mW | 70.16 / 9.72 mW | 70.18 / 9.72 mW |
+| Macros / sequential / clock network / combinational | 57.28 / 4.49 / 5.09 / 3.05 mW | 57.28 / 4.58 / 5.15 / 3.15 mW | 57.28 / 4.58 / 5.15 / 3.17 mW |
+| SLVT share | 7.06% | 8.43% | 8.59% |
+| Canvas rate with B at 140 ns | 0.526 (derived) | 1.000 (measured) | 1.000 (measured) |
 
 ## Open items
 
@@ -139,31 +156,39 @@ the release bars fail it.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.5 | Not signed off: the release run from a clean clone has not been run | The ECO's record sign-off gave `SIGNOFF PASS tfe-eco` on this machine; the clean-clone `make signoff` of both configurations is the next run |
-| Cell count | 54,629 at synthesis in release 1.5 and 54,320 in release 1.4, against about 50,000 in the requirements (both releases' goals are met); 59,135 in release 1.3 | The shifting queues keep their data selects, the done bits their set term, and most flops an inverter, since the kit's scan flops drive QN alone. Storing complements to drop the inverters was tried on two layouts and gave the cells back at layout (specification, section 16.5.1); rebuilding the queues in place was not tried |
+| Release 1.6 | Not signed off: the release run from a clean clone has not been run | eco-h's record sign-off gave `SIGNOFF PASS tfe-eco` on this machine; the clean-clone `make signoff` of both configurations is the next run |
+| Cell count | 54,541 at synthesis in release 1.6, 54,629 in release 1.5 and 54,320 in release 1.4, against about 50,000 in the requirements (each release's goal is met); 59,135 in release 1.3 | The shifting queues keep their data selects, the done bits their set term, and most flops an inverter, since the kit's scan flops drive QN alone. Storing complements to drop the inverters was tried on two layouts and gave the cells back at layout (specification, section 16.5.1); rebuilding the queues in place was not tried |
 
 With 16- and 32-byte rows the 16 canvas descriptors bind, and the block
 absorbs 14 beats of write stall, no more than release 1.1; no target is set
 for them (specification, section 14.6).
 
-Margins that are thin on eco-g: the core tree's latest sink is 7.9 ps inside
-the 350 ps limit (rel-c 9.5 ps; the repair's router moved wires beside the
-core clock nets of the canvas buffer's descriptor queue), hold in shift at
-FF has +0.3 ps (rel-c 1.2 ps, at a core chain's first flop from
-`scan_in[13]`), and the fabric's skew rose from 33.5 to 59.3 ps, inside the
-80 ps limit, with the new completion entries the latest sinks, at up to
-311.6 ps in func at SS (record, section 5).
+Margins that are thin on eco-h: the core tree's latest sink is 9.1 ps inside
+the 350 ps limit in capture at SS (rel-c 9.5 ps, eco-g 7.9 ps), hold in
+shift at FF has +0.6 ps (rel-c +1.2 ps, eco-g +0.3 ps), and the fabric's
+skew is 51.7 ps (rel-c 33.5 ps, eco-g 59.3 ps), inside the 80 ps limit. In
+the flow's own timing the core's worst path runs from the core reset flop
+into the gather engine's credit counters through cells of rel-c, +30.8 ps
+against rel-c's +55.9 ps there, because two cells of the new cones (an INVx6
+and a BUFx12 for the parser's and scoreboard's reset terms) load that flop's
+output directly; a buffer between them was not tried (record
+[runs/release-1.6-eco.rst](runs/release-1.6-eco.rst), section 3).
 
-Release 1.5's own weaknesses: the fabric insertion read at the ECO's placement gives the changed clock nets no
-wire and read the new sinks up to 30 ps early. The repair's router left one
-wire loop on a net of rel-c near the change (`check_wiring`), which the
-sign-off's routing check passes. The ECO holds rel-c's cells in place, so
-its cones take SLVT cells of their footprint in place of upsizing.
+Weaknesses of the ECO layouts: the fabric insertion read at the ECO's
+placement gives the changed clock nets no wire and read eco-g's new sinks up
+to 30 ps early. The repair's router left one wire loop on a net of rel-c
+near eco-g's change (`check_wiring`), which the sign-off's routing check
+passes; eco-h's repair left none. The ECO holds rel-c's cells in place, so its cones take SLVT cells of
+their footprint in place of upsizing. A pulse of `fab_rst_n` shorter than
+the minimum low time was not simulated: while it lasts the three AXI valids
+are low, and one that the synchronizer misses while the NoC holds a ready
+high can lose the beat offered at that edge, since the masters' logic reads
+the valid flops.
 
 Weaknesses of release 1.4's locked testbench: no run delays B responses by
 70 or 90 ns, a B response counted twice is caught only indirectly, and the
 status-read check after a reset was not seen to fail on its own fault. The
-patched testbench of release 1.5 closes all three for release 1.5 (its
+patched testbench of releases 1.5 and 1.6 closes all three for them (its
 latency runs, the done-after-B probe, and a fault that breaks only the
 status read in the first ring cycle after a reset, which fails reset_ring
 and reset_all alone); the locked testbench keeps them. The scan shift
@@ -179,8 +204,7 @@ release 1.4's RTL covers that wiring in full. `scripts/cell_classes.tcl`
 landed inside the RTL commit `091267b`, whose message does not name it.
 
 The mutant run of the sign-off on rel-c (commit `453d12f`) caught 29 of 30
-and 18 of 20, and that on eco-g, on the patched RTL, the same with the same
-three survivors, none in the changed code. Two survivors are caught by unit tests of the project and one
+and 18 of 20, and that on eco-h, on the patched RTL, the same with the same three survivors, none in the changed code. Two survivors are caught by unit tests of the project and one
 changes nothing that legal use can see at the ports:
 
 | Mutant | Cause | Test |
@@ -231,7 +255,7 @@ make hold-cells         # hold cells by the class of path they serve (a report)
 make cell-classes       # a stage's cells by class (a report)
 make cell-table         # inverters behind flops and cells before D pins, by register (a report; test-cell-table: its bad input)
 make bench-depth6       # sign-off bench at CONTEXT_DEPTH 6 (not in CI)
-make eco-final          # release 1.5: patched copy, its synthesis, change set, edit, route, repair, final DEF, GDS (build/eco/)
+make eco-final          # release 1.6: patched copy, its synthesis, change set, edit, route, repair, final DEF, GDS (build/eco/)
 make eco-checks         # every project script on the ECO's layout and the patched copy
 make eco-signoff        # the ECO's views, frozen table, picture, sign-off (release bars) and checks
 make eco-bench          # the ECO's lock, design and bench checks (in CI)
@@ -252,9 +276,9 @@ the scoreboard, dispatcher and handshake unit tests with their faults,
 the flow through placement, the placement, floorplan and pin-order checks
 with their bad inputs, the cell table with its bad input, the equivalence of the placed netlist and the RTL, the scan shift and
 the four-state reset simulation, each with its bad input, and the early
-sign-off on the placed DEF. `.ci/run` on a clean clone of commit `e988721`
-with an empty `HOME` passed in 26 minutes on this machine (`CPUS=9-14`,
-`CHECK_CPUS=9-14`, beside a sign-off run).
+sign-off on the placed DEF. `.ci/run` on a clean clone of commit `ea1ce21`
+with an empty `HOME` passed in 11 minutes on this machine (`CPUS=8-14`,
+`CHECK_CPUS=8-14`, beside a sign-off run).
 
 ## Documents
 
