@@ -287,13 +287,28 @@ drained in 154.2 to 171.2 ns.
 ``.ci/run`` on a clean clone of ``ea1ce21`` with an empty ``HOME`` passed in
 11 minutes (``CPUS=8-14``, beside the record sign-off).
 
-6 What failed or was not run
+6 Release run
+=============
+
+The release run cloned commit ``adbaee0`` into a new folder, with an empty
+build folder and an empty ``HOME``, and ran ``make signoff`` at 8 threads
+(``CPUS=0-7``, ``CHECK_CPUS=8-11``). It took 93 minutes 16 seconds and
+exited 0. rel-c's final DEF, and eco-h's final DEF and netlist, were byte
+for byte those of the build above. The sign-off with the release bars gave::
+
+    SIGNOFF PASS tfe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tfe-eco: 32 passed; not applicable: antenna, levels
+
+eco-h's figures were those of its record sign-off (section 4): setup
++51.5 ps and +1,133.5 ps, hold +7.6 ps and +0.6 ps, 70.18 mW, 54,541 cells
+at synthesis, IR drop 1.45%. Every project script passed on both layouts.
+Commit ``adbaee0`` is release 1.6 and carries the tag ``v1.6``.
+
+7 What failed or was not run
 ============================
 
 * The partial sign-off of the first eco-h failed port_buffers and the shift
   output setup (section 3); eco-h was rebuilt for both.
-* The release run, ``make signoff`` from a clean clone of a release commit,
-  was not run for release 1.6.
 * Pulses of ``fab_rst_n`` shorter than the minimum low time were not
   simulated. While one lasts the three valids are low; one that the
   synchronizer misses while the NoC holds a ready high can lose the beat

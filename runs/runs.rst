@@ -343,7 +343,8 @@ Records:
 * *Release 1.6: fabric reset mends, as a functional ECO*
   (``release-1.6-eco.rst``): the testbench's new checks, the change set with
   registers that synthesis regrouped, the first eco-h and its partial
-  sign-off, and the sign-off of eco-h.
+  sign-off, the sign-off of eco-h, and the clean-clone run of release 1.6,
+  the same layout as eco-h.
 
 ``signoff.csv`` holds the main figures of the sign-off of rel-c (name
 ``tfe``) and of the ECO's layout eco-h (name ``tfe-eco``), as the sign-off

@@ -38,22 +38,19 @@ valids, the fabric's insertion figures, and a shift constraint that holds
 `fab_rst_n` high ([integration notes](doc/integration.rst), sections 2.2,
 3.2 and 9.1).
 
-Release 1.6 is not signed off yet. Its layout eco-h gave
-`SIGNOFF PASS tfe-eco` (31 checks passed) in its record sign-off
-(`signoff run signoff/tfe_eco.toml --record`, commit `ea1ce21`), and every
-project script passed on it (record
-[runs/release-1.6-eco.rst](runs/release-1.6-eco.rst)), but the release run,
-`make signoff` from a clean clone of a release commit, has not been run for
-it. Release 1.5 (tag `v1.5`, commit `4835fa9`, layout eco-g) is the release
-of record: from a clean clone of that commit with an empty build folder and
-`HOME`, `make signoff` rebuilt rel-c byte for byte, built eco-g, gave
-`SIGNOFF PASS tfe` and `SIGNOFF PASS tfe-eco` with the release bars and
-passed every project script (record
-[runs/release-1.5-eco.rst](runs/release-1.5-eco.rst), section 9).
+Release 1.6 (tag `v1.6`, commit `adbaee0`, layout eco-h) is signed off and is
+the release of record. From a clean clone of that commit with an empty build
+folder and `HOME`, `make signoff` rebuilt rel-c, and eco-h's final DEF and
+netlist, byte for byte, gave `SIGNOFF PASS tfe` and `SIGNOFF PASS tfe-eco`
+with the release bars and passed every project script (record
+[runs/release-1.6-eco.rst](runs/release-1.6-eco.rst), section 6). Release
+1.5 (tag `v1.5`, commit `4835fa9`, layout eco-g) was signed off the same way
+(record [runs/release-1.5-eco.rst](runs/release-1.5-eco.rst), section 9).
 
 On this checkout `make signoff` builds and signs off rel-c from the frozen
 RTL and scripts, then the ECO of release 1.6 (`eco/eco.mk`), and runs the
-project scripts on both. Releases 1.5 (commit `4835fa9`, record
+project scripts on both. Releases 1.6 (commit `adbaee0`, record
+[runs/release-1.6-eco.rst](runs/release-1.6-eco.rst)), 1.5 (commit `4835fa9`, record
 [runs/release-1.5-eco.rst](runs/release-1.5-eco.rst)), 1.4 (commit `3543f9e`, record
 [runs/release-1.4-part3.rst](runs/release-1.4-part3.rst)), 1.3 (commit `d847c74`, record
 [runs/release-1.3.rst](runs/release-1.3.rst)), 1.2 (commit `1f4bf7a`, record
@@ -65,6 +62,7 @@ those at its commit. The commands check out the commit, because a clone
 carries no release tags:
 
 ```
+git clone . ../tfe-1.6 && git -C ../tfe-1.6 checkout -q adbaee0 && make -C ../tfe-1.6 signoff
 git clone . ../tfe-1.5 && git -C ../tfe-1.5 checkout -q 4835fa9 && make -C ../tfe-1.5 signoff
 git clone . ../tfe-1.4 && git -C ../tfe-1.4 checkout -q 3543f9e && make -C ../tfe-1.4 signoff
 git clone . ../tfe-1.3 && git -C ../tfe-1.3 checkout -q d847c74 && make -C ../tfe-1.3 signoff
@@ -82,7 +80,8 @@ These are the figures of release 1.6's layout eco-h. Each figure names the
 run that made it (records in [runs/](runs/runs.rst)): its sign-off figures
 come from `signoff run signoff/tfe_eco.toml --record`, the others from the
 project's scripts on the same layout (`make eco-checks`), and the bench
-figures from the sign-off bench on the patched RTL. Release 1.5's figures
+figures from the sign-off bench on the patched RTL. The release run of
+`adbaee0` repeated every sign-off figure. Release 1.5's figures
 are those of eco-g in the table after this one, and release 1.4's stand in
 the README at commit `d2c3133`.
 
@@ -156,7 +155,6 @@ the release bars fail it.
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.6 | Not signed off: the release run from a clean clone has not been run | eco-h's record sign-off gave `SIGNOFF PASS tfe-eco` on this machine; the clean-clone `make signoff` of both configurations is the next run |
 | Cell count | 54,541 at synthesis in release 1.6, 54,629 in release 1.5 and 54,320 in release 1.4, against about 50,000 in the requirements (each release's goal is met); 59,135 in release 1.3 | The shifting queues keep their data selects, the done bits their set term, and most flops an inverter, since the kit's scan flops drive QN alone. Storing complements to drop the inverters was tried on two layouts and gave the cells back at layout (specification, section 16.5.1); rebuilding the queues in place was not tried |
 
 With 16- and 32-byte rows the 16 canvas descriptors bind, and the block
