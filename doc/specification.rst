@@ -162,8 +162,10 @@ A viewport or table load runs as follows.
 
 Every core path is pipelined for 850 MHz at the slow corner, which allows about
 25 to 30 cell levels between flops. Link and AXI outputs come from flops and
-inputs land in flops. A two-entry skid buffer at each valid/ready boundary lets
-ready be registered at full rate.
+inputs land in flops, except that ``fab_rst_n`` gates ``axi_arvalid``,
+``axi_awvalid`` and ``axi_wvalid`` (interface specification, section 2.9). A
+two-entry skid buffer at each valid/ready boundary lets ready be registered at
+full rate.
 
 The payload read path has a fixed number of stages, because the pipes'
 prefetch depth limits the payload latency to 5 core cycles. Its edges are
@@ -588,8 +590,10 @@ of each other, and a synchronizer cannot sample a code more than one step from
 the truth. Qualified data is stable long before its pointer has passed two
 synchronizer stages. The reset pins are bounded to 1.0 ns as well, with the
 hold check cut, but that bound counts the clock latency. It serves because each
-pin meets only its synchronizer. No asynchronous clock groups are used, because
-they would cut these paths and remove the bounds.
+pin meets only its synchronizer, apart from the paths of ``fab_rst_n`` through
+the gates of the three AXI valids, which it bounds to their ports. No
+asynchronous clock groups are used, because they would cut these paths and
+remove the bounds.
 
 The core's configuration capture registers and the ring node sit side by side
 in the north-west, to let the configuration bus meet the same bound.
