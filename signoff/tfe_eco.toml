@@ -76,7 +76,7 @@ reason = "the last flop of each chain drives scan_out, which the tester reads in
 scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset pin is asynchronous and meets only its own two-flop synchronizer"
+reason = "each reset pin is asynchronous and meets only its own two-flop synchronizer, apart from fab_rst_n, which also meets the gates of axi_arvalid, axi_awvalid and axi_wvalid, bounded to their ports"
 
 [[crossing]]
 scheme = "other"
